@@ -1,0 +1,143 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst : review findings against the plan
+.. ----------------------------------------------------------------------------
+
+=======================
+Conger-MPE design review
+=======================
+
+1. Scope
+========
+
+The architecture plan was reviewed against the statement of work before the
+specification and the RTL were written. Each finding below is a concrete case
+that the plan, as it stood, got wrong. The plan and the specification were
+fixed for each, and each is covered by a testbench run or a flow check. A
+second reading of the plan later gave six more cases (SR-1 to SR-6), which all
+held and are handled in the same way.
+
+2. Findings
+===========
+
+The table lists each finding with its failing case, its severity, the fix and
+the test or run that covers it. Test names are the testbench runs of the
+verification plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With four engines and one register per hop, engine k demaps 3-k
+       return hops after the east end and its lane needs 3-k more hops, so
+       lane 0 reaches the formatter six cycles after lane 3 and a beat would
+       pair symbols of different addresses.
+     - high
+     - Lane k is delayed by 2k cycles in the engine, every lane carries its
+       address and its own valid, and the formatter forms beat j only when
+       every active lane holds address j (specification, sections 7 and 9).
+     - ``collision``; project runs with ``ENGINE_COUNT`` 2 and 5
+   * - DR-2
+     - A slot with four users followed by one with two leaves engines 2 and 3
+       regenerating the old users, which are then subtracted as ghost
+       interferers.
+     - medium
+     - Every seed load sets or clears the active bit of every engine and
+       clears the amplitude of engines without a user. Inactive engines
+       regenerate zero, write nothing, drive no lane and are clock gated.
+     - ``users``
+   * - DR-3
+     - An FEC that is ready half of the time on average but in 40-cycle
+       bursts overflows a 16-beat FIFO, and a dropped last beat loses
+       ``sym_tlast``.
+     - medium
+     - The FEC contract is a window bound, beats beyond it are dropped,
+       counted and flagged, and the last beat always has an entry.
+     - ``fec_stall``
+   * - DR-4
+     - The first outline rule counted the memory column's channels as logic
+       area, so the regions outside the column started at 65 to 68%, and the
+       formatter strip could not hold its FIFO.
+     - medium
+     - Each region is sized from its own contents, and the outline is chosen
+       so that the logic outside the memory column fills 62% of the core
+       outside it.
+     - floorplan check in CI, utilization per region
+   * - DR-5
+     - The odd-phase copy of a strong even-phase burst keeps 0.55 of its
+       peak and outranks a weak real user, so one user is seeded twice.
+     - medium
+     - Both phases form one peak list, a peak within one sample of a stronger
+       one is dropped before ranking, and users within one sample are seeded
+       as one.
+     - ``acquisition``
+   * - DR-6
+     - A reset that clears the held address and data while a request is
+       crossing makes the ``clk`` half perform an access with reset values.
+     - medium
+     - Held address, data, direction and read data have no reset, only the
+       handshake state is reset, and the ``clk`` half acts on a request only
+       after it has seen it low.
+     - ``core_reset``, ``bus_reset``
+   * - DR-7
+     - A synchronized ``ahb_hresetn`` releases the slave two edges late, so a
+       write in the first cycle after the release is lost with an OKAY.
+     - medium
+     - ``ahb_hresetn`` is timed as an input in the AHB-Lite budget and used
+       without a synchronizer.
+     - ``bus_reset``
+   * - SR-1
+     - Users at different delays have no common symbol index: counted from
+       each burst, beats misalign and the last beats never form; counted
+       from a delay that a timing update then moves, regeneration uses the
+       wrong symbols.
+     - high
+     - Symbol addresses are slot positions, fixed per user at the seed by
+       the start j0, which delay updates never move. Every lane carries 512
+       symbols with zeros outside the burst, the delay is held to -2 to 2
+       samples from 2*j0, and the start is published in ``USER_POSITION``.
+     - ``collision``, ``workload``
+   * - SR-2
+     - Two equal users two samples apart leave a middle peak of about 1.1 on
+       the other phase, which would suppress both real peaks and seed one
+       false user between them.
+     - high
+     - A middle peak that 9/16 of the sum of its neighbours' correlations
+       explains is removed as a ghost before the neighbour rule.
+     - ``acquisition``
+   * - SR-3
+     - After a core reset in mid-slot the channelizer resumes mid-slot, and
+       a slot counted by samples stays misframed for good.
+     - medium
+     - Slots are framed by ``smp_tlast`` at position 1023. A slot with
+       ``smp_tlast`` elsewhere, or without it at 1023, is discarded, counted
+       and flagged, and framing restarts after the next ``smp_tlast``.
+     - ``framing``, ``core_reset``
+   * - SR-4
+     - An FEC that meets the ready rule can still fill a 16-entry FIFO of
+       which one entry is reserved for the last beat, and the rule did not
+       cover the drain after the final pass.
+     - medium
+     - The FIFO has 18 entries (16 of backlog, one of latency, one for the
+       last beat), and the contract runs until ``sym_tlast`` is accepted.
+     - ``fec_stall``
+   * - SR-5
+     - A channelizer that stalls the residual for two slots gave no defined
+       outcome for the third slot's final pass.
+     - medium
+     - That slot's residual is dropped whole, counted and flagged. A buffer
+       that is still draining is never written.
+     - ``residual_stall``
+   * - SR-6
+     - After a short ``ahb_hresetn``, an acknowledge still high from the
+       previous access completes the first new access with old data.
+     - medium
+     - Both resets have a minimum length, the ``hclk`` half keeps its
+       acknowledge synchronizer running through its reset, and it raises no
+       request until the synchronized acknowledge reads low.
+     - ``bus_reset``

@@ -1,0 +1,830 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst : Conger-MPE block specification
+.. ----------------------------------------------------------------------------
+
+=============================
+Conger-MPE block specification
+=============================
+
+1. Design
+=========
+
+Conger-MPE is the iterative multi-packet estimator of a satellite random-access
+gateway demodulator. It takes slots of 1,024 complex samples (QPSK at two
+samples per symbol, 12-bit I/Q, 26 MS/s) from the channelizer, finds up to
+``ENGINE_COUNT`` colliding bursts by their unique word (UW), and refines the
+delay, frequency, complex amplitude and soft symbols of every user over four
+passes of parallel interference cancellation. Soft symbols go to the FEC
+decoder and the final residual goes back to the channelizer. The demodulator
+chip carries two instances, one for each 13 Msym/s carrier.
+
+The block is one flat hard macro in IHP SG13G2. The core clock ``clk`` runs at
+130 MHz, five cycles for each sample, so one slot lasts 5,120 cycles. The
+AHB-Lite register slave runs on the fabric clock ``hclk`` at 100 MHz, which is
+asynchronous to ``clk``. The sign-off level and the RTL top are both named
+``conger_mpe``.
+
+The reference model in ``model/`` is the executable form of sections 3 to 9.
+The RTL is bit-exact against it for every soft symbol, residual sample, seed
+and parameter.
+
+1.1 Units
+---------
+
+The RTL contains the units below, one module for each file. ``ENGINE_COUNT`` is
+the sizing parameter (range 2 to 5), set from the first synthesis as section 14
+describes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Function
+   * - Capture and acquisition
+     - ``capture``, ``acquisition``
+     - slot framing, sample buffer writes, UW correlation on both sample
+       phases, peak list, seeds
+   * - Estimator engine
+     - ``engine`` and its parts (one for each user)
+     - regeneration, own signal plus residual, derotation, matched filter,
+       error terms, soft demapping
+   * - Residual combiner
+     - ``combiner_stage`` (one for each engine)
+     - forward sum, residual return bus, symbol lane registers
+   * - Iteration controller and parameter table
+     - ``iteration_controller``, ``parameter_table``
+     - slot and pass schedule, shared update datapath, user table
+   * - Output formatter
+     - ``output_formatter``
+     - lane deskew, soft-symbol FIFO, AXI4-Stream master
+   * - Register block
+     - ``ahb_registers``, ``register_bridge``
+     - AHB-Lite slave in ``hclk``, four-phase bridge into ``clk``
+   * - Wrappers
+     - ``sram_512x64``, ``sram_512x16``, ``clock_gate``, ``synchronizer``,
+       ``reset_synchronizer``
+     - the only modules that instantiate kit cells and macros
+
+2. Arithmetic conventions
+=========================
+
+All arithmetic is two's complement. Every narrowing rounds half up and then
+saturates, with the two operators below. No other rounding or wrapping is used
+unless a step says so (phase accumulators wrap modulo 2^16).
+
+::
+
+    rshift_round(v, s) = floor((v + 2^(s-1)) / 2^s)     for s > 0
+    rshift_round(v, 0) = v
+    sat(v, w)          = min(max(v, -2^(w-1)), 2^(w-1) - 1)
+    bitlen(v)          = number of bits of v >= 0 without leading zeros
+                         (bitlen(0) = 0, bitlen(1) = 1, bitlen(255) = 8)
+    v >> s             = floor(v / 2^s)   (arithmetic shift, used only where named)
+
+A complex value is a pair of integers (re, im). ``sat`` and ``rshift_round``
+act on each part. The product of two complex values is formed exactly, as
+re = ar*br - ai*bi and im = ar*bi + ai*br, before any narrowing.
+
+3. Signal formats
+=================
+
+3.1 Samples and bursts
+----------------------
+
+A slot holds samples x[n], n = 0 to 1023, each with 12-bit I and Q. A burst is
+472 QPSK symbols at two samples per symbol: a unique word of 32 symbols and
+440 payload symbols. Each symbol is (+-1, +-1) before the pulse shaping. The
+transmit pulse is a root-raised-cosine with roll-off 0.35. A burst of user u
+starts at sample m (the position of its first UW symbol), with m from 0 to 79,
+so its last symbol lies at sample m + 942, at most 1021.
+
+The UW is given by the 64-bit constant ``UW = 0xC0FE086D65C14198``. UW symbol k
+(k = 0 to 31) is u_k = (1 - 2*b[2k], 1 - 2*b[2k+1]), where b[i] is bit i of
+``UW``. Its aperiodic autocorrelation has a largest side lobe of 8.9 against a
+peak of 64.
+
+3.2 Pulse coefficients
+----------------------
+
+Regeneration and the matched filter share one table of real coefficients
+c[mu][i], mu = 0 to 15 (fractional delay in sixteenths of a sample), i = 0 to 7
+(tap). The coefficient is the root-raised-cosine pulse p(t) (symbol period of
+two samples, roll-off 0.35) at t = i - 3 - mu/16 samples, divided by p(0) and
+scaled by 256, rounded to the nearest integer. The table below holds the
+values that the RTL and the model use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mu
+     - i = 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - 0
+     - -32
+     - -20
+     - 142
+     - 256
+     - 142
+     - -20
+     - -32
+     - 13
+   * - 1
+     - -29
+     - -25
+     - 130
+     - 255
+     - 154
+     - -14
+     - -34
+     - 12
+   * - 2
+     - -25
+     - -30
+     - 118
+     - 254
+     - 165
+     - -7
+     - -37
+     - 10
+   * - 3
+     - -22
+     - -34
+     - 106
+     - 251
+     - 176
+     - 1
+     - -39
+     - 8
+   * - 4
+     - -19
+     - -38
+     - 94
+     - 248
+     - 187
+     - 9
+     - -41
+     - 6
+   * - 5
+     - -15
+     - -40
+     - 82
+     - 243
+     - 197
+     - 18
+     - -43
+     - 4
+   * - 6
+     - -12
+     - -42
+     - 71
+     - 237
+     - 207
+     - 28
+     - -44
+     - 1
+   * - 7
+     - -8
+     - -43
+     - 59
+     - 231
+     - 215
+     - 38
+     - -44
+     - -2
+   * - 8
+     - -5
+     - -44
+     - 48
+     - 224
+     - 224
+     - 48
+     - -44
+     - -5
+   * - 9
+     - -2
+     - -44
+     - 38
+     - 215
+     - 231
+     - 59
+     - -43
+     - -8
+   * - 10
+     - 1
+     - -44
+     - 28
+     - 207
+     - 237
+     - 71
+     - -42
+     - -12
+   * - 11
+     - 4
+     - -43
+     - 18
+     - 197
+     - 243
+     - 82
+     - -40
+     - -15
+   * - 12
+     - 6
+     - -41
+     - 9
+     - 187
+     - 248
+     - 94
+     - -38
+     - -19
+   * - 13
+     - 8
+     - -39
+     - 1
+     - 176
+     - 251
+     - 106
+     - -34
+     - -22
+   * - 14
+     - 10
+     - -37
+     - -7
+     - 165
+     - 254
+     - 118
+     - -30
+     - -25
+   * - 15
+     - 12
+     - -34
+     - -14
+     - 154
+     - 255
+     - 130
+     - -25
+     - -29
+
+3.3 Sine table and phase
+------------------------
+
+Phases are 16-bit unsigned fractions of a turn. The rotation for phase phi is
+rot(phi) = (COS[k], SIN[k]) with k = phi >> 6 (ten bits), where
+COS[k] = round(2047 * cos(2*pi*k/1024)) and SIN[k] = round(2047 * sin(2*pi*k/1024)).
+The values lie in -2047 to 2047. The RTL holds a quarter-wave table and
+derives the other quadrants by symmetry, which gives exactly the same values.
+
+3.4 User parameters
+-------------------
+
+Each engine e holds the parameters of one user. They are constant during a
+pass and change only at a seed load or a parameter update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Width
+     - Meaning
+   * - active
+     - 1
+     - the engine holds a user in this slot
+   * - start (j0)
+     - 9 bits, unsigned
+     - symbol address of the first UW symbol, m >> 1
+   * - delay (R)
+     - 8 bits, signed
+     - symbol j lies at sample 2*j + R/16, in sixteenths of a sample; kept in
+       -32 to 47
+   * - frequency (f)
+     - 16 bits, signed
+     - phase step for each sample, in 2^-16 of a turn
+   * - phase (theta)
+     - 16 bits, unsigned
+     - phase at sample 0, theta = (-f * n_ref) mod 2^16
+   * - amplitude (a)
+     - 12 bits I and Q, signed
+     - complex amplitude at the pulse peak, in sample units
+   * - soft shift (S)
+     - 5 bits, unsigned
+     - S = max(0, bitlen(a.re^2 + a.im^2) - 8)
+
+The reference sample of a user is n_ref = 2*j0 + 32, near the centre of its UW.
+The derived fields are D = R >> 4 (whole samples, -2 to 2) and mu = R & 15.
+
+Symbol addresses are slot positions. Address j (0 to 511) belongs to samples
+2j and 2j+1 of the slot, whatever the user's delay. The burst of a user covers
+addresses j0 to j0 + 471. Addresses outside the burst hold the soft symbol 0.
+A delay update moves R but never j0, so a user's symbols keep their addresses
+from pass to pass and the lanes of all users share one address space.
+
+4. Capture and slot framing
+===========================
+
+Capture accepts one sample in each cycle in which ``smp_tvalid`` and
+``smp_tready`` are both high, and writes two samples into each 64-bit word of
+the sample buffer that is being filled (bits 23:0 hold sample 2w, bits 47:24
+sample 2w+1, bits 63:48 are 0).
+
+A slot is framed by ``smp_tlast``. A sample with ``smp_tlast`` high must be at
+position 1023, and a sample at position 1023 must carry ``smp_tlast``. Framing
+follows these rules:
+
+* A slot whose ``smp_tlast`` comes at position p below 1023 is discarded. The
+  next sample is position 0 of a new slot.
+* A sample at position 1023 without ``smp_tlast`` discards the slot. Capture
+  then drops samples until the next sample with ``smp_tlast`` (which is also
+  dropped), and the sample after it is position 0.
+* Each discarded slot increments ``FRAME_ERROR_COUNT`` and sets
+  ``IRQ_STATUS.FRAME_ERROR``. A discarded slot is not processed and gives no
+  residual and no soft symbols.
+* After ``rst_n`` the first accepted sample is position 0. If the channelizer
+  was mid-slot, the first slot is discarded by the rules above and framing is
+  regained at its ``smp_tlast``.
+
+Capture fills one of the two sample buffers while the other is processed. A
+complete slot is handed to the iteration controller, and capture continues in
+the other buffer if that buffer is free. A buffer is free once the controller
+has finished the final pass that reads it. ``smp_tready`` is low while no
+buffer is free, and while ``rst_n`` is asserted or the core is leaving reset.
+At the workload rate of one sample in five cycles a buffer is always free in
+time, so ``smp_tready`` stays high.
+
+``CONTROL.ENABLE`` is sampled at position 0 of each slot. A slot captured
+while it is 0 is accepted at the port and dropped, and is not counted as an
+error.
+
+5. Acquisition
+==============
+
+5.1 Correlation
+---------------
+
+Acquisition correlates the UW against the samples of the slot as they are
+captured. For m = 0 to 80:
+
+::
+
+    C1[m] = sum over k = 0..15  of conj(u_k) * x[m + 2k]
+    C2[m] = sum over k = 16..31 of conj(u_k) * x[m + 2k]
+    C[m]  = C1[m] + C2[m]
+    P[m]  = |C[m].re| + |C[m].im|
+
+C1 and C2 fit in 18 bits, C in 19 bits and P in 19 bits (unsigned), so no
+saturation is needed. C[-1] is
+taken as 0. Even m is the even sample phase and odd m the odd phase, and both
+phases form one list.
+
+5.2 Peak list
+-------------
+
+The threshold ``THRESHOLD.VALUE`` (19 bits) is sampled at position 0 of the
+slot. A start m (0 to 79) is a candidate when P[m] >= THRESHOLD and m is not a
+ghost. A ghost is the sum of the half-sample copies of two bursts two samples
+apart, so a middle peak that its neighbours explain is removed before the
+neighbour rule:
+
+::
+
+    G[m]    = rshift_round(9 * (C[m-1] + C[m+1]), 4)      (9/16 is the half-sample ratio 0.555)
+    ghost   = 4 * (|C[m].re - G[m].re| + |C[m].im - G[m].im|) < P[m]
+
+A candidate m is kept unless a neighbouring candidate is stronger:
+
+* m is dropped if m-1 is a candidate and P[m-1] >= P[m];
+* m is dropped if m+1 is a candidate and P[m+1] > P[m].
+
+Equal neighbours therefore keep the earlier start, and users within one sample
+of each other are seeded as one. The kept starts are ranked by P, larger
+first, and by m, smaller first, for equal P. The first ``ENGINE_COUNT`` of them
+are the users of the slot, and user r (rank r) goes to engine r.
+
+5.3 Seeds
+---------
+
+For the user at start m, with C = C[m], C1 = C1[m] and C2 = C2[m]:
+
+::
+
+    active = 1
+    j0     = m >> 1
+    R      = 16 * (m & 1)
+    a      = sat(rshift_round(C, 6), 12)
+    dd     = C2 * conj(C1)                        (exact, 37 bits)
+    sh     = max(0, bitlen(max(|dd.re|, |dd.im|)) - 14)
+    angle  = cordic_angle(dd.re >> sh, dd.im >> sh)
+    f      = rshift_round(angle, 5)
+    theta  = (-f * n_ref) mod 2^16,  n_ref = 2*j0 + 32
+    S      = max(0, bitlen(a.re^2 + a.im^2) - 8)
+    metric = P[m]
+
+An engine that receives no user is loaded with active = 0, a = (0, 0) and all
+other fields 0.
+
+``cordic_angle`` is a vectoring CORDIC of 14 iterations on integers. It returns
+the angle of (x, y) in 2^-16 of a turn as a signed 16-bit value:
+
+::
+
+    ATAN = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
+
+    z = 0
+    if x < 0:
+        x, y, z = -x, -y, 32768
+    for i in 0..13:
+        if y >= 0:
+            x, y, z = x + (y >> i), y - (x >> i), z + ATAN[i]
+        else:
+            x, y, z = x - (y >> i), y + (x >> i), z - ATAN[i]
+    angle = ((z + 32768) mod 65536) - 32768
+
+The three assignments in each line use the values from before the line.
+
+6. Estimator engine
+===================
+
+Engine e processes every sample of the slot once in each pass p (p = 1 to 4).
+All of its steps use the parameters of section 3.4. An inactive engine
+regenerates zero, writes no symbols, accumulates nothing, drives its lane as
+invalid and has its clock gated off for the pass.
+
+6.1 Regeneration
+----------------
+
+In pass 1 every engine regenerates zero. In passes 2 to 4 an active engine
+regenerates its user from the soft symbols s[j] that it wrote in the previous
+pass. Each symbol is first limited to unit size, and the limited symbols are
+placed at the even sample positions:
+
+::
+
+    b[j]      = (clip(s[j].re, -64, 64), clip(s[j].im, -64, 64))   for j = 0..511
+    z[2j]     = b[j],  z[2j+1] = 0,  z[q] = 0 for q outside 0..1023
+    SUM[n]    = sum over i = 0..7 of c[mu][i] * z[n - D + 3 - i]
+    u[n]      = sat(rshift_round(SUM[n], 4), 13)
+    phi[n]    = (theta + f * n) mod 2^16
+    (cs, sn)  = rot(phi[n])
+    w[n]      = sat(rshift_round(a * (cs, sn), 11), 12)
+    g[n]      = sat(rshift_round(u[n] * w[n], 10), 16)
+
+for n = 0 to 1023. A limited symbol of 64 and the peak coefficient of 256 give
+u = 1024, which w scales to the user's amplitude.
+
+6.2 Residual and own signal
+---------------------------
+
+The combiner forms the residual from the sum of every engine's regenerated
+sample, and each active engine adds back its own:
+
+::
+
+    F[n] = x[n] - sum over engines of g_e[n]       (exact, 19 bits)
+    r[n] = sat(F[n], 16)
+    y[n] = sat(g[n] + r[n], 16)
+
+6.3 Derotation and matched filter
+---------------------------------
+
+::
+
+    d[n]  = sat(rshift_round(y[n] * (cs, -sn), 11), 16)     (rot(phi[n]) conjugated)
+    d[q]  = 0 for q outside 0..1023
+    M[q]  = sat(rshift_round(sum over i = 0..7 of c[mu][i] * d[q + D - 3 + i], 9), 16)
+
+The matched filter is evaluated at the symbol points q = 2j and the midpoints
+q = 2j - 1 of every address j = 0 to 511. m_j = M[2j] is the symbol sample.
+
+6.4 Soft demapping
+------------------
+
+For each address j:
+
+::
+
+    v      = m_j * conj(a)                           (exact)
+    s[j]   = sat(rshift_round(v, S), 8)   if j0 <= j <= j0 + 471
+    s[j]   = (0, 0)                       otherwise
+    hat[j] = (+1 if v.re >= 0 else -1, +1 if v.im >= 0 else -1)
+
+s[j] is written to the symbol memory (bits 7:0 I, bits 15:8 Q) for the next
+pass. In the final pass it is also the soft symbol of lane e at address j.
+
+6.5 Error terms
+---------------
+
+Over the addresses of the burst (j0 <= j <= j0 + 471) the engine accumulates
+three terms in 48-bit registers, which cannot overflow:
+
+::
+
+    q_j      = m_j * conj(hat[j])
+    A       += q_j                                                  (amplitude)
+    E_t     += M[2j-1].re * (m_j.re - m_{j-1}.re)
+             + M[2j-1].im * (m_j.im - m_{j-1}.im)                   (Gardner timing)
+    E_f     += q_j.im * q_{j-1}.re - q_j.re * q_{j-1}.im            (frequency, j > j0 only)
+
+m_{j-1} = M[2j - 2] is taken whether or not j - 1 lies in the burst. The
+accumulators are cleared at the start of each pass.
+
+7. Residual combiner and array timing
+=====================================
+
+The engines form a linear systolic array from west to east. Stage 0 is next to
+the memory column and stage ``ENGINE_COUNT``-1 next to the output formatter.
+The buses are registered once in every ``combiner_stage``.
+
+* The forward bus carries, for each sample n, the index n and the running sum
+  F, which starts as x[n] at stage 0. Stage k subtracts g_k[n] as the sum
+  passes. The sum is 19 bits wide and is exact.
+* At the east end F[n] becomes r[n] = sat(F[n], 16) and enters the return bus,
+  which carries r[n] and n westwards past every stage to the residual buffer.
+* Stage k sees sample n on its forward register k cycles after stage 0, and
+  receives r[n] on its return register a fixed number of cycles after that,
+  two fewer for each stage further east. Engine k delays its own g_k[n] by
+  exactly that count before it forms y[n]. The count is computed in the RTL
+  from k and ``ENGINE_COUNT``.
+* A pass-start token travels on the forward bus ``TOKEN_LEAD`` cycles ahead of
+  sample 0, so each engine starts its regeneration in step with its own
+  forward stage. Samples 0 to 1023 then follow on consecutive cycles with no
+  gap.
+* Engine k sends its soft symbols east on lane k (valid, address, 16 bits of
+  data), one register for each stage that it passes. Engine k delays its lane
+  by 2k cycles before the first register, which equalizes the arrival of the
+  lanes at the formatter to within a few cycles.
+
+8. Iteration controller and parameter update
+============================================
+
+8.1 Slot sequence
+-----------------
+
+For each complete slot the controller loads the seeds of section 5.3 into the
+parameter table and the engines, runs passes 1 to 4 over the slot's sample
+buffer, and updates the parameters after passes 1, 2 and 3. Only the final
+pass (pass 4) writes the residual buffer and sends soft symbols to the output
+formatter. All four passes run even when no user was found, so that the
+residual of every accepted slot is delivered.
+
+8.2 Parameter update
+--------------------
+
+After pass p (p = 1, 2, 3) the controller reads the accumulators A, E_t and E_f
+of each active engine and computes, with the parameters a, R, f used in the
+pass and the register fields ``LOOP_GAIN.TIMING_SHIFT``,
+``LOOP_GAIN.FREQUENCY_SHIFT`` and ``AMPLITUDE_GAIN.VALUE`` sampled at the start
+of the slot's processing:
+
+::
+
+    P      = a.re^2 + a.im^2
+    b      = bitlen(P)
+    a'     = sat(rshift_round(A * AMPLITUDE_GAIN, 16), 12)
+    R'     = min(max(R + rshift_round(E_t, b + TIMING_SHIFT), -32), 47)
+    f'     = sat(f + rshift_round(E_f, b + FREQUENCY_SHIFT), 16)
+    theta' = (-f' * n_ref) mod 2^16
+    S'     = max(0, bitlen(a'.re^2 + a'.im^2) - 8)
+
+active and j0 do not change. Inactive engines keep their cleared parameters.
+The parameter table and the ``USER`` registers show the parameters of the
+final pass of the last processed slot (section 8.3).
+
+8.3 Published parameters
+------------------------
+
+When a slot's final pass ends, the parameters that it used, the seed metric
+and the active mask are copied into the read-only ``USER`` registers and
+``USERS``, and ``SLOT_COUNT`` increments. Reads therefore always return the
+set of one whole slot.
+
+9. Output formatter
+===================
+
+The formatter receives ``ENGINE_COUNT`` lanes. In the final pass each active
+lane delivers addresses 0 to 511 in order, exactly once each. The formatter
+keeps a deskew buffer of 8 entries for each lane and forms beat j once every
+active lane holds address j. The beat carries symbol j of every lane
+(``sym_tdata`` bits 16k+15:16k for lane k, Q above I), the active mask on
+``sym_tuser`` (zeros in the data of inactive lanes) and ``sym_tlast`` on
+j = 511. A slot with no active user gives no beats.
+
+Beats enter an 18-entry FIFO, which feeds the AXI4-Stream port. The rule
+for each beat, with the occupancy counted before the beat is written and after
+any read in the same cycle:
+
+* beat 511 (with ``sym_tlast``) is always written, and 17 entries or fewer are
+  occupied when it arrives if the FEC keeps the contract below;
+* any other beat is written when 16 entries or fewer are occupied, and is
+  dropped otherwise. Each dropped beat increments ``SYMBOL_DROP_COUNT`` and
+  sets ``IRQ_STATUS.SYMBOL_DROP``.
+
+The FEC contract: from the first beat of a final pass until the beat with
+``sym_tlast`` is accepted, ``sym_tready`` is high in at least W/2 - 16 cycles
+of every window of W consecutive cycles. Under the contract no beat is
+dropped. One entry covers the write-to-read latency and one is kept for the
+last beat, so the 16 entries of the contract are all usable for backlog.
+
+10. Slot schedule
+=================
+
+The table gives the cycle budget of one slot at 130 MHz. The figures for the
+RTL as built are recorded in section 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Budget (cycles)
+     - Notes
+   * - Acquisition tail after the slot's last sample
+     - 128 at most
+     - peak list and seeds
+   * - One pass
+     - 1,024 + latency + update
+     - one sample in every cycle
+   * - Latency, sample memory read to soft-symbol write
+     - 96 at most
+     - the mission's limit
+   * - Parameter update between passes
+     - 64 at most
+     - shared datapath in the controller
+   * - Four passes and tail
+     - 4,864 at most
+     - leaves 256 cycles of the 5,120
+
+``FIGURE slot_cycles`` of the workload run is the largest number of cycles over
+its slots from the transfer of a slot's last sample to the transfer of that
+slot's last soft-symbol beat. The limit is 5,120.
+
+11. Clocks, resets and modes
+============================
+
+11.1 Clocks
+-----------
+
+The two clocks are asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Uncertainty (setup, hold)
+     - Domain
+   * - ``clk``
+     - 130 MHz (7.692 ns)
+     - 230 ps, 50 ps
+     - everything but the AHB-Lite slave
+   * - ``hclk``
+     - 100 MHz (10 ns)
+     - 300 ps, 50 ps
+     - AHB-Lite slave and its half of the bridge
+
+11.2 Register bridge
+--------------------
+
+Configuration and status registers live in the ``clk`` domain. An AHB-Lite
+access in ``hclk`` raises a request that crosses by a two-flop synchronizer.
+The ``clk`` half performs the access and raises an acknowledge that crosses
+back, and both sides return to zero before the next access (four-phase).
+Address, write data, direction and read data are held stable while the
+handshake is active, and these held registers have no reset. Only the
+request, the acknowledge and the handshake state are reset, so an access
+caught by either reset is performed whole or dropped, never performed with
+reset values. After its reset the ``clk`` half acts on a request only once it
+has seen the request low. The ``hclk`` half keeps its acknowledge
+synchronizer running through ``ahb_hresetn`` and raises no request until the
+synchronized acknowledge reads low. The slave inserts wait states until the
+handshake completes.
+
+11.3 Resets
+-----------
+
+Each domain has its own active-low reset. ``rst_n`` is asserted
+asynchronously and released through a ``reset_synchronizer`` of two flops.
+``ahb_hresetn`` follows the AMBA convention: the fabric releases it on an
+``hclk`` edge, it is timed as an input within the AHB-Lite budget and it is
+used without a synchronizer, so a transfer in the first cycle after its
+release is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - While asserted alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 120 ns
+     - the whole ``clk`` domain and the ``clk`` half of the bridge
+     - ``smp_tready``, ``res_tvalid`` and ``sym_tvalid`` are low, and AHB-Lite
+       accesses, including one already waiting on the handshake, get an ERROR
+       response
+   * - ``ahb_hresetn``
+     - 8 ``hclk`` cycles
+     - the AHB-Lite slave and its half of the bridge
+     - the core keeps processing with its configuration, and an access in
+       flight is performed whole or dropped while the ``clk`` half returns to
+       idle
+
+The minimum of ``rst_n`` covers its own synchronizer and pipeline flush and
+lets the ``hclk`` half see the core reset through its two-flop synchronizer
+(three ``hclk`` cycles) before it ends. The minimum of ``ahb_hresetn`` covers
+the return of an acknowledge that was crossing when it began (two ``clk``
+cycles and three ``hclk`` cycles).
+
+The core reset state reaches ``hclk`` through a synchronizer, so for up to
+three ``hclk`` cycles after ``rst_n`` rises an access can still get ERROR. An
+access that starts later completes normally. After ``ahb_hresetn`` rises an
+access in the first ``hclk`` cycle is accepted and completes normally.
+
+11.4 Test modes
+---------------
+
+Three timing modes are signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 130 MHz, ``hclk`` 100 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - both 25 MHz
+   * - ``capture``
+     - 0
+     - 1
+     - both 25 MHz
+
+Test mode bypasses the reset synchronizers. Clock gates are ``sg13g2_slgcp_1``
+behind ``clock_gate``, with the test enable on ``scan_en``. Sixteen scan chains
+are stitched by location after the first global placement. Chains 0 to 14
+hold only ``clk`` flops and chain 15 holds the ``hclk`` flops. ``A_MEN`` of every
+SRAM is held low while ``scan_en`` is high, so shifting never writes a memory.
+
+12. Memories
+============
+
+Every memory is a single-port IHP macro behind a wrapper. The table gives the
+instances for ``ENGINE_COUNT`` = 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``sample_buffer[0:1]``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - received samples of the current and the next slot, two per word
+   * - ``residual_buffer[0:1]``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - final-pass residual, two 16-bit I/Q samples per word (bits 31:0
+       sample 2w, bits 63:32 sample 2w+1)
+   * - ``symbol_memory[k]``
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - the 512 soft symbols of user k
+
+The slow-corner clock-to-output is 6.45 ns for the 512x64 and 6.31 ns for the
+512x16 against a period of 7.692 ns. Each read data bit is therefore captured
+by a flop with no logic in front of it, and the buffer select follows that
+flop. The BIST port is tied off (``A_BIST_EN`` = 0), ``A_BM`` is tied high and
+``A_DLY`` is tied to 1.
+
+Each symbol memory serves one regeneration read and one demap write in every
+two cycles, on alternate cycles. The read of address j in a pass comes before
+its write, so a pass reads only the previous pass's symbols.
+
+A final pass writes its residual into a residual buffer that is free, that is,
+one whose previous contents have been sent with ``res_tlast`` or that was
+never written. If neither buffer is free when a final pass starts, that slot's
+residual is dropped whole: the pass writes no buffer, ``RESIDUAL_DROP_COUNT``
+increments and ``IRQ_STATUS.RESIDUAL_DROP`` is set. A buffer that is still
+draining is never written. Residual buffers drain in the order in which they
+were written.
+
+13. Floorplan
+=============
+
+The floorplan is given in the floorplan document. From west to east the core
+holds the west logic, the memory column, one slice for each engine and the
+output formatter. Samples in and residual out are on the west edge, soft
+symbols on the east edge, AHB-Lite, clocks, resets and scan on the north edge.
+
+14. Size and engine count
+=========================
+
+The engine count is set from the first synthesis at full size to the value in
+2 to 5 whose total cell count comes nearest 112,000.
