@@ -233,17 +233,17 @@ are byte addresses. Fields not listed read 0 and ignore writes.
    * - 0x014
      - ``THRESHOLD``
      - RW
-     - 0x00002000
+     - 0x00004000
      - [18:0] ``VALUE``: detection threshold on P[m]
    * - 0x018
      - ``LOOP_GAIN``
      - RW
-     - 0x00000A08
+     - 0x00000104
      - [4:0] ``TIMING_SHIFT``, [12:8] ``FREQUENCY_SHIFT``
    * - 0x01C
      - ``AMPLITUDE_GAIN``
      - RW
-     - 0x00000053
+     - 0x00000054
      - [15:0] ``VALUE``
    * - 0x020
      - ``SLOT_COUNT``

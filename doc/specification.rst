@@ -388,12 +388,19 @@ The threshold ``THRESHOLD.VALUE`` (19 bits) is sampled at position 0 of the
 slot. A start m (0 to 79) is a candidate when P[m] >= THRESHOLD and m is not a
 ghost. A ghost is the sum of the half-sample copies of two bursts two samples
 apart, so a middle peak that its neighbours explain is removed before the
-neighbour rule:
+neighbour rule. The half-sample ratio of the pulse is 0.555, taken as 9/16:
 
 ::
 
-    G[m]    = rshift_round(9 * (C[m-1] + C[m+1]), 4)      (9/16 is the half-sample ratio 0.555)
-    ghost   = 4 * (|C[m].re - G[m].re| + |C[m].im - G[m].im|) < P[m]
+    G[m]    = rshift_round(9 * (C[m-1] + C[m+1]), 4)
+    test[m] = 4 * (|C[m].re - G[m].re| + |C[m].im - G[m].im|) < P[m]
+    ghost   = test[m] and not (test[m-1] and P[m-1] > P[m])
+                      and not (test[m+1] and P[m+1] > P[m])
+
+test[-1] and test[80] are false. Both real peaks of two equal bursts two
+samples apart also pass the test, because each is close to 9/16 of the sum of
+its neighbours, so only the strongest start of a run of starts that pass the
+test is a ghost.
 
 A candidate m is kept unless a neighbouring candidate is stronger:
 
@@ -585,12 +592,15 @@ of the slot's processing:
     P      = a.re^2 + a.im^2
     b      = bitlen(P)
     a'     = sat(rshift_round(A * AMPLITUDE_GAIN, 16), 12)
-    R'     = min(max(R + rshift_round(E_t, b + TIMING_SHIFT), -32), 47)
-    f'     = sat(f + rshift_round(E_f, b + FREQUENCY_SHIFT), 16)
+    R'     = min(max(R - rshift_round(E_t, b + TIMING_SHIFT), -32), 47)
+    f'     = sat(f + rshift_round(E_f, max(0, b + FREQUENCY_SHIFT - 3)), 16)
     theta' = (-f' * n_ref) mod 2^16
     S'     = max(0, bitlen(a'.re^2 + a'.im^2) - 8)
 
-active and j0 do not change. Inactive engines keep their cleared parameters.
+The frequency term grows with the square of the amplitude while P measures
+it only to within a factor of two, so its shift is three bits shorter than
+the timing term's to give a loop gain of 0.5 to 1 at the reset value of
+``FREQUENCY_SHIFT``. active and j0 do not change. Inactive engines keep their cleared parameters.
 The parameter table and the ``USER`` registers show the parameters of the
 final pass of the last processed slot (section 8.3).
 
