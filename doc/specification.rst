@@ -709,7 +709,11 @@ caught by either reset is performed whole or dropped, never performed with
 reset values. After its reset the ``clk`` half acts on a request only once it
 has seen the request low. The ``hclk`` half keeps its acknowledge
 synchronizer running through ``ahb_hresetn`` and raises no request until the
-synchronized acknowledge reads low. The slave inserts wait states until the
+synchronized acknowledge reads low. For the same reason the request
+synchronizer in ``clk`` and the core reset synchronizer in ``hclk`` have no
+reset: a cleared request synchronizer would look like a request seen low and
+let a stale request through, and a cleared core reset synchronizer would give
+ERROR to the first access after ``ahb_hresetn``. The slave inserts wait states until the
 handshake completes.
 
 11.3 Resets
@@ -749,7 +753,8 @@ the return of an acknowledge that was crossing when it began (two ``clk``
 cycles and three ``hclk`` cycles).
 
 The core reset state reaches ``hclk`` through a synchronizer, so for up to
-three ``hclk`` cycles after ``rst_n`` rises an access can still get ERROR. An
+two ``clk`` cycles and three ``hclk`` cycles after ``rst_n`` rises an access
+can still get ERROR. An
 access that starts later completes normally. After ``ahb_hresetn`` rises an
 access in the first ``hclk`` cycle is accepted and completes normally.
 
