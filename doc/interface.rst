@@ -238,7 +238,7 @@ are byte addresses. Fields not listed read 0 and ignore writes.
    * - 0x018
      - ``LOOP_GAIN``
      - RW
-     - 0x00000104
+     - 0x00000304
      - [4:0] ``TIMING_SHIFT``, [12:8] ``FREQUENCY_SHIFT``
    * - 0x01C
      - ``AMPLITUDE_GAIN``

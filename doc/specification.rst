@@ -505,7 +505,9 @@ sample, and each active engine adds back its own:
     M[q]  = sat(rshift_round(sum over i = 0..7 of c[mu][i] * d[q + D - 3 + i], 9), 16)
 
 The matched filter is evaluated at the symbol points q = 2j and the midpoints
-q = 2j - 1 of every address j = 0 to 511. m_j = M[2j] is the symbol sample.
+q = 2j - 1 of every address j = 0 to 511, and at q = -2 for the timing term of
+a burst that starts at address 0. m_j = M[2j] is the symbol sample. The same
+formula holds for every q, so M[-2] is in general not zero.
 
 6.4 Soft demapping
 ------------------
@@ -589,18 +591,19 @@ of the slot's processing:
 
 ::
 
-    P      = a.re^2 + a.im^2
-    b      = bitlen(P)
+    power  = a.re^2 + a.im^2
+    b      = bitlen(power)
     a'     = sat(rshift_round(A * AMPLITUDE_GAIN, 16), 12)
     R'     = min(max(R - rshift_round(E_t, b + TIMING_SHIFT), -32), 47)
     f'     = sat(f + rshift_round(E_f, max(0, b + FREQUENCY_SHIFT - 3)), 16)
     theta' = (-f' * n_ref) mod 2^16
     S'     = max(0, bitlen(a'.re^2 + a'.im^2) - 8)
 
-The frequency term grows with the square of the amplitude while P measures
-it only to within a factor of two, so its shift is three bits shorter than
-the timing term's to give a loop gain of 0.5 to 1 at the reset value of
-``FREQUENCY_SHIFT``. active and j0 do not change. Inactive engines keep their cleared parameters.
+The frequency shift is three bits shorter than the timing shift, so that the
+register can raise the frequency loop gain up to eight times above that of
+the timing form. The reset value 3 gives a gain of 0.125 to 0.25 for each
+update, which was the most stable setting in the model's collision runs.
+active and j0 do not change. Inactive engines keep their cleared parameters.
 The parameter table and the ``USER`` registers show the parameters of the
 final pass of the last processed slot (section 8.3).
 

@@ -43,7 +43,7 @@ package conger_pkg;
   // Register reset values
   localparam logic [18:0] THRESHOLD_RESET       = 19'h04000;
   localparam logic [4:0]  TIMING_SHIFT_RESET    = 5'd4;
-  localparam logic [4:0]  FREQUENCY_SHIFT_RESET = 5'd1;
+  localparam logic [4:0]  FREQUENCY_SHIFT_RESET = 5'd3;
   localparam logic [15:0] AMPLITUDE_GAIN_RESET  = 16'd84;
 
 endpackage

@@ -1,0 +1,248 @@
+# ----------------------------------------------------------------------------
+# generate_cases.py : writes the expected-response cases in tests/cases
+# ----------------------------------------------------------------------------
+
+import argparse
+import cmath
+import os
+import sys
+
+if __package__ in (None, ""):
+    sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+
+from model.fixed import to_unsigned
+from model.registers import Settings
+from model.signal import make_burst, make_slot, random_burst, rng_for
+from model.stream import run_stream
+
+CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+NOISE_SIGMA = 40
+AMPLITUDE_RANGE = (320, 440)
+FREQUENCY_LIMIT = 10 / 65536
+
+
+# ----------------------------------------------------------------------------
+# Burst descriptions
+# ----------------------------------------------------------------------------
+
+def units(frequency):
+    return frequency / 65536
+
+
+def polar(magnitude, phase):
+    return magnitude * cmath.exp(1j * phase)
+
+
+def slot_stream(samples, last_position=1023):
+    return [(sample, position == last_position) for position, sample in enumerate(samples)]
+
+
+def build_slot(rng, bursts):
+    made = [make_burst(rng, start, units(frequency), polar(magnitude, phase))
+            for start, frequency, magnitude, phase in bursts]
+    return make_slot(rng, made, NOISE_SIGMA)
+
+
+def random_slot(rng, users):
+    bursts = [random_burst(rng, amplitude_range=AMPLITUDE_RANGE, frequency_limit=FREQUENCY_LIMIT)
+              for _ in range(users)]
+    return make_slot(rng, bursts, NOISE_SIGMA)
+
+
+# Each burst is (start sample, frequency in 2^-16 turn per sample, amplitude, phase)
+BASIC = [
+    [(20.0, 6, 400, 0.5)],
+    [(37.0, -4, 380, 2.0)],
+    [(52.5, 3, 420, -1.0)],
+]
+
+COLLISION = [
+    [(4.0, 5, 440, 0.3), (23.0, -6, 400, 2.1), (46.5, 3, 360, -2.5), (71.25, -2, 330, 1.2)],
+    [(77.0, -4, 430, -0.8), (12.5, 7, 410, 1.9), (35.0, -1, 370, 3.0), (58.75, 4, 340, -1.6)],
+    [(30.0, 2, 420, 2.6), (1.0, -7, 390, -0.4), (63.5, 6, 350, 0.9), (49.25, -3, 325, -2.2)],
+]
+
+COLLISION_2 = [
+    [(8.0, 4, 430, 0.7), (41.5, -5, 360, -1.9), (66.0, 2, 330, 2.8)],
+    [(59.0, -3, 420, -2.4), (18.5, 6, 340, 1.1), (33.0, -2, 325, 0.2)],
+    [(25.5, 1, 410, 1.5), (70.0, -6, 350, -0.6), (2.0, 5, 330, -2.9)],
+]
+
+COLLISION_5 = [
+    [(2.0, 5, 440, 0.3), (18.0, -6, 410, 2.1), (33.5, 3, 380, -2.5), (51.0, -2, 350, 1.2), (70.25, 4, 330, -1.0)],
+    [(75.0, -4, 430, -0.8), (9.5, 7, 400, 1.9), (27.0, -1, 370, 3.0), (42.75, 4, 345, -1.6), (60.0, -5, 325, 0.4)],
+    [(38.0, 2, 420, 2.6), (0.5, -7, 395, -0.4), (57.0, 6, 365, 0.9), (14.25, -3, 340, -2.2), (66.5, 1, 330, 1.7)],
+]
+
+USERS = [
+    [(6.0, 3, 430, 0.4), (27.5, -5, 400, -2.0), (48.0, 6, 360, 1.4), (69.0, -2, 330, 2.9)],
+    [(15.0, -3, 420, -0.9), (44.5, 5, 360, 2.2)],
+    [(33.0, 2, 400, 1.0)],
+    [],
+]
+
+ACQUISITION = [
+    [(40.5, 2, 440, 0.8)],
+    [(30.0, 1, 400, 1.2), (32.0, -1, 400, 1.4)],
+    [(50.0, 2, 400, -0.6), (51.0, -2, 400, -0.3)],
+]
+
+FRAMING = [
+    [(22.0, 4, 400, 1.1)],
+    [(35.0, -3, 390, -0.5)],
+    [(61.0, 2, 410, 2.4)],
+    [(9.0, -5, 380, 0.2)],
+    [(44.0, 3, 420, -2.7)],
+]
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+
+def fixed_case(seed, slots):
+    rng = rng_for(seed)
+    stream = []
+    for bursts in slots:
+        stream += slot_stream(build_slot(rng, bursts))
+    return stream
+
+
+def framing_case(seed):
+    rng = rng_for(seed)
+    good = [build_slot(rng, bursts) for bursts in FRAMING[0:1] + FRAMING[2:3] + FRAMING[4:5]]
+    short = build_slot(rng, FRAMING[1])
+    unterminated = build_slot(rng, FRAMING[3])
+    tail = random_slot(rng, 1)[:100]
+    stream = slot_stream(good[0])
+    stream += slot_stream(short[:624], last_position=623)
+    stream += slot_stream(good[1])
+    stream += [(sample, False) for sample in unterminated] + slot_stream(tail, last_position=99)
+    stream += slot_stream(good[2])
+    return stream
+
+
+def workload_case(seed):
+    rng = rng_for(seed)
+    stream = []
+    for _ in range(10):
+        stream += slot_stream(random_slot(rng, rng.randint(0, 4)))
+    return stream
+
+
+CASES = {
+    "basic": (4, lambda: fixed_case(101, BASIC)),
+    "collision": (4, lambda: fixed_case(102, COLLISION)),
+    "collision_2": (2, lambda: fixed_case(103, COLLISION_2)),
+    "collision_5": (5, lambda: fixed_case(104, COLLISION_5)),
+    "users": (4, lambda: fixed_case(105, USERS)),
+    "acquisition": (4, lambda: fixed_case(106, ACQUISITION)),
+    "framing": (4, lambda: framing_case(107)),
+    "workload": (4, lambda: workload_case(112)),
+}
+
+# Users each slot must seed, checked on every run
+EXPECTED_USERS = {
+    "basic": [1, 1, 1],
+    "collision": [4, 4, 4],
+    "collision_2": [2, 2, 2],
+    "collision_5": [5, 5, 5],
+    "users": [4, 2, 1, 0],
+    "acquisition": [1, 2, 1],
+    "framing": [1, 1, 1],
+}
+
+
+# ----------------------------------------------------------------------------
+# File formats
+# ----------------------------------------------------------------------------
+
+def input_lines(stream):
+    return ["%07x" % ((last << 24) | to_unsigned(sample[1], 12) << 12 | to_unsigned(sample[0], 12))
+            for sample, last in stream]
+
+
+def residual_lines(result):
+    return ["%08x" % (to_unsigned(value[1], 16) << 16 | to_unsigned(value[0], 16))
+            for slot in result.slots for value in slot.residual]
+
+
+def symbol_lines(result, engine_count):
+    user_digits = (engine_count + 3) // 4
+    data_digits = 4 * engine_count
+    lines = []
+    for slot in result.slots:
+        for mask, data in slot.beats:
+            lines.append("%0*x%0*x" % (user_digits, mask, data_digits, data))
+    return lines
+
+
+def user_lines(result):
+    return ["%08x" % word for slot in result.slots for word in slot.words]
+
+
+def count_lines(stream, result):
+    residual_beats = sum(len(slot.residual) for slot in result.slots)
+    symbol_beats = sum(len(slot.beats) for slot in result.slots)
+    return ["%08x" % value for value in (len(stream), residual_beats, symbol_beats, len(result.slots))]
+
+
+def write_lines(path, lines):
+    with open(path, "w", newline="\n") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def read_stream(path):
+    stream = []
+    with open(path) as handle:
+        for line in handle:
+            value = int(line, 16)
+            sample = (value & 0xFFF, value >> 12 & 0xFFF)
+            sample = tuple(v - 4096 if v & 0x800 else v for v in sample)
+            stream.append((sample, bool(value >> 24 & 1)))
+    return stream
+
+
+def read_engine_count(directory):
+    with open(os.path.join(directory, "engine_count")) as handle:
+        return int(handle.read().split()[0])
+
+
+# ----------------------------------------------------------------------------
+# Generation
+# ----------------------------------------------------------------------------
+
+def generate(name, directory):
+    engine_count, build = CASES[name]
+    stream = build()
+    result = run_stream(stream, Settings(), engine_count)
+
+    expected = EXPECTED_USERS.get(name)
+    seeded = [bin(slot.mask).count("1") for slot in result.slots]
+    if expected is not None and seeded != expected:
+        raise SystemExit("case %s seeds %s users, expected %s" % (name, seeded, expected))
+
+    os.makedirs(directory, exist_ok=True)
+    write_lines(os.path.join(directory, "engine_count"), [str(engine_count)])
+    write_lines(os.path.join(directory, "input.hex"), input_lines(stream))
+    write_lines(os.path.join(directory, "residual.hex"), residual_lines(result))
+    write_lines(os.path.join(directory, "symbols.hex"), symbol_lines(result, engine_count))
+    write_lines(os.path.join(directory, "users.hex"), user_lines(result))
+    write_lines(os.path.join(directory, "counts.hex"), count_lines(stream, result))
+    return result, seeded
+
+
+def main(arguments=None):
+    parser = argparse.ArgumentParser(description="Write the expected-response cases.")
+    parser.add_argument("--output", default=CASES_DIRECTORY, help="folder that receives one folder per case")
+    parser.add_argument("cases", nargs="*", help="cases to write (default all)")
+    options = parser.parse_args(arguments)
+    for name in options.cases or list(CASES):
+        if name not in CASES:
+            raise SystemExit("unknown case %s" % name)
+        result, seeded = generate(name, os.path.join(options.output, name))
+        print("%-12s slots %2d  users %s  frame errors %d" % (name, len(result.slots), seeded, len(result.frame_errors)))
+
+
+if __name__ == "__main__":
+    main()
