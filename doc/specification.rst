@@ -350,15 +350,17 @@ follows these rules:
 
 Capture fills one of the two sample buffers while the other is processed. A
 complete slot is handed to the iteration controller, and capture continues in
-the other buffer if that buffer is free. A buffer is free once the controller
+the lowest-numbered free buffer. A buffer is free once the controller
 has finished the final pass that reads it. ``smp_tready`` is low while no
 buffer is free, and while ``rst_n`` is asserted or the core is leaving reset.
 At the workload rate of one sample in five cycles a buffer is always free in
 time, so ``smp_tready`` stays high.
 
-``CONTROL.ENABLE`` is sampled at position 0 of each slot. A slot captured
-while it is 0 is accepted at the port and dropped, and is not counted as an
-error.
+``CONTROL.ENABLE`` and ``THRESHOLD`` are sampled in the cycle in which the
+sample at position 0 is transferred. A slot captured while ``ENABLE`` is 0 is
+accepted at the port and dropped, and the drop is not counted as an error.
+Framing errors in such a slot are counted as in any other slot. A slot
+boundary needs a free buffer even while ``ENABLE`` is 0.
 
 5. Acquisition
 ==============
