@@ -8,6 +8,7 @@ module acquisition
   parameter int ENGINE_COUNT = 4
 ) (
   input  logic                                    clk,
+  input  logic                                    scan_en,
   input  logic                                    rst_n,
   input  logic [18:0]                             threshold,
 
@@ -112,6 +113,7 @@ module acquisition
 
   unique_word_correlator u_unique_word_correlator (
     .clk                (clk),
+    .scan_en            (scan_en),
     .rst_n              (rst_n),
     .clear              (clear),
     .enable             (state == STATE_SEARCH),
@@ -205,20 +207,33 @@ module acquisition
   // Seeding ends at most about 600 cycles after sample 144, and sample 1023
   // comes at least 879 cycles after it, so the seeds are always ready when
   // slot_complete arrives and go out in the next cycle
+  logic seed_clk;
+
+  clock_gate u_seed_clock_gate (
+    .clk         (clk),
+    .enable      (slot_complete),
+    .test_enable (scan_en),
+    .gated_clk   (seed_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seeds_valid     <= 1'b0;
+      seeds_valid <= 1'b0;
+    end else begin
+      seeds_valid <= slot_complete;
+    end
+  end
+
+  always_ff @(posedge seed_clk or negedge rst_n) begin
+    if (!rst_n) begin
       seed_parameters <= '0;
       seed_metrics    <= '0;
     end else begin
-      seeds_valid <= slot_complete;
-      if (slot_complete) begin
-        for (int r = 0; r < ENGINE_COUNT; r++) begin
-          seed_parameters[r * PARAMETER_WIDTH +: PARAMETER_WIDTH] <=
-            entry_valid[r] ? entry_payload[r * PARAMETER_WIDTH +: PARAMETER_WIDTH] : '0;
-          seed_metrics[r * METRIC_WIDTH +: METRIC_WIDTH] <=
-            entry_valid[r] ? entry_metric[r * METRIC_WIDTH +: METRIC_WIDTH] : '0;
-        end
+      for (int r = 0; r < ENGINE_COUNT; r++) begin
+        seed_parameters[r * PARAMETER_WIDTH +: PARAMETER_WIDTH] <=
+          entry_valid[r] ? entry_payload[r * PARAMETER_WIDTH +: PARAMETER_WIDTH] : '0;
+        seed_metrics[r * METRIC_WIDTH +: METRIC_WIDTH] <=
+          entry_valid[r] ? entry_metric[r * METRIC_WIDTH +: METRIC_WIDTH] : '0;
       end
     end
   end

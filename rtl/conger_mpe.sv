@@ -222,6 +222,7 @@ module conger_mpe
   ) u_acquisition (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .threshold       (threshold),
     .sample_valid    (sample_valid),
     .sample_position (sample_position),

@@ -6,6 +6,7 @@ module unique_word_correlator
   import conger_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        clear,
   input  logic        enable,
@@ -65,23 +66,36 @@ module unique_word_correlator
   assign sample_im = sample_data[23:12];
   assign in_window = sample_position <= LAST_SAMPLE_POSITION;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic line_clk;
+
+  clock_gate u_line_clock_gate (
+    .clk         (clk),
+    .enable      (sample_valid & in_window),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < TAPS; i++) begin
         line_sum[i]        <= '0;
         line_difference[i] <= '0;
       end
+    end else begin
+      line_sum[0]        <= 13'(sample_re) + 13'(sample_im);
+      line_difference[0] <= 12'((13'(sample_im) - 13'(sample_re)) >>> 1);
+      for (int i = 1; i < TAPS; i++) begin
+        line_sum[i]        <= line_sum[i - 1];
+        line_difference[i] <= line_difference[i - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       line_valid <= 1'b0;
       line_start <= '0;
     end else begin
-      if (sample_valid & in_window) begin
-        line_sum[0]        <= 13'(sample_re) + 13'(sample_im);
-        line_difference[0] <= 12'((13'(sample_im) - 13'(sample_re)) >>> 1);
-        for (int i = 1; i < TAPS; i++) begin
-          line_sum[i]        <= line_sum[i - 1];
-          line_difference[i] <= line_difference[i - 1];
-        end
-      end
       line_valid <= sample_valid & in_window & enable & ~clear
                     & (sample_position >= FIRST_RESULT_POSITION);
       line_start <= 7'(sample_position - FIRST_RESULT_POSITION);
