@@ -1,0 +1,405 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst : testbench runs and their results
+.. ----------------------------------------------------------------------------
+
+============================
+Conger-MPE verification plan
+============================
+
+1. Testbench
+============
+
+The self-checking testbench ``conger_mpe_tb`` (``tb/conger_mpe_tb.sv``) drives
+Conger-MPE at its ports only, with ``ENGINE_COUNT`` at its default of 2, and
+compares every output with the expected-response cases that the reference
+model writes into ``tests/cases``. It was written from the specification and
+the interface document, not from the RTL. It overrides no parameter, reaches
+into no instance and writes no file.
+
+A run is selected by a plusarg and ends with the line ``BENCH PASS`` or
+``BENCH FAIL``. A failing run prints its first mismatch with the slot, beat
+and lane, the expected and the seen value and the time, and stops 300 ``clk``
+cycles later. A watchdog fails every run that outlasts its cycle budget. The
+plusargs are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Meaning
+   * - ``+test=NAME``
+     - ``basic``
+     - the run of section 4
+   * - ``+period_ns=P``
+     - 7.692
+     - ``clk`` period in ns
+   * - ``+seed=N``
+     - 1
+     - seed of the random gaps and ready patterns
+   * - ``+cases=DIR``
+     - ``tests/cases``
+     - folder of the expected-response cases
+
+1.1 Clocks and resets
+---------------------
+
+``hclk`` runs at 10 ns and starts 3.217 ns into the run, so its edges walk
+across the ``clk`` period. Every run starts with both resets asserted.
+``rst_n`` is asserted and released between clock edges, and ``ahb_hresetn``
+0.5 ns after an ``hclk`` edge. Reset pulses have the minimum lengths of the
+specification, section 11.3: 16 ``clk`` cycles and 120 ns for ``rst_n`` (123.1
+ns at 130 MHz) and eight ``hclk`` cycles for ``ahb_hresetn``.
+
+2. Stimulus
+===========
+
+The bench drives the ports with the components below. The source and the
+master are each one process, which works through the sends and register
+accesses that a run posts, in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Component
+     - Behaviour
+   * - Sample source
+     - Sends one slot of a case or the whole input stream of a case. After
+       each transfer it leaves a gap of N cycles, fixed or random up to N
+       (N = 0 offers a sample in every cycle, N = 4 is the workload rate of
+       one sample in five cycles). ``smp_tvalid`` and the payload are held
+       until ``smp_tready``.
+   * - Residual sink
+     - ``res_tready`` always high, high in a random 60 or 80% of cycles, or
+       held low.
+   * - Soft-symbol sink
+     - ``sym_tready`` in one of the patterns of section 2.1, chosen for each
+       slot.
+   * - AHB-Lite master
+     - Single and pipelined transfers, NONSEQ, SEQ, BUSY and IDLE, any
+       ``ahb_hsize``. It drives at the falling edge of ``hclk``, which is the
+       5.0 ns input budget, and samples at the rising edge. It holds the next
+       address phase through wait states, cancels it in the second ERROR
+       cycle and abandons a transfer when ``ahb_hresetn`` is asserted.
+       Between transfers it drives IDLE with ``ahb_hsel`` high and a changing
+       address, and outside write data phases ``ahb_hwdata`` carries junk.
+
+2.1 Soft-symbol ready patterns
+------------------------------
+
+The FEC contract of the specification, section 9, bounds the deficit W/2
+minus the ready cycles over any window of W cycles at 16. The patterns are
+counted from the cycle before the first ``sym_tvalid`` of a slot, which is
+no later than the cycle in which the first beat enters the FIFO, and
+``sym_tready`` is low before it. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - ``sym_tready``
+     - Largest deficit
+   * - always
+     - high
+     - 0
+   * - random
+     - high in 70% of cycles, and forced high once the deficit over a window
+       that ends in the current cycle reaches 12
+     - 12
+   * - blocks of 32
+     - low for 32 cycles, then high for 32, repeated until ``sym_tlast``
+     - 16, the contract's limit
+   * - alternate
+     - low for 32 cycles, then high in every second cycle
+     - 16, the contract's limit
+   * - blocks of 40
+     - low for 40 cycles, then high for 40, repeated
+     - 20, beyond the contract
+   * - blocked
+     - low for 1,400 cycles, longer than the final pass
+     - about 700, far beyond the contract
+
+3. Checks
+=========
+
+3.1 Scoreboards
+---------------
+
+The bench applies the framing rules of the specification, section 4, to the
+samples that the block accepts. It therefore knows which slots the block must
+process, in which order, and how many framing errors it must count. Asserting
+``rst_n`` restarts framing and drops every expectation in flight. The
+scoreboards are the following:
+
+* Residual. Every beat is compared with the case in both lanes, and
+  ``res_tlast`` must be set on beat 1023 only. A slot whose residual the run
+  expects to be dropped is skipped.
+* Soft symbols. Every beat is compared in ``sym_tuser``, every lane of
+  ``sym_tdata`` and ``sym_tlast``. Under a pattern beyond the contract the
+  delivered beats must be expected beats of the slot in their order, and the
+  last must be beat 511 with ``sym_tlast``. Under the blocked pattern they
+  must be beats 0 to 16 and 511, as the FIFO's write rule gives.
+* Published parameters. The bench reads ``SLOT_COUNT`` every 32 ``hclk``
+  cycles. After each increment it reads ``USERS`` and every ``USER``
+  register and compares them with the case. ``SLOT_COUNT`` must step by one
+  and must not move during the read-out.
+* End of run. ``STATUS`` must read 0 once the last expected output is out,
+  so a slot that should have been discarded shows up as ``BUSY``.
+  ``SLOT_COUNT``, ``FRAME_ERROR_COUNT``, ``SYMBOL_DROP_COUNT``,
+  ``RESIDUAL_DROP_COUNT`` and ``IRQ_STATUS`` must equal the bench's counts,
+  and ``irq`` must follow ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+
+3.2 Protocol checks
+-------------------
+
+The checks below run in every cycle of every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Rule
+   * - ``res``, ``sym``
+     - TVALID stays high, and TDATA, TUSER and TLAST stay stable, until the
+       transfer
+   * - ``smp``, ``res``, ``sym``
+     - ``smp_tready``, ``res_tvalid`` and ``sym_tvalid`` are low while
+       ``rst_n`` is asserted
+   * - all outputs
+     - no unknown value on ``smp_tready``, ``res_tvalid``, ``sym_tvalid``,
+       ``ahb_hreadyout``, ``ahb_hresp`` and ``irq`` out of reset, nor in the
+       payload of a valid beat (four-state simulation only)
+   * - AHB-Lite
+     - ERROR takes two cycles, ``ahb_hresp`` high with ``ahb_hreadyout`` low
+       and then both high, and ``ahb_hresp`` is never high otherwise
+   * - AHB-Lite
+     - IDLE and BUSY transfers get a zero-wait OKAY
+   * - AHB-Lite
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` low while ``ahb_hresetn``
+       is asserted
+   * - AHB-Lite
+     - no transfer waits 1,000 cycles
+
+4. Runs
+=======
+
+The bench has twelve runs. The design review's findings DR-1 to DR-7 and the
+second reading's cases SR-1 to SR-6 are covered as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 40 12
+
+   * - Run
+     - Case and stimulus
+     - Checks
+     - Covers
+   * - ``basic``
+     - ``basic``, 3 slots, a sample in every cycle, random ready on both
+       sinks
+     - ``ID``, ``CONTROL`` and ``THRESHOLD`` read back, ``THRESHOLD`` written
+       through its mask; capture waits for a free sample buffer; all outputs
+       and the published sets
+     - normal operation
+   * - ``collision``
+     - ``collision``, 3 slots of four users at different starts, delays,
+       phases and frequencies; random gaps up to 4, random ready
+     - every lane of every beat, the published sets
+     - DR-1, SR-1
+   * - ``users``
+     - ``users``, slots of 4, 2, 1 and 0 users back to back at the workload
+       rate, random ready
+     - residual, soft symbols and ``sym_tuser`` of every slot, ``USERS``, no
+       beats for the slot without users
+     - DR-2
+   * - ``acquisition``
+     - ``acquisition``: one burst at a half-sample start, two bursts two
+       samples apart, two bursts one sample apart
+     - one, two and one users seeded, the full published sets and all outputs
+     - DR-5, SR-2
+   * - ``workload``
+     - ``workload``, 10 slots with 0 to 4 users, one sample in five cycles
+       back to back, both sinks always ready
+     - all outputs; ``smp_tready`` never low; ``FIGURE slot_cycles``, the
+       largest number of cycles from a slot's last sample to its last
+       soft-symbol beat, at most 5,120; the activity for power
+     - throughput, SR-1
+   * - ``fec_stall``
+     - ``collision`` slot 0 four times under the patterns blocks of 32,
+       alternate, blocks of 40 and blocked
+     - no drop and ``SYMBOL_DROP_COUNT`` 0 after the first two slots; then
+       drops counted in ``SYMBOL_DROP_COUNT``, flagged in ``IRQ_STATUS`` and
+       ``sym_tlast`` still delivered
+     - DR-3, SR-4
+   * - ``residual_stall``
+     - ``workload`` slots 0 to 3 at the workload rate, ``res_tready`` low
+       until the third slot is published
+     - no residual beat while held; the third slot's residual dropped whole,
+       ``RESIDUAL_DROP_COUNT`` 1, ``IRQ_STATUS.RESIDUAL_DROP``,
+       ``STATUS.RESIDUAL_PENDING``; slots 0, 1 and 3 drain in order
+     - SR-5
+   * - ``framing``
+     - ``framing``: ``smp_tlast`` at position 623, a slot without
+       ``smp_tlast`` at 1023 followed by 100 samples, good slots between
+     - outputs of the three good slots only, ``FRAME_ERROR_COUNT`` 2,
+       ``IRQ_STATUS.FRAME_ERROR``, framing regained
+     - SR-3
+   * - ``core_reset``
+     - ``basic``; ``rst_n`` at its minimum while slot 0 sends its outputs and
+       slot 1 is half captured; an access in the first ``hclk`` cycle after
+       the release; ``rst_n`` swept over a register write or read in steps of
+       0.75 ``clk`` periods; a slot after each
+     - outputs low in reset; the cut slot ends in a framing error; the first
+       access gets ERROR and is not performed, or OKAY and is performed; an
+       access that starts two ``clk`` and three ``hclk`` cycles after the
+       release completes normally; after each sweep point every register
+       holds its reset value, a read answered with OKAY returns the value
+       from before the reset, and the next access completes
+     - DR-6, SR-3
+   * - ``bus_reset``
+     - ``basic``, 3 slots at the workload rate; ``ahb_hresetn`` for eight
+       ``hclk`` cycles in mid-traffic and from each ``hclk`` edge of a
+       register write or read
+     - all outputs still match; a write in the first ``hclk`` cycle after the
+       release reads back; a caught write is performed whole or not at all; a
+       read in the first cycle after the release returns ``ID``, not stale
+       data; no other register changes
+     - DR-6, DR-7, SR-6
+   * - ``both_resets``
+     - ``basic``; both resets from the power-up state at exactly their
+       minimum, then together, ``rst_n`` first, ``ahb_hresetn`` first, and
+       both over a write and over a read crossing the bridge, in mid-traffic
+     - the whole register map at its reset values; after each overlap the
+       configuration at its reset values and the next access completes; the
+       cut slot ends in a framing error; a normal slot afterwards
+     - resets together
+   * - ``registers``
+     - ``basic``, slot 0 and a short slot
+     - reset values, field masks, read-only and unmapped writes ignored,
+       unmapped reads 0, sub-word reads, sub-word writes get ERROR and are
+       not performed, ERROR with a cancelled transfer behind it, IDLE, BUSY
+       and unselected transfers zero-wait, a read right after a write, a
+       disabled slot dropped without an error, ``IRQ_STATUS`` set and W1C,
+       ``irq`` with ``IRQ_ENABLE``, ``STATUS.PASS`` 1 to 4 with ``BUSY``,
+       ``RESIDUAL_PENDING`` and ``SYMBOLS_PENDING``, the counters
+     - register map
+
+The cases ``collision_4`` and ``collision_5``, the same collision at
+``ENGINE_COUNT`` 4 and 5, which DR-1 also asks for, need the design built at
+those counts and are not runs of this bench.
+
+5. Results
+==========
+
+The runs were measured on the RTL of this checkout in Verilator, as the
+sign-off command builds and runs them, and in the team's four-state
+simulator, both with the kit's cell and SRAM models, with four engines
+before the engine count was set. At two engines every run passes again in
+the sign-off command's bench check. The table gives the wall time of each
+run at four engines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verilator (s)
+     - Four-state (s)
+     - Result
+   * - ``basic``
+     - 0.08
+     - 0.49
+     - pass
+   * - ``collision``
+     - 0.11
+     - 0.43
+     - pass
+   * - ``users``
+     - 0.13
+     - 0.41
+     - pass
+   * - ``acquisition``
+     - 0.09
+     - 0.27
+     - pass
+   * - ``workload``
+     - 0.31
+     - 0.68
+     - pass
+   * - ``fec_stall``
+     - 0.15
+     - 0.47
+     - pass
+   * - ``residual_stall``
+     - 0.15
+     - 0.44
+     - pass
+   * - ``framing``
+     - 0.08
+     - 0.36
+     - pass
+   * - ``core_reset``
+     - 0.16
+     - 0.62
+     - pass
+   * - ``bus_reset``
+     - 0.11
+     - 0.34
+     - pass
+   * - ``both_resets``
+     - 0.10
+     - 0.47
+     - pass
+   * - ``registers``
+     - 0.06
+     - 0.33
+     - pass
+
+The twelve runs take about 1.5 s together in Verilator, and the sign-off
+command measured 2.1 s, against a limit of 40 s. Building the bench with the
+RTL takes about 40 s on eight jobs. The runs report the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Figure
+     - Value
+   * - ``workload``
+     - ``FIGURE slot_cycles``
+     - 4,396 cycles at two engines (limit 5,120)
+   * - ``fec_stall``
+     - beats dropped under blocks of 32, alternate, blocks of 40, blocked
+     - 0, 0, 39, 494
+   * - ``fec_stall``
+     - cycles with ``sym_tvalid`` high and ``sym_tready`` low, same order
+     - 496, 542, 507, 1,399
+   * - ``core_reset``
+     - write in the first ``hclk`` cycle after ``rst_n``
+     - ERROR, not performed
+   * - ``core_reset``
+     - ``rst_n`` sweep over a register access of 90 ns
+     - 21 points, 12 OKAY, 9 ERROR
+   * - ``bus_reset``
+     - ``ahb_hresetn`` sweep over a 10-edge access
+     - 13 points, 9 writes (7 performed, 2 dropped) and 4 reads
+
+5.1 Failures and gaps
+---------------------
+
+No run fails on the RTL from the reset state of the simulators, at seeds 1
+to 6 and at ``clk`` periods of 5.0, 7.692 and 12.5 ns (measured with four
+engines, before the engine count was set to 2).
+
+The runs were also made from a random start state of the design
+(``make random-start``: Verilator with every flop and memory at a random
+value, three seeds for each run). The first attempt failed: the RTL's own
+assertions ``forward_alignment`` and ``residual_alignment`` of the engine and
+``seeds_ready`` of the acquisition fired at the first ``clk`` edge, because
+the resets had been low from time 0 and so never fell, and the flops kept
+their random state until that edge. The assertions are now disabled while
+the core is in reset, and the bench now lowers both resets 0.1 ns after time
+0, as a power-on reset does. All 36 runs then pass at two engines.
+
+This bench does not run the design at ``ENGINE_COUNT`` 4 and 5, nor the
+gate-level runs, code coverage and mutants, which the sign-off command runs
+from it.
