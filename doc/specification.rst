@@ -798,7 +798,7 @@ SRAM is held low while ``scan_en`` is high, so shifting never writes a memory.
 ============
 
 Every memory is a single-port IHP macro behind a wrapper. The table gives the
-instances for ``ENGINE_COUNT`` = 4.
+instances, six at ``ENGINE_COUNT`` = 2.
 
 .. list-table::
    :header-rows: 1
@@ -847,4 +847,39 @@ symbols on the east edge, AHB-Lite, clocks, resets and scan on the north edge.
 =========================
 
 The engine count is set from the first synthesis at full size to the value in
-2 to 5 whose total cell count comes nearest 112,000.
+2 to 5 whose total cell count comes nearest 112,000. The table gives the
+trial synthesis of the whole block at each count, with every register kept
+under its own name, at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ENGINE_COUNT``
+     - Cells
+     - Registers
+     - Standard-cell area
+   * - 2
+     - 102,911
+     - 12,251
+     - 1.45 mm2
+   * - 3
+     - 141,336
+     - 16,008
+     - 1.97 mm2
+   * - 4
+     - 179,149
+     - 19,930
+     - 2.49 mm2
+   * - 5
+     - 219,062
+     - 23,820
+     - 3.01 mm2
+
+One engine with its combiner stage comes to about 38,800 cells and
+0.58 mm2 with scan flops, against the plan's estimate of 24,000 cells, and
+acquisition to about 18,000 cells against 9,000. The engine's area is close
+to the plan's, but its mean cell is smaller (12.7 um2 against 17.5 um2). The
+count nearest 112,000 is therefore 2, and ``ENGINE_COUNT`` is 2. The block
+then holds six SRAMs: four 512x64 and two 512x16. After the correlator line
+and the seed registers were put behind clock gates, the block synthesizes to
+99,186 cells.

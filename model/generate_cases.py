@@ -130,24 +130,28 @@ def workload_case(seed):
     return stream
 
 
+# The block's engine count; collision_4 and collision_5 serve the runs at
+# other engine counts.
+ENGINE_COUNT = 2
+
 CASES = {
-    "basic": (4, lambda: fixed_case(101, BASIC)),
-    "collision": (4, lambda: fixed_case(102, COLLISION)),
-    "collision_2": (2, lambda: fixed_case(103, COLLISION_2)),
+    "basic": (ENGINE_COUNT, lambda: fixed_case(101, BASIC)),
+    "collision": (ENGINE_COUNT, lambda: fixed_case(103, COLLISION_2)),
+    "collision_4": (4, lambda: fixed_case(102, COLLISION)),
     "collision_5": (5, lambda: fixed_case(104, COLLISION_5)),
-    "users": (4, lambda: fixed_case(105, USERS)),
-    "acquisition": (4, lambda: fixed_case(106, ACQUISITION)),
-    "framing": (4, lambda: framing_case(107)),
-    "workload": (4, lambda: workload_case(112)),
+    "users": (ENGINE_COUNT, lambda: fixed_case(105, USERS)),
+    "acquisition": (ENGINE_COUNT, lambda: fixed_case(106, ACQUISITION)),
+    "framing": (ENGINE_COUNT, lambda: framing_case(107)),
+    "workload": (ENGINE_COUNT, lambda: workload_case(112)),
 }
 
 # Users each slot must seed, checked on every run
 EXPECTED_USERS = {
     "basic": [1, 1, 1],
-    "collision": [4, 4, 4],
-    "collision_2": [2, 2, 2],
+    "collision": [2, 2, 2],
+    "collision_4": [4, 4, 4],
     "collision_5": [5, 5, 5],
-    "users": [4, 2, 1, 0],
+    "users": [2, 2, 1, 0],
     "acquisition": [1, 2, 1],
     "framing": [1, 1, 1],
 }

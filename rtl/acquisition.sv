@@ -242,6 +242,6 @@ module acquisition
     assign seed_active[r] = seed_parameters[r * PARAMETER_WIDTH + ACTIVE_BIT];
   end
 
-  seeds_ready : assert property (@(posedge clk) slot_complete |-> state == STATE_READY);
+  seeds_ready : assert property (@(posedge clk) disable iff (!rst_n) slot_complete |-> state == STATE_READY);
 
 endmodule

@@ -5,7 +5,7 @@
 module conger_mpe
   import conger_pkg::*;
 #(
-  parameter int ENGINE_COUNT = 4
+  parameter int ENGINE_COUNT = 2
 ) (
   // clocks and core reset
   input  logic                        clk,

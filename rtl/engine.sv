@@ -496,11 +496,11 @@ module engine
   // Alignment checks
   // ==========================================================================
   always @(posedge clk) begin
-    if (active && pass_cycle >= 11'(FORWARD_FIRST) && pass_cycle < 11'(FORWARD_FIRST + SLOT_SAMPLES)) begin
+    if (rst_n && active && pass_cycle >= 11'(FORWARD_FIRST) && pass_cycle < 11'(FORWARD_FIRST + SLOT_SAMPLES)) begin
       forward_alignment : assert (forward_valid && forward_index == 10'(pass_cycle - 11'(FORWARD_FIRST)))
         else $error("engine %0d: sample %0d on the forward bus where g[%0d] is", INDEX, forward_index, pass_cycle - 11'(FORWARD_FIRST));
     end
-    if (active && residual_window) begin
+    if (rst_n && active && residual_window) begin
       residual_alignment : assert (return_valid && return_index == 10'(pass_cycle - 11'(RESIDUAL_FIRST)))
         else $error("engine %0d: residual %0d on the return bus where g[%0d] is", INDEX, return_index, pass_cycle - 11'(RESIDUAL_FIRST));
     end
