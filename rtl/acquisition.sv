@@ -204,7 +204,7 @@ module acquisition
   // Published seeds
   // --------------------------------------------------------------------------
 
-  // Seeding ends at most about 600 cycles after sample 144, and sample 1023
+  // Seeding ends at most about 650 cycles after sample 144, and sample 1023
   // comes at least 879 cycles after it, so the seeds are always ready when
   // slot_complete arrives and go out in the next cycle
   logic seed_clk;

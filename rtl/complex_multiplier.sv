@@ -23,7 +23,12 @@ module complex_multiplier #(
   localparam int PRODUCT_WIDTH = LEFT_WIDTH + RIGHT_WIDTH;
   localparam int SUM_WIDTH     = PRODUCT_WIDTH + 1;
   localparam int ROUNDED_WIDTH = SUM_WIDTH - SHIFT;
-  localparam logic signed [SUM_WIDTH-1:0] HALF = SUM_WIDTH'(1) << (SHIFT - 1);
+
+  // The rounding constant enters the one product of each sum that is added,
+  // so that the second stage is a plain two-term sum
+  localparam logic signed [PRODUCT_WIDTH-1:0] HALF    = PRODUCT_WIDTH'(1) << (SHIFT - 1);
+  localparam logic signed [PRODUCT_WIDTH-1:0] HALF_IQ = CONJUGATE ? '0 : HALF;
+  localparam logic signed [PRODUCT_WIDTH-1:0] HALF_QI = CONJUGATE ? HALF : '0;
 
   logic signed [PRODUCT_WIDTH-1:0] product_ii;
   logic signed [PRODUCT_WIDTH-1:0] product_qq;
@@ -44,14 +49,14 @@ module complex_multiplier #(
       product_iq <= '0;
       product_qi <= '0;
     end else begin
-      product_ii <= left_i * right_i;
+      product_ii <= left_i * right_i + HALF;
       product_qq <= left_q * right_q;
-      product_iq <= left_i * right_q;
-      product_qi <= left_q * right_i;
+      product_iq <= left_i * right_q + HALF_IQ;
+      product_qi <= left_q * right_i + HALF_QI;
     end
   end
 
-  // Sum, round half up and saturate
+  // Sum, shift and saturate
   if (CONJUGATE) begin : gen_conjugate
     assign sum_i = SUM_WIDTH'(product_ii) + SUM_WIDTH'(product_qq);
     assign sum_q = SUM_WIDTH'(product_qi) - SUM_WIDTH'(product_iq);
@@ -60,8 +65,8 @@ module complex_multiplier #(
     assign sum_q = SUM_WIDTH'(product_iq) + SUM_WIDTH'(product_qi);
   end
 
-  assign rounded_i = ROUNDED_WIDTH'((sum_i + HALF) >>> SHIFT);
-  assign rounded_q = ROUNDED_WIDTH'((sum_q + HALF) >>> SHIFT);
+  assign rounded_i = ROUNDED_WIDTH'(sum_i >>> SHIFT);
+  assign rounded_q = ROUNDED_WIDTH'(sum_q >>> SHIFT);
 
   saturation #(
     .INPUT_WIDTH  (ROUNDED_WIDTH),

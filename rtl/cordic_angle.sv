@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// cordic_angle.sv : vectoring CORDIC angle, one iteration per cycle
+// cordic_angle.sv : vectoring CORDIC angle, one iteration in two cycles
 // ----------------------------------------------------------------------------
 
 module cordic_angle (
@@ -44,38 +44,52 @@ module cordic_angle (
   logic        [15:0]      z;
   logic        [3:0]       iteration;
   logic                    running;
+  logic                    adding;
 
   // --------------------------------------------------------------------------
   // Iteration
   // --------------------------------------------------------------------------
 
+  // Each iteration takes two cycles. The first registers the shifted
+  // operands and the arctangent, complemented where they are subtracted, and
+  // the second adds them with the subtraction's carry.
   logic signed [WIDTH-1:0] start_x;
   logic signed [WIDTH-1:0] start_y;
   logic signed [WIDTH-1:0] shifted_x;
   logic signed [WIDTH-1:0] shifted_y;
-  logic                    upper;
+  logic                    lower;
+  logic signed [WIDTH-1:0] step_x;
+  logic signed [WIDTH-1:0] step_y;
+  logic        [15:0]      step_z;
+  logic                    step_lower;
 
   assign start_x   = WIDTH'(signed'(vector_x));
   assign start_y   = WIDTH'(signed'(vector_y));
   assign shifted_x = x >>> iteration;
   assign shifted_y = y >>> iteration;
-  assign upper     = ~y[WIDTH-1];
+  assign lower     = y[WIDTH-1];
 
   // The angle wraps modulo 2^16, which is its signed reading in a 16-bit register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x         <= '0;
-      y         <= '0;
-      z         <= '0;
-      iteration <= '0;
-      running   <= 1'b0;
-      done      <= 1'b0;
+      x          <= '0;
+      y          <= '0;
+      z          <= '0;
+      iteration  <= '0;
+      running    <= 1'b0;
+      adding     <= 1'b0;
+      step_x     <= '0;
+      step_y     <= '0;
+      step_z     <= '0;
+      step_lower <= 1'b0;
+      done       <= 1'b0;
     end else begin
-      done <= running & (iteration == 4'(ITERATIONS - 1)) & ~abort;
+      done <= running & adding & (iteration == 4'(ITERATIONS - 1)) & ~abort;
       if (abort) begin
         running <= 1'b0;
       end else if (start) begin
         running   <= 1'b1;
+        adding    <= 1'b0;
         iteration <= '0;
         if (start_x < 0) begin
           x <= -start_x;
@@ -87,16 +101,18 @@ module cordic_angle (
           z <= 16'h0000;
         end
       end else if (running) begin
-        running   <= iteration != 4'(ITERATIONS - 1);
-        iteration <= iteration + 4'd1;
-        if (upper) begin
-          x <= x + shifted_y;
-          y <= y - shifted_x;
-          z <= z + arctangent(iteration);
+        adding <= ~adding;
+        if (!adding) begin
+          step_x     <= shifted_y ^ {WIDTH{lower}};
+          step_y     <= shifted_x ^ {WIDTH{~lower}};
+          step_z     <= arctangent(iteration) ^ {16{lower}};
+          step_lower <= lower;
         end else begin
-          x <= x - shifted_y;
-          y <= y + shifted_x;
-          z <= z - arctangent(iteration);
+          running   <= iteration != 4'(ITERATIONS - 1);
+          iteration <= iteration + 4'd1;
+          x         <= x + step_x + WIDTH'(step_lower);
+          y         <= y + step_y + WIDTH'(!step_lower);
+          z         <= z + step_z + 16'(step_lower);
         end
       end
     end

@@ -144,9 +144,15 @@ module engine
   // ==========================================================================
   // Datapath clock, running only while the engine holds a user
   // ==========================================================================
+  // The clock also runs during reset, so that the datapath's synchronous
+  // state leaves reset known whatever the power-up state of the gate.
+  logic datapath_enable;
+
+  assign datapath_enable = active | ~rst_n;
+
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (active),
+    .enable      (datapath_enable),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );
@@ -269,8 +275,18 @@ module engine
     .product_q     (regenerated_q)
   );
 
-  // The gated registers keep their last value while the clock is off
-  assign regenerated = {regenerated_q, regenerated_i} & {32{active}};
+  // The gated registers keep their last value while the clock is off, so the
+  // sample is masked into a register on the ungated clock. The combiner's
+  // forward sum then starts from a register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      regenerated <= '0;
+    end else if (active) begin
+      regenerated <= {regenerated_q, regenerated_i};
+    end else begin
+      regenerated <= '0;
+    end
+  end
 
   // ==========================================================================
   // Own signal plus residual
@@ -281,7 +297,7 @@ module engine
         regenerated_delay_register[stage] <= '0;
       end
     end else begin
-      regenerated_delay_register[0] <= {regenerated_q, regenerated_i};
+      regenerated_delay_register[0] <= regenerated;
       for (int stage = 1; stage < RETURN_DELAY; stage++) begin
         regenerated_delay_register[stage] <= regenerated_delay_register[stage-1];
       end

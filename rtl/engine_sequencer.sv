@@ -41,18 +41,20 @@ module engine_sequencer
   localparam int RESIDUAL_FIRST     = SAMPLE_FIRST + RETURN_DELAY;
   localparam int RESIDUAL_LAST      = RESIDUAL_FIRST + SLOT_SAMPLES - 1;
 
-  // Regeneration: the oscillator loads theta 7 cycles ahead of g[0] on the
-  // bus, and pair m reads its symbol in SAMPLE_FIRST - 7 + 2m, m = -4 to 511.
-  localparam int REGENERATION_LOAD  = SAMPLE_FIRST - 7;
-  localparam int REGENERATION_FIRST = SAMPLE_FIRST - 1;
+  // Regeneration: the oscillator loads theta 9 cycles ahead of g[0] on the
+  // bus, and pair m reads its symbol in SAMPLE_FIRST - 9 + 2m, m = -4 to 511.
+  // The product leaves the regeneration multiplier a cycle ahead of the bus,
+  // for the engine's output register.
+  localparam int REGENERATION_LOAD  = SAMPLE_FIRST - 9;
+  localparam int REGENERATION_FIRST = SAMPLE_FIRST - 2;
   localparam int REGENERATION_LAST  = REGENERATION_FIRST + SLOT_SAMPLES - 1;
-  localparam int READ_FIRST         = SAMPLE_FIRST - 15;
+  localparam int READ_FIRST         = SAMPLE_FIRST - 17;
   localparam int READ_LAST          = READ_FIRST + 2 * (SLOT_SYMBOLS + 3);
 
   // Demodulation: M[2j] leaves the matched filter in SYMBOL_FIRST + 2j and
   // s[j] is written in WRITE_FIRST + 2j. The pass ends when the lane delay
   // has passed on the last symbol.
-  localparam int DEROTATION_LOAD    = RESIDUAL_FIRST - 2;
+  localparam int DEROTATION_LOAD    = RESIDUAL_FIRST - 3;
   localparam int SYMBOL_FIRST       = RESIDUAL_FIRST + 13;
   localparam int WRITE_FIRST        = SYMBOL_FIRST + 7;
   localparam int WRITE_LAST         = WRITE_FIRST + 2 * (SLOT_SYMBOLS - 1);

@@ -22,6 +22,10 @@ module oscillator (
   logic        cosine_negative;
   logic [10:0] sine_magnitude;
   logic [10:0] cosine_magnitude;
+  logic [10:0] sine_held;
+  logic [10:0] cosine_held;
+  logic        sine_held_negative;
+  logic        cosine_held_negative;
   logic signed [11:0] sine_value;
   logic signed [11:0] cosine_value;
 
@@ -55,7 +59,7 @@ module oscillator (
     end
   end
 
-  // Table lookup and sign
+  // Table lookup, then the sign in a stage of its own
   sine_table u_sine_table (
     .index     (sine_index),
     .magnitude (sine_magnitude)
@@ -66,16 +70,30 @@ module oscillator (
     .magnitude (cosine_magnitude)
   );
 
-  assign sine_value   = {1'b0, sine_magnitude};
-  assign cosine_value = {1'b0, cosine_magnitude};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sine_held            <= '0;
+      cosine_held          <= '0;
+      sine_held_negative   <= 1'b0;
+      cosine_held_negative <= 1'b0;
+    end else begin
+      sine_held            <= sine_magnitude;
+      cosine_held          <= cosine_magnitude;
+      sine_held_negative   <= sine_negative;
+      cosine_held_negative <= cosine_negative;
+    end
+  end
+
+  assign sine_value   = {1'b0, sine_held};
+  assign cosine_value = {1'b0, cosine_held};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sine   <= '0;
       cosine <= '0;
     end else begin
-      sine   <= sine_negative ? -sine_value : sine_value;
-      cosine <= cosine_negative ? -cosine_value : cosine_value;
+      sine   <= sine_held_negative ? -sine_value : sine_value;
+      cosine <= cosine_held_negative ? -cosine_value : cosine_value;
     end
   end
 

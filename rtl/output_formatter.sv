@@ -186,32 +186,39 @@ module output_formatter
   logic [BODY_BITS-1:0]  body_tail;
   logic [BODY_BITS:0]    body_count;
   logic                  output_free;
+  logic                  body_filled;
   logic                  body_pop;
   logic                  body_push;
   logic                  output_bypass;
+  logic                  output_load;
   logic [BEAT_WIDTH-1:0] body_beat;
+  logic [BEAT_WIDTH-1:0] output_beat;
 
+  // The next beat is chosen without the port's ready, which only enables
+  // the output register.
   assign output_free   = ~sym_tvalid | sym_tready;
-  assign body_pop      = output_free & (body_count != '0);
-  assign output_bypass = output_free & (body_count == '0) & beat_write;
+  assign body_filled   = (body_count != '0);
+  assign body_pop      = output_free & body_filled;
+  assign output_bypass = output_free & ~body_filled & beat_write;
   assign body_push     = beat_write & ~output_bypass;
+  assign output_load   = output_free & (body_filled | beat_write);
+  assign output_beat   = body_filled ? body_beat : beat;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_tvalid <= 1'b0;
-      sym_tdata  <= '0;
-      sym_tuser  <= '0;
-      sym_tlast  <= 1'b0;
     end else if (output_free) begin
-      if (body_pop) begin
-        sym_tvalid <= 1'b1;
-        {sym_tlast, sym_tuser, sym_tdata} <= body_beat;
-      end else if (output_bypass) begin
-        sym_tvalid <= 1'b1;
-        {sym_tlast, sym_tuser, sym_tdata} <= beat;
-      end else begin
-        sym_tvalid <= 1'b0;
-      end
+      sym_tvalid <= body_filled | beat_write;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_tdata <= '0;
+      sym_tuser <= '0;
+      sym_tlast <= 1'b0;
+    end else if (output_load) begin
+      {sym_tlast, sym_tuser, sym_tdata} <= output_beat;
     end
   end
 
@@ -252,18 +259,20 @@ module output_formatter
 
   assign occupancy_next = occupancy + COUNT_BITS'(beat_write) - COUNT_BITS'(beat_read);
 
+  // The pending flag leaves from a register of its own, as it crosses to the
+  // register file at the west end.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      occupancy      <= '0;
-      occupancy_low  <= 1'b1;
-      occupancy_free <= 1'b1;
+      occupancy       <= '0;
+      occupancy_low   <= 1'b1;
+      occupancy_free  <= 1'b1;
+      symbols_pending <= 1'b0;
     end else begin
-      occupancy      <= occupancy_next;
-      occupancy_low  <= (occupancy_next <= COUNT_BITS'(FIFO_DEPTH - 2));
-      occupancy_free <= (occupancy_next <= COUNT_BITS'(FIFO_DEPTH - 1));
+      occupancy       <= occupancy_next;
+      occupancy_low   <= (occupancy_next <= COUNT_BITS'(FIFO_DEPTH - 2));
+      occupancy_free  <= (occupancy_next <= COUNT_BITS'(FIFO_DEPTH - 1));
+      symbols_pending <= (occupancy_next != '0);
     end
   end
-
-  assign symbols_pending = (occupancy != '0);
 
 endmodule

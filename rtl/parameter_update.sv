@@ -27,7 +27,7 @@ module parameter_update
   localparam int DELAY_MIN  = -32;
   localparam int DELAY_MAX  = 47;
   localparam int STEP_WIDTH = 18;
-  localparam int STAGES     = 9;
+  localparam int STAGES     = 10;
 
   // Frequency shift reduction
   localparam logic [1:0] FREQUENCY_REDUCTION = 2'd3;
@@ -174,19 +174,28 @@ module parameter_update
   end
 
   // ==========================================================================
-  // Squares (old amplitude with words 5 and 6, new amplitude in stages 4 and 5)
+  // Power (old amplitude from word 4 to stage 0, new amplitude in stages 3 to 6)
   // ==========================================================================
 
   // The old amplitude is squared while the error words still arrive, so that
   // the shift distances are registered before the shifter needs them. The
-  // previous engine's new amplitude has left the squarer by then.
+  // previous engine's new amplitude has left the squarer by then. Each square
+  // is formed from 6-bit halves, x = 64 * high + low, and the partial products
+  // are summed with the power.
   logic               old_square_load;
-  logic               old_square;
-  logic               old_power;
+  logic [2:0]         old_square_delay;
   logic signed [11:0] square_input_re;
   logic signed [11:0] square_input_im;
-  logic [22:0]        square_re;
-  logic [22:0]        square_im;
+  logic signed [5:0]  square_high_re;
+  logic signed [5:0]  square_high_im;
+  logic [5:0]         square_low_re;
+  logic [5:0]         square_low_im;
+  logic [10:0]        high_square_re;
+  logic [10:0]        high_square_im;
+  logic signed [11:0] cross_square_re;
+  logic signed [11:0] cross_square_im;
+  logic [11:0]        low_square_re;
+  logic [11:0]        low_square_im;
   logic [23:0]        power;
   logic [4:0]         power_bits;
   logic [4:0]         new_power_bits;
@@ -199,11 +208,9 @@ module parameter_update
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      old_square <= 1'b0;
-      old_power  <= 1'b0;
+      old_square_delay <= '0;
     end else begin
-      old_square <= old_square_load;
-      old_power  <= old_square;
+      old_square_delay <= {old_square_delay[1:0], old_square_load};
     end
   end
 
@@ -220,17 +227,39 @@ module parameter_update
     end
   end
 
+  assign square_high_re = square_input_re[11:6];
+  assign square_high_im = square_input_im[11:6];
+  assign square_low_re  = square_input_re[5:0];
+  assign square_low_im  = square_input_im[5:0];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      square_re <= '0;
-      square_im <= '0;
-    end else if (old_square || stage[4]) begin
-      square_re <= 23'(square_input_re * square_input_re);
-      square_im <= 23'(square_input_im * square_input_im);
+      high_square_re  <= '0;
+      high_square_im  <= '0;
+      cross_square_re <= '0;
+      cross_square_im <= '0;
+      low_square_re   <= '0;
+      low_square_im   <= '0;
+    end else begin
+      high_square_re  <= 11'(square_high_re * square_high_re);
+      high_square_im  <= 11'(square_high_im * square_high_im);
+      cross_square_re <= 12'(square_high_re * $signed({1'b0, square_low_re}));
+      cross_square_im <= 12'(square_high_im * $signed({1'b0, square_low_im}));
+      low_square_re   <= square_low_re * square_low_re;
+      low_square_im   <= square_low_im * square_low_im;
     end
   end
 
-  assign power          = 24'(square_re) + 24'(square_im);
+  // x^2 = 4096 * high^2 + 128 * high * low + low^2, for both parts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power <= '0;
+    end else begin
+      power <= (24'(high_square_re) <<< 12) + (24'(cross_square_re) <<< 7) + 24'(low_square_re)
+             + (24'(high_square_im) <<< 12) + (24'(cross_square_im) <<< 7) + 24'(low_square_im);
+    end
+  end
+
   assign new_power_bits = bit_length(power);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -238,10 +267,10 @@ module parameter_update
       power_bits     <= '0;
       soft_shift_new <= '0;
     end else begin
-      if (old_power) begin
+      if (old_square_delay[2]) begin
         power_bits <= new_power_bits;
       end
-      if (stage[5]) begin
+      if (stage[6]) begin
         soft_shift_new <= (new_power_bits > 5'd8) ? new_power_bits - 5'd8 : 5'd0;
       end
     end
@@ -358,7 +387,7 @@ module parameter_update
 
   // rshift_round(E, s) is (E >>> (s-1)) halved plus its own low bit, so the
   // shifter moves by s-1 and the next stage adds the rounding bit. Both
-  // distances are set with the last word.
+  // distances are set in stage 0, once the old power has its length.
   logic [5:0]                   timing_total;
   logic [5:0]                   frequency_total_shift;
   logic [5:0]                   timing_distance;
@@ -367,12 +396,13 @@ module parameter_update
   logic                         frequency_none;
   logic signed [47:0]           shift_input;
   logic [5:0]                   shift_distance;
-  logic signed [47:0]           shifted_value;
-  logic signed [47:0]           shifted;
   logic                         shift_none;
-  logic signed [47:0]           halved;
-  logic signed [1:0]            round_bit;
+  logic signed [47:0]           shifted_value;
+  logic signed [47:0]           halved_value;
+  logic [19:0]                  halved_low;
+  logic                         halved_negative;
   logic                         halved_fits;
+  logic                         round_up;
   logic signed [20:0]           rounded;
   logic signed [STEP_WIDTH-1:0] step;
 
@@ -385,7 +415,7 @@ module parameter_update
       frequency_distance <= '0;
       timing_none        <= 1'b0;
       frequency_none     <= 1'b0;
-    end else if (last_word) begin
+    end else if (stage[0]) begin
       timing_distance    <= (timing_total == 6'd0) ? 6'd0 : timing_total - 6'd1;
       frequency_distance <= (frequency_total_shift == 6'd0) ? 6'd0 : frequency_total_shift - 6'd1;
       timing_none        <= (timing_total == 6'd0);
@@ -395,21 +425,23 @@ module parameter_update
 
   assign shift_input    = stage[2] ? timing_sum : frequency_sum;
   assign shift_distance = stage[2] ? timing_distance : frequency_distance;
+  assign shift_none     = stage[2] ? timing_none : frequency_none;
   assign shifted_value  = shift_input >>> shift_distance;
+  assign halved_value   = shift_none ? shifted_value : (shifted_value >>> 1);
 
   // Only the low 20 bits are incremented. A value beyond them saturates the
   // step anyway, so it is replaced by a bound of the same sign.
-  assign halved      = shift_none ? shifted : (shifted >>> 1);
-  assign round_bit   = {1'b0, ~shift_none & shifted[0]};
-  assign halved_fits = (halved[47:19] == {29{halved[47]}});
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shifted    <= '0;
-      shift_none <= 1'b0;
+      halved_low      <= '0;
+      halved_negative <= 1'b0;
+      halved_fits     <= 1'b0;
+      round_up        <= 1'b0;
     end else if (stage[2] || stage[3]) begin
-      shifted    <= shifted_value;
-      shift_none <= stage[2] ? timing_none : frequency_none;
+      halved_low      <= halved_value[19:0];
+      halved_negative <= halved_value[47];
+      halved_fits     <= (halved_value[47:19] == {29{halved_value[47]}});
+      round_up        <= ~shift_none & shifted_value[0];
     end
   end
 
@@ -418,9 +450,9 @@ module parameter_update
       rounded <= '0;
     end else if (stage[3] || stage[4]) begin
       if (halved_fits) begin
-        rounded <= 21'($signed(halved[19:0])) + 21'(round_bit);
+        rounded <= 21'($signed(halved_low)) + 21'(round_up);
       end else begin
-        rounded <= halved[47] ? -21'sd524288 : 21'sd524288;
+        rounded <= halved_negative ? -21'sd524288 : 21'sd524288;
       end
     end
   end
@@ -440,37 +472,55 @@ module parameter_update
   end
 
   // ==========================================================================
-  // Delay, frequency and phase (stages 5 to 7)
+  // Delay, frequency and phase (stages 5 to 8)
   // ==========================================================================
 
-  logic signed [18:0] delay_sum;
-  logic signed [7:0]  delay_new;
-  logic signed [18:0] frequency_total;
-  logic signed [15:0] frequency_new;
-  logic [14:0]        phase_product;
-  logic [15:0]        phase_new;
+  // R' = R - step is limited by comparing the step with bounds taken from R
+  // in stage 0. Within the bounds R' fits the 8 bits of the field.
+  logic signed [STEP_WIDTH-1:0] delay_step_low;
+  logic signed [STEP_WIDTH-1:0] delay_step_high;
+  logic signed [7:0]            delay_new;
+  logic signed [18:0]           frequency_total;
+  logic signed [15:0]           frequency_new;
+  logic [14:0]                  phase_factor;
+  logic [14:0]                  phase_low;
+  logic [6:0]                   phase_high;
+  logic [15:0]                  phase_new;
 
-  assign delay_sum = 19'(current_delay) - 19'(step);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_step_low  <= '0;
+      delay_step_high <= '0;
+    end else if (stage[0]) begin
+      delay_step_low  <= STEP_WIDTH'(current_delay) - STEP_WIDTH'(DELAY_MAX);
+      delay_step_high <= STEP_WIDTH'(current_delay) - STEP_WIDTH'(DELAY_MIN);
+    end
+  end
 
   assign frequency_total = 19'(current_frequency) + 19'(step);
 
   // theta' = -f' * 2 * (j0 + 16) mod 2^16, with -f' * h taken as ~f' * h + h
-  // so that no negation follows the frequency limit.
-  assign phase_product = 15'((~frequency_new[14:0]) * 15'(reference_half) + 15'(reference_half));
+  // so that no negation follows the frequency limit. The product is formed
+  // from the high 7 and low 8 bits of ~f' in stage 7 and summed with h in
+  // stage 8. By then the next engine's words may have replaced h, so stage 8
+  // forms it again from the result's start.
+  assign phase_factor = ~frequency_new[14:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_new     <= '0;
       frequency_new <= '0;
+      phase_low     <= '0;
+      phase_high    <= '0;
       phase_new     <= '0;
     end else begin
       if (stage[5]) begin
-        if (delay_sum > 19'(DELAY_MAX)) begin
+        if (step < delay_step_low) begin
           delay_new <= 8'(DELAY_MAX);
-        end else if (delay_sum < 19'(DELAY_MIN)) begin
+        end else if (step > delay_step_high) begin
           delay_new <= 8'(DELAY_MIN);
         end else begin
-          delay_new <= delay_sum[7:0];
+          delay_new <= current_delay - step[7:0];
         end
       end
       if (stage[6]) begin
@@ -483,7 +533,11 @@ module parameter_update
         end
       end
       if (stage[7]) begin
-        phase_new <= {phase_product, 1'b0};
+        phase_low  <= 15'(phase_factor[7:0]) * 15'(reference_half);
+        phase_high <= phase_factor[14:8] * reference_half[6:0];
+      end
+      if (stage[8]) begin
+        phase_new <= {phase_low + {phase_high, 8'd0} + 15'(result_start) + 15'd16, 1'b0};
       end
     end
   end
@@ -492,7 +546,7 @@ module parameter_update
   // Result
   // ==========================================================================
 
-  assign result_valid      = stage[8] & result_active;
+  assign result_valid      = stage[9] & result_active;
   assign result_parameters = {
     1'b1,
     result_start,

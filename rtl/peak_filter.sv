@@ -32,16 +32,17 @@ module peak_filter
   // --------------------------------------------------------------------------
 
   // The arrival of start k completes the window of start k - 1
-  logic [37:0] previous_correlation;
-  logic [35:0] previous_second;
-  logic [18:0] previous_metric;
-  logic [6:0]  previous_start;
-  logic        previous_above;
-  logic        previous_rising;
-  logic        previous_falling;
-  logic [37:0] older_correlation;
+  logic [37:0]        previous_correlation;
+  logic [35:0]        previous_second;
+  logic [18:0]        previous_metric;
+  logic [6:0]         previous_start;
+  logic               previous_above;
+  logic               previous_rising;
+  logic               previous_falling;
+  logic signed [23:0] older_weighted_re;
+  logic signed [23:0] older_weighted_im;
 
-  logic        first_result;
+  logic               first_result;
 
   assign first_result = result_start == 7'd0;
 
@@ -54,7 +55,8 @@ module peak_filter
       previous_above       <= 1'b0;
       previous_rising      <= 1'b0;
       previous_falling     <= 1'b0;
-      older_correlation    <= '0;
+      older_weighted_re    <= '0;
+      older_weighted_im    <= '0;
     end else if (result_valid) begin
       previous_correlation <= result_correlation;
       previous_second      <= result_second;
@@ -63,7 +65,8 @@ module peak_filter
       previous_above       <= result_metric >= threshold;
       previous_rising      <= result_metric > previous_metric;
       previous_falling     <= result_metric < previous_metric;
-      older_correlation    <= first_result ? '0 : previous_correlation;
+      older_weighted_re    <= first_result ? 24'sd8 : 24'(signed'(previous_correlation[18:0])) * 24'sd9 + 24'sd8;
+      older_weighted_im    <= first_result ? 24'sd8 : 24'(signed'(previous_correlation[37:19])) * 24'sd9 + 24'sd8;
     end
   end
 
@@ -71,22 +74,18 @@ module peak_filter
   // Ghost estimate
   // --------------------------------------------------------------------------
 
-  // G = rshift_round(9 * (C[m-1] + C[m+1]), 4), written as one multi-operand sum
-  logic signed [18:0] outer_re;
-  logic signed [18:0] outer_im;
+  // G = rshift_round(9 * (C[m-1] + C[m+1]), 4). The older term, with the
+  // rounding constant, is weighted when it is registered, so only the newest
+  // correlation is weighted here.
   logic signed [18:0] inner_re;
   logic signed [18:0] inner_im;
   logic signed [23:0] scaled_re;
   logic signed [23:0] scaled_im;
 
-  assign outer_re  = older_correlation[18:0];
-  assign outer_im  = older_correlation[37:19];
   assign inner_re  = result_correlation[18:0];
   assign inner_im  = result_correlation[37:19];
-  assign scaled_re = (24'(outer_re) <<< 3) + 24'(outer_re) + (24'(inner_re) <<< 3) + 24'(inner_re)
-                   + 24'sd8;
-  assign scaled_im = (24'(outer_im) <<< 3) + 24'(outer_im) + (24'(inner_im) <<< 3) + 24'(inner_im)
-                   + 24'sd8;
+  assign scaled_re = older_weighted_re + (24'(inner_re) <<< 3) + 24'(inner_re);
+  assign scaled_im = older_weighted_im + (24'(inner_im) <<< 3) + 24'(inner_im);
 
   logic               estimate_valid;
   logic [6:0]         estimate_start;
@@ -129,15 +128,17 @@ module peak_filter
   // Deviation from the estimate
   // --------------------------------------------------------------------------
 
+  // |e| is taken as the ones' complement plus the sign bit, and both sign
+  // bits enter the sum as carries, so that no negation precedes the adder.
   logic signed [19:0] error_re;
   logic signed [19:0] error_im;
-  logic        [19:0] error_size_re;
-  logic        [19:0] error_size_im;
+  logic        [19:0] error_folded_re;
+  logic        [19:0] error_folded_im;
 
-  assign error_re      = 20'(signed'(estimate_correlation[18:0])) - 20'(estimate_re);
-  assign error_im      = 20'(signed'(estimate_correlation[37:19])) - 20'(estimate_im);
-  assign error_size_re = error_re[19] ? 20'(-error_re) : error_re;
-  assign error_size_im = error_im[19] ? 20'(-error_im) : error_im;
+  assign error_re        = 20'(signed'(estimate_correlation[18:0])) - 20'(estimate_re);
+  assign error_im        = 20'(signed'(estimate_correlation[37:19])) - 20'(estimate_im);
+  assign error_folded_re = error_re ^ {20{error_re[19]}};
+  assign error_folded_im = error_im ^ {20{error_im[19]}};
 
   // C1 = C - C2 from here on, for the seeds
   logic [17:0] first_re;
@@ -170,7 +171,7 @@ module peak_filter
     end else begin
       deviation_valid       <= estimate_valid & ~clear;
       deviation_start       <= estimate_start;
-      deviation             <= 20'(error_size_re) + 20'(error_size_im);
+      deviation             <= error_folded_re + error_folded_im + 20'(error_re[19]) + 20'(error_im[19]);
       deviation_first       <= {first_im, first_re};
       deviation_second      <= estimate_second;
       deviation_metric      <= estimate_metric;

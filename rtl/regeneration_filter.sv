@@ -89,12 +89,20 @@ module regeneration_filter (
     end
   end
 
-  // Sum, round by 4 and saturate to 13 bits
-  assign sum_i = 18'(product_i[0]) + 18'(product_i[1]) + 18'(product_i[2]) + 18'(product_i[3]);
-  assign sum_q = 18'(product_q[0]) + 18'(product_q[1]) + 18'(product_q[2]) + 18'(product_q[3]);
+  // Sum with the rounding constant, then round by 4 and saturate to 13 bits
+  // in a stage of its own
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_i <= '0;
+      sum_q <= '0;
+    end else begin
+      sum_i <= 18'(product_i[0]) + 18'(product_i[1]) + 18'(product_i[2]) + 18'(product_i[3]) + 18'sd8;
+      sum_q <= 18'(product_q[0]) + 18'(product_q[1]) + 18'(product_q[2]) + 18'(product_q[3]) + 18'sd8;
+    end
+  end
 
-  assign rounded_i = 14'((sum_i + 18'sd8) >>> 4);
-  assign rounded_q = 14'((sum_q + 18'sd8) >>> 4);
+  assign rounded_i = 14'(sum_i >>> 4);
+  assign rounded_q = 14'(sum_q >>> 4);
 
   saturation #(
     .INPUT_WIDTH  (14),

@@ -73,6 +73,24 @@ module register_file
   assign write_access = access_valid & access_write;
 
   // ==========================================================================
+  // Inputs from the east end
+  // ==========================================================================
+
+  // Registered on arrival, as both come across the block from the formatter
+  logic symbol_drop_arrived;
+  logic symbols_pending_arrived;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_drop_arrived     <= 1'b0;
+      symbols_pending_arrived <= 1'b0;
+    end else begin
+      symbol_drop_arrived     <= event_symbol_drop;
+      symbols_pending_arrived <= status_symbols_pending;
+    end
+  end
+
+  // ==========================================================================
   // Configuration registers
   // ==========================================================================
 
@@ -118,7 +136,7 @@ module register_file
   logic [3:0] irq_events;
   logic [3:0] irq_clear;
 
-  assign irq_events = {event_frame_error, event_residual_drop, event_symbol_drop, event_slot_done};
+  assign irq_events = {event_frame_error, event_residual_drop, symbol_drop_arrived, event_slot_done};
   assign irq_clear  = (write_access && word == IRQ_STATUS_WORD) ? access_write_data[3:0] : 4'b0000;
 
   // An event in the cycle of a clearing write leaves its bit set.
@@ -156,7 +174,7 @@ module register_file
       frame_error_count   <= '0;
     end else begin
       slot_count          <= slot_count + 32'(event_slot_done);
-      symbol_drop_count   <= symbol_drop_count + 32'(event_symbol_drop);
+      symbol_drop_count   <= symbol_drop_count + 32'(symbol_drop_arrived);
       residual_drop_count <= residual_drop_count + 32'(event_residual_drop);
       frame_error_count   <= frame_error_count + 32'(event_frame_error);
     end
@@ -208,7 +226,7 @@ module register_file
       case (word)
         ID_WORD:                  read_word = ID_VALUE;
         CONTROL_WORD:             read_word = {31'b0, control_enable};
-        STATUS_WORD:              read_word = {26'b0, status_symbols_pending, status_residual_pending, status_pass, status_busy};
+        STATUS_WORD:              read_word = {26'b0, symbols_pending_arrived, status_residual_pending, status_pass, status_busy};
         IRQ_STATUS_WORD:          read_word = {28'b0, irq_status};
         IRQ_ENABLE_WORD:          read_word = {28'b0, irq_enable};
         THRESHOLD_WORD:           read_word = {13'b0, threshold};

@@ -35,8 +35,8 @@ module seed_calculator
   // of C2 * conj(C1)), then C1.re*C2.im, -C1.im*C2.re (imaginary part)
   localparam logic [2:0] LAST_PRODUCT = 3'd5;
 
-  // A product takes a load cycle and nine radix-4 digits
-  localparam logic [3:0] LAST_DIGIT = 4'd9;
+  // A product takes a load cycle, nine radix-4 digits and the last sum
+  localparam logic [3:0] LAST_DIGIT = 4'd10;
 
   function automatic logic [5:0] bit_length(input logic [36:0] value);
     logic [5:0] length;
@@ -47,6 +47,21 @@ module seed_calculator
       end
     end
     return length;
+  endfunction
+
+  // bitlen(|value|) without a negation. A negative value is folded to
+  // |value| - 1, which is one bit shorter exactly when it is all ones.
+  function automatic logic [5:0] absolute_length(input logic [36:0] value);
+    logic [36:0] folded;
+    logic        all_ones;
+    folded   = value[36] ? ~value : value;
+    all_ones = 1'b1;
+    for (int i = 0; i < 36; i++) begin
+      if (folded[i+1] && !folded[i]) begin
+        all_ones = 1'b0;
+      end
+    end
+    return bit_length(folded) + 6'(value[36] & all_ones);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -154,7 +169,8 @@ module seed_calculator
   // --------------------------------------------------------------------------
 
   // Radix-4 Booth, one digit per cycle: the multiplicand moves up two bits and
-  // the multiplier down two bits at every digit
+  // the multiplier down two bits at every digit. The selected multiple is
+  // registered and summed in the next cycle, from digit 2 to the last.
   logic signed [11:0] frequency;
   logic        [6:0]  reference_sample;
 
@@ -216,6 +232,8 @@ module seed_calculator
   logic        [17:0] multiplier;
   logic               multiplier_previous;
   logic               negate;
+  logic        [36:0] addend;
+  logic               addend_carry;
   logic signed [36:0] accumulator;
 
   assign multiplying = (state == STATE_PRODUCTS) | (state == STATE_PHASE);
@@ -239,6 +257,8 @@ module seed_calculator
       multiplier          <= '0;
       multiplier_previous <= 1'b0;
       negate              <= 1'b0;
+      addend              <= '0;
+      addend_carry        <= 1'b0;
       accumulator         <= '0;
     end else if (loading) begin
       multiplicand        <= 37'(select_a);
@@ -252,7 +272,11 @@ module seed_calculator
       multiplicand        <= multiplicand <<< 2;
       multiplier          <= {2'b00, multiplier[17:2]};
       multiplier_previous <= multiplier[1];
-      accumulator         <= accumulator + (partial ^ {37{digit_negative}}) + 37'(digit_negative);
+      addend              <= partial ^ {37{digit_negative}};
+      addend_carry        <= digit_negative;
+      if (digit != 4'd1) begin
+        accumulator <= accumulator + addend + 37'(addend_carry);
+      end
     end else if (shifting) begin
       accumulator <= accumulator >>> 1;
     end
@@ -267,20 +291,22 @@ module seed_calculator
   // parts are then shifted down one bit a cycle, scale times.
   logic [4:0]         soft_shift;
   logic signed [36:0] cross_re;
-  logic [36:0]        magnitude;
+  logic [5:0]         real_length;
+  logic [5:0]         imaginary_length;
 
   logic [5:0]         power_length;
   logic [5:0]         magnitude_length;
 
   assign power_length     = bit_length(37'(accumulator[23:0]));
-  assign magnitude_length = bit_length(magnitude);
+  assign magnitude_length = (real_length > imaginary_length) ? real_length : imaginary_length;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      soft_shift <= '0;
-      cross_re   <= '0;
-      magnitude  <= '0;
-      scale      <= '0;
+      soft_shift       <= '0;
+      cross_re         <= '0;
+      real_length      <= '0;
+      imaginary_length <= '0;
+      scale            <= '0;
     end else begin
       if (loading & (state == STATE_PRODUCTS) & (product == 3'd2)) begin
         soft_shift <= (power_length > 6'd8) ? 5'(power_length - 6'd8) : 5'd0;
@@ -291,8 +317,8 @@ module seed_calculator
         cross_re <= cross_re >>> 1;
       end
       if (state == STATE_MAGNITUDE) begin
-        magnitude <= (cross_re[36] ? -cross_re : cross_re)
-                   | (accumulator[36] ? -accumulator : accumulator);
+        real_length      <= absolute_length(cross_re);
+        imaginary_length <= absolute_length(accumulator);
       end
       if (state == STATE_SCALE) begin
         scale <= (magnitude_length > 6'd14) ? 5'(magnitude_length - 6'd14) : 5'd0;

@@ -37,10 +37,12 @@ module soft_demapper
   logic signed [SOFT_WIDTH-1:0] soft_i;
   logic               decision_i;
   logic               decision_q;
-  logic signed [16:0] part_ii;
-  logic signed [16:0] part_qq;
-  logic signed [16:0] part_qi;
-  logic signed [16:0] part_iq;
+  logic signed [16:0] symbol_sum;
+  logic signed [16:0] symbol_difference;
+  logic signed [16:0] negated_sum;
+  logic signed [16:0] negated_difference;
+  logic signed [16:0] term_i_next;
+  logic signed [16:0] term_q_next;
 
   // M[2j] is on the input in an odd cycle b. The I and Q parts of each step
   // take turns on one pair of multipliers, I in even cycles and Q in odd ones.
@@ -131,11 +133,33 @@ module soft_demapper
 
   assign decision_q = ~correlation[28];
 
-  // q_j = m_j * conj(hat), valid in b+5 and b+6
-  assign part_ii = decision_i ? 17'(delayed_symbol_i) : -17'(delayed_symbol_i);
-  assign part_qq = decision_q ? 17'(delayed_symbol_q) : -17'(delayed_symbol_q);
-  assign part_qi = decision_i ? 17'(delayed_symbol_q) : -17'(delayed_symbol_q);
-  assign part_iq = decision_q ? 17'(delayed_symbol_i) : -17'(delayed_symbol_i);
+  // q_j = m_j * conj(hat), valid in b+5 and b+6. Each part is one of the
+  // four signed sums of m_j.I and m_j.Q, formed ahead of the late decisions.
+  assign symbol_sum         = 17'(delayed_symbol_i) + 17'(delayed_symbol_q);
+  assign symbol_difference  = 17'(delayed_symbol_i) - 17'(delayed_symbol_q);
+  assign negated_sum        = -17'(delayed_symbol_i) - 17'(delayed_symbol_q);
+  assign negated_difference = 17'(delayed_symbol_q) - 17'(delayed_symbol_i);
+
+  always_comb begin
+    case ({decision_i, decision_q})
+      2'b11: begin
+        term_i_next = symbol_sum;
+        term_q_next = negated_difference;
+      end
+      2'b10: begin
+        term_i_next = symbol_difference;
+        term_q_next = symbol_sum;
+      end
+      2'b01: begin
+        term_i_next = negated_difference;
+        term_q_next = negated_sum;
+      end
+      default: begin
+        term_i_next = negated_sum;
+        term_q_next = symbol_difference;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,8 +168,8 @@ module soft_demapper
       previous_term_i <= '0;
       previous_term_q <= '0;
     end else if (odd_cycle) begin
-      term_i          <= part_ii + part_qq;
-      term_q          <= part_qi - part_iq;
+      term_i          <= term_i_next;
+      term_q          <= term_q_next;
       previous_term_i <= term_i;
       previous_term_q <= term_q;
     end
