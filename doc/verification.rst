@@ -13,8 +13,9 @@ The self-checking testbench ``conger_mpe_tb`` (``tb/conger_mpe_tb.sv``) drives
 Conger-MPE at its ports only, with ``ENGINE_COUNT`` at its default of 2, and
 compares every output with the expected-response cases that the reference
 model writes into ``tests/cases``. It was written from the specification and
-the interface document, not from the RTL. It overrides no parameter, reaches
-into no instance and writes no file.
+the interface document, not from the RTL. It reaches into no instance and
+writes no file, and it overrides no parameter unless the define
+``CONGER_ENGINE_COUNT`` is set (section 6.1).
 
 A run is selected by a plusarg and ends with the line ``BENCH PASS`` or
 ``BENCH FAIL``. A failing run prints its first mismatch with the slot, beat
@@ -285,8 +286,9 @@ second reading's cases SR-1 to SR-6 are covered as the table shows.
      - register map
 
 The cases ``collision_4`` and ``collision_5``, the same collision at
-``ENGINE_COUNT`` 4 and 5, which DR-1 also asks for, need the design built at
-those counts and are not runs of this bench.
+``ENGINE_COUNT`` 4 and 5, which DR-1 also asks for, are loaded by the
+``collision`` and ``fec_stall`` runs when the bench is built at those counts
+(section 6.1).
 
 5. Results
 ==========
@@ -390,16 +392,284 @@ No run fails on the RTL from the reset state of the simulators, at seeds 1
 to 6 and at ``clk`` periods of 5.0, 7.692 and 12.5 ns (measured with four
 engines, before the engine count was set to 2).
 
-The runs were also made from a random start state of the design
-(``make random-start``: Verilator with every flop and memory at a random
-value, three seeds for each run). The first attempt failed: the RTL's own
-assertions ``forward_alignment`` and ``residual_alignment`` of the engine and
-``seeds_ready`` of the acquisition fired at the first ``clk`` edge, because
-the resets had been low from time 0 and so never fell, and the flops kept
-their random state until that edge. The assertions are now disabled while
-the core is in reset, and the bench now lowers both resets 0.1 ns after time
-0, as a power-on reset does. All 36 runs then pass at two engines.
+The runs were also made from a random start state of the design (Verilator
+with every flop and memory at a random value, three seeds for each run). The
+first attempt failed: the RTL's own assertions ``forward_alignment`` and
+``residual_alignment`` of the engine and ``seeds_ready`` of the acquisition
+fired at the first ``clk`` edge, because the resets had been low from time 0
+and so never fell, and the flops kept their random state until that edge.
+The assertions are now disabled while the core is in reset, and the bench
+now lowers both resets 0.1 ns after time 0, as a power-on reset does. All 36
+runs then passed at two engines, but at other seeds about one start in four
+still fails the runs with two users (section 6.2).
 
-This bench does not run the design at ``ENGINE_COUNT`` 4 and 5, nor the
-gate-level runs, code coverage and mutants, which the sign-off command runs
-from it.
+The gate-level runs, code coverage and mutants are run by the sign-off
+command from this bench and are not reported here.
+
+6. Runs beside the sign-off bench
+=================================
+
+Three sets of runs use the simulators directly, outside the sign-off
+command. Their logs are kept in ``build/simulation`` and
+``build/random_start``. The table lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 36 26
+
+   * - Command
+     - Simulator
+     - Runs
+     - Passes when
+   * - ``make engine_counts``
+     - four-state
+     - ``collision``, ``fec_stall``, ``users`` and ``workload`` at
+       ``ENGINE_COUNT`` 4 and 5
+     - every run ends in ``BENCH PASS``
+   * - ``scripts/random_start.sh``
+     - Verilator
+     - the twelve runs, each from three random start states
+     - every run ends in ``BENCH PASS`` without a failed assertion
+   * - ``make xcheck``
+     - four-state
+     - ``tests/xcheck_tb.sv`` from X, and with the design in two states from
+       a random start
+     - no control output is unknown and the run ends in ``BENCH PASS``
+
+The four-state runs use the kit's Verilog models of the clock gate cell and
+of both SRAM masters. In Verilator the kit's model of ``sg13g2_slgcp_1`` gave
+wrong soft symbols at four engines on the RTL before the engine's
+regeneration output register was added (``collision_4``, slot 0 beat 2 lane
+0, expected 0x3a27, seen 0x2229), while the same RTL passed with a latch
+model of the cell's Liberty function and in the four-state simulator. The
+current RTL passes with either model. The Verilator runs use the latch
+model, ``tests/sg13g2_slgcp_1.sv``, to avoid that race between ``clk`` and
+the gated clocks. The sign-off command builds its own cell models.
+
+6.1 Other engine counts
+-----------------------
+
+Defining ``CONGER_ENGINE_COUNT`` sets the bench's ``ENGINE_COUNT``, passes it
+to the design and makes the ``collision`` and ``fec_stall`` runs load
+``collision_4`` or ``collision_5``. With the define unset the bench is
+unchanged, and the sign-off command's ``lock``, ``design`` and ``bench``
+checks pass (16 of 16 bench items). The
+``users`` and ``workload`` cases for N engines are written into
+``build/simulation/cases_N`` by ``scripts/engine_cases.py`` from the
+stimulus of the committed cases. At two engines the script reproduces
+``tests/cases/users`` and ``tests/cases/workload`` byte for byte.
+
+The results are given below, in the four-state simulator, with the Verilator
+result of the same bench beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engines
+     - Run
+     - Users seeded per slot
+     - ``FIGURE slot_cycles``
+     - Four-state
+     - Verilator
+   * - 4
+     - ``collision``
+     - 4, 4, 4
+     -
+     - pass
+     - pass
+   * - 4
+     - ``users``
+     - 4, 2, 1, 0
+     -
+     - pass
+     - pass
+   * - 4
+     - ``workload``
+     - 3, 4, 1, 4, 1, 3, 2, 2, 0, 3
+     - 4,473
+     - pass
+     - pass
+   * - 4
+     - ``fec_stall``
+     - 4 in each of four slots
+     -
+     - pass
+     - pass
+   * - 5
+     - ``collision``
+     - 5, 5, 5
+     -
+     - pass
+     - pass
+   * - 5
+     - ``users``
+     - 5, 2, 1, 0
+     -
+     - **fail**
+     - **fail**
+   * - 5
+     - ``workload``
+     - 3, 5, 1, 5, 1, 3, 2, 2, 0, 3
+     - 4,510
+     - pass
+     - pass
+   * - 5
+     - ``fec_stall``
+     - 5 in each of four slots
+     -
+     - pass
+     - pass
+
+The ``users`` run fails at five engines because the case is not what the run
+intends. Its first slot carries four bursts, and the model seeds a fifth
+user from a correlation peak at sample 56, eight samples after the burst at
+48, with a metric of 19,926 against the ``THRESHOLD`` reset value of 16,384
+and a frequency estimate of 447 units. The bench stops at its check of the
+seeded users:
+
+::
+
+    ERROR 218.217 ns, start: case users does not seed 4, 2, 1 and 0 users, up to the engine count, in its first four slots
+    BENCH FAIL
+
+With that check left out, on a copy of the bench in ``build/``, every
+residual, soft-symbol and parameter check of the run passes, so the RTL
+follows the model here. The ``workload`` case seeds a fifth user in its two
+slots of four bursts in the same way, and its run passes because it does not
+check the seeded count. The run stays failing until the case or the
+acquisition is changed for five engines. The ``fec_stall`` run drops 0, 0,
+39 and 494 beats at both counts, as at two engines.
+
+The other eight runs, the random-start runs and the gate-level runs were not
+made at four and five engines.
+
+6.2 Random start state
+----------------------
+
+``scripts/random_start.sh`` builds the bench in Verilator with
+``--x-initial unique --x-assign unique`` on four jobs (about 40 s) and makes
+every run of ``design.json`` from three seeds, with
+``+verilator+rand+reset+2 +verilator+seed+N``. Every flop, memory and
+uninitialized bench variable then starts at a value drawn from the seed. The
+seeds are drawn at random unless ``SEEDS`` is set, and each log has a
+``.cmd`` file that repeats its run. The results are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seeds
+     - Runs
+     - Result
+   * - 891587, 691688, 752265
+     - all twelve
+     - 30 pass, 6 fail (seed 891587: ``collision``, ``users``,
+       ``acquisition``, ``workload``, ``fec_stall``, ``residual_stall``)
+   * - 1 to 10
+     - all twelve
+     - 120 pass
+   * - 1 to 40
+     - ``collision``
+     - 30 pass, 10 fail (12, 15, 20, 23, 27, 29, 33, 34, 35, 37)
+
+Every failure is an alignment assertion of an engine in the first pass of
+slot 0, for example:
+
+::
+
+    [23826000] %Error: engine.sv:511: Assertion failed in conger_mpe_tb.dut.gen_engine[1].u_engine.forward_alignment: engine 1: sample 0 on the forward bus where g[268] is
+
+The failing starts have the second flop of the core reset synchronizer at 0.
+``rst_n`` falls at 0.1 ns but ``core_rst_n`` does not fall, so the flops on
+``core_rst_n`` are cleared only at a clock edge while it is low. An engine's
+sequencer runs on the engine's gated clock, which is off while ``active`` is
+0, so its ``pass_cycle`` keeps its start value through the reset (788 at
+1 us in seed 12, where a reset gives 0). When the seeds of slot 0 switch the
+engine on, the sequencer counts from that value until the token arrives, and
+the assertions fire. The four-state simulator shows the same with the design
+alone in two states from a random start (``collision`` at seeds 2, 8, 13, 14
+and 16 of 1 to 16). There the outputs still match the model, and only the
+assertions fail.
+
+In silicon the reset acts on its level and would clear these flops, so the
+failure comes from simulating an asynchronous reset by its edge. The
+sign-off command's gate-level runs also start from random states and can
+meet the same case. Opening the engine's clock gate while the core reset is
+asserted (enable ``active | ~rst_n`` in ``engine``), tried on a copy of the
+RTL, removes every failure: the twelve runs from seeds 1 to 40 and from the
+three seeds above (516 runs) and from the reset state all pass. The RTL of
+this checkout does not have that change, so the failure is open.
+
+6.3 Control outputs after reset
+-------------------------------
+
+``tests/xcheck_tb.sv`` drives the block at its ports at ``ENGINE_COUNT`` 2
+and checks, at every falling edge of ``clk`` and of ``hclk``, that none of
+the control outputs below is unknown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Control outputs
+   * - ``clk``
+     - ``smp_tready``, ``res_tvalid``, ``res_tlast``, ``sym_tvalid``,
+       ``sym_tlast``, ``sym_tuser``, ``scan_out``
+   * - ``hclk``
+     - ``ahb_hreadyout``, ``ahb_hresp``, ``irq``
+
+The checks start four cycles of each clock after the power-on reset is
+released and run to the end. Both resets start high and fall 0.1 ns into the
+run, as in the testbench, because a reset that is low from time 0 gives a
+two-state start no falling edge. With resets that started unknown, the
+engine's ``residual_alignment`` assertion fired at the first ``clk`` edge of
+one such start. The run is the following:
+
+1. Both resets at their minimum lengths from the unknown start, then a read
+   of ``ID``.
+2. Slot 0 of the ``basic`` case at full rate. While it is processed,
+   ``ahb_hresetn`` alone for eight ``hclk`` cycles, then reads of ``ID`` and
+   ``STATUS`` from the first ``hclk`` cycle after the release. All outputs of
+   slot 0.
+3. Half of slot 1 with the next sample still offered, then ``rst_n`` alone
+   at its minimum and the same reads from the first ``hclk`` cycle after
+   the release.
+4. Slot 2 from its first sample, and all its outputs.
+
+It also checks that ``smp_tready``, ``res_tvalid`` and ``sym_tvalid`` are
+low while ``rst_n`` is asserted, that ``ahb_hreadyout`` is high and
+``ahb_hresp`` low while ``ahb_hresetn`` is asserted, and that the run gives
+2,048 residual and 1,024 soft-symbol beats with TLAST on the last beat of
+each slot. ``res_tready`` is high in a random 70% of cycles and
+``sym_tready`` is low in one cycle of four. The results are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design and start
+     - Result
+     - Checked
+   * - RTL, four states from X
+     - pass
+     - 14,282 ``clk`` and 10,986 ``hclk`` cycles, five reads (one ERROR)
+   * - RTL in two states, random starts 1 to 8, 984848, 502571 and 200659
+     - pass
+     - the same
+   * - RTL copy with ``res_tlast`` moved to a register without reset, four
+       states from X
+     - **fail**
+     - ``res_tlast`` unknown from 192.300 ns
+
+The ERROR is the read in the first ``hclk`` cycle after ``rst_n``, which the
+specification, section 11.3, allows. The broken copy was made in
+``build/simulation/broken`` and run by ``make xcheck`` with its files as
+``RTL_FILES``. The four-state run failed and the two-state run passed, since
+a register without reset holds a known value in two states. The first line
+and the last two lines of the failing run are these:
+
+::
+
+    ERROR: tests/xcheck_tb.sv:138: 192.300 ns, after power-on: res_tlast is unknown
+    14282 clk and 10986 hclk cycles checked, 2048 residual and 1024 soft-symbol beats, 4 reads OKAY and 1 ERROR
+    BENCH FAIL
+
+The bench was not run at other engine counts, nor on a netlist.

@@ -10,8 +10,15 @@ module conger_mpe_tb;
   // Sizes and register map
   // ==========================================================================
 
-  // Must match the default of the design, which the bench never overrides
-  localparam int ENGINE_COUNT = 2;
+  // The design's default. Defining CONGER_ENGINE_COUNT overrides it, and the
+  // DUT's parameter with it, for the runs at other engine counts.
+`ifdef CONGER_ENGINE_COUNT
+  localparam int    ENGINE_COUNT   = `CONGER_ENGINE_COUNT;
+  localparam string COLLISION_CASE = $sformatf("collision_%0d", ENGINE_COUNT);
+`else
+  localparam int    ENGINE_COUNT   = 2;
+  localparam string COLLISION_CASE = "collision";
+`endif
 
   localparam int SLOT_SAMPLES = 1024;
   localparam int SLOT_BEATS   = 512;
@@ -163,7 +170,13 @@ module conger_mpe_tb;
   // Single slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
+`ifdef CONGER_ENGINE_COUNT
+  conger_mpe #(
+    .ENGINE_COUNT (ENGINE_COUNT)
+  ) dut (
+`else
   conger_mpe dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .hclk          (hclk),
@@ -1366,9 +1379,9 @@ module conger_mpe_tb;
 
   task automatic test_collision();
     watchdog_cycles = 60000;
-    load_case("collision");
+    load_case(COLLISION_CASE);
     initial_reset(0);
-    if (slot_users(0) != ENGINE_COUNT) fail($sformatf("case collision seeds %0d users in slot 0", slot_users(0)));
+    if (slot_users(0) != ENGINE_COUNT) fail($sformatf("case %s seeds %0d users in slot 0", COLLISION_CASE, slot_users(0)));
 
     phase = "colliding users";
     start_user_monitor();
@@ -1442,7 +1455,7 @@ module conger_mpe_tb;
   task automatic test_fec_stall();
     logic [31:0] value;
     watchdog_cycles = 60000;
-    load_case("collision");
+    load_case(COLLISION_CASE);
     initial_reset(0);
 
     // The same slot four times: two patterns at the contract's limit, then
