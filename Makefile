@@ -38,24 +38,53 @@ SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 
 FLOW_WORK     = $(PROJECT_DIR)/build/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN_TOP)/base
+FLOW_REPORTS  = $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN_TOP)/base
 FLOW_CONFIG   = $(PROJECT_DIR)/flow/config.mk
 FLOW_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
                 OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
-                SYNTH_NETLIST_FILES=$(SYNTH_NETLIST)
+                SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) SLICE_PLACEMENT_SITES_TCL=$(SLICE_SITES)
 
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC) $(FLOW_CONFIG) $(PROJECT_DIR)/tools/tools.mk \
+STAGE_DEFS       = $(addprefix $(FLOW_WORK)/$(DESIGN_TOP)_,place.def cts.def route.def final.def)
+MACRO_HALO       = $(shell sed -n 's/^export MACRO_PLACE_HALO *= *//p' $(FLOW_CONFIG))
+SLICE_SITES      = $(FLOW_WORK)/slice_sites.tcl
+SLICE_CSV        = $(FLOW_WORK)/slice_sites.csv
+
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC) $(PROJECT_DIR)/tools/tools.mk \
                    $(addprefix $(PROJECT_DIR)/flow/,make_tracks.tcl pin_placement.tcl \
-                   scan_replace.tcl macro_placement.tcl tapcell.tcl read_registers.tcl pdn.tcl)
-PLACE_INPUTS     = $(FLOW_WORK)/floorplan.sha256 $(FLOW_CONFIG) $(PROJECT_DIR)/tools/tools.mk \
-                   $(PROJECT_DIR)/flow/scan_stitch.tcl $(PROJECT_DIR)/flow/release_channels.tcl
+                   scan_replace.tcl macro_placement.tcl tapcell.tcl pdn.tcl)
+SLICES_INPUTS    = $(FLOW_WORK)/floorplan.sha256 $(PROJECT_DIR)/scripts/slice_placement.py
+PLACE_INPUTS     = $(FLOW_WORK)/floorplan.sha256 $(FLOW_WORK)/slices.sha256 $(SLICE_SITES) \
+                   $(PROJECT_DIR)/tools/tools.mk \
+                   $(addprefix $(PROJECT_DIR)/flow/,slice_placement.tcl scan_stitch.tcl \
+                   global_place_setup.tcl fanout_trees.tcl release_channels.tcl)
+CTS_INPUTS       = $(FLOW_WORK)/place.sha256 $(PROJECT_DIR)/flow/post_cts.tcl
+GRT_INPUTS       = $(FLOW_WORK)/cts.sha256 $(PROJECT_DIR)/flow/global_route_layers.tcl
+ROUTE_INPUTS     = $(FLOW_WORK)/grt.sha256
+FINAL_INPUTS     = $(FLOW_WORK)/route.sha256
+
+# $(1) stage database, $(2) DEF. Sign-off, the checks and the picture read
+# the layout as DEF.
+define export_def
+	FLOW_DB=$(FLOW_RESULTS)/$(1) FLOW_DEF=$(FLOW_WORK)/$(DESIGN_TOP)_$(2).def \
+	$(LAYOUT_CMD) $(PROJECT_DIR)/flow/export_def.tcl > $(FLOW_WORK)/export_$(2).log 2>&1
+endef
+
+# Lines of the sections of the flow settings whose titles begin with the
+# given words, so that a stage runs again only when its own settings change.
+# The lines ahead of the first section go with Netlist.
+flow_settings = awk -v want='$(1)' 'BEGIN { keep = want ~ /Netlist/ } \
+                /^\# =+$$/ { ruler = !ruler; next } \
+                ruler { title = $$2; sub(/,$$/, "", title); \
+                        keep = index("|" want "|", "|" title "|") > 0; next } keep' $(FLOW_CONFIG)
 
 # $(1) stage, $(2) inputs, $(3) output, $(4) commands, $(5) settings that
-# count as inputs. The commands run when the output is missing or the hash of
-# the inputs differs from the last run.
+# count as inputs, $(6) a command whose output counts as input. The commands
+# run when the output is missing or the hash of the inputs differs from the
+# last run.
 define run_stage
 	@mkdir -p $(FLOW_WORK)
-	@hash=$$( (cat $(2); echo '$(5)') | sha256sum | cut -d' ' -f1); \
+	@hash=$$( (cat $(2); echo '$(5)'; $(or $(6),true)) | sha256sum | cut -d' ' -f1); \
 	if [ -f $(3) ] && [ "$$hash" = "$$(cat $(FLOW_WORK)/$(1).sha256 2>/dev/null)" ]; then \
 	    echo "$(1): inputs unchanged, $(3) kept"; \
 	else \
@@ -67,7 +96,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place check_floorplan clean_flow
+.PHONY: synth floorplan slices place cts grt route final check_floorplan check_slices clean_flow
 
 synth:
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
@@ -86,17 +115,68 @@ floorplan: synth
 	    cp $(SDC) $(FLOW_RESULTS)/1_2_yosys.sdc && \
 	    $(FLOW_MAKE) do-1_synth do-floorplan && \
 	    FLOW_DB=$(FLOW_RESULTS)/2_floorplan.odb FLOW_DEF=$(FLOW_WORK)/$(DESIGN_TOP)_floorplan.def \
-	    $(LAYOUT_CMD) $(PROJECT_DIR)/flow/export_def.tcl)
+	    $(LAYOUT_CMD) $(PROJECT_DIR)/flow/export_def.tcl,,\
+	    $(call flow_settings,Netlist|Floorplan|Scan))
 
-place: floorplan
+# Bit-ordered sites of the datapath registers, planned on the floorplan with
+# its scan flops, and placed before the first global placement
+slices: floorplan
+	$(call run_stage,slices,$(SLICES_INPUTS),$(SLICE_SITES),\
+	    $(PYTHON) $(PROJECT_DIR)/scripts/slice_placement.py \
+	    --def $(FLOW_WORK)/$(DESIGN_TOP)_floorplan.def \
+	    $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef)) \
+	    --halo $(MACRO_HALO) --tcl $(SLICE_SITES) --sites $(SLICE_CSV))
+
+place: slices
 	$(call run_stage,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,\
+	    rm -f $(STAGE_DEFS) && \
 	    $(FLOW_MAKE) do-place && \
-	    FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_DEF=$(FLOW_WORK)/$(DESIGN_TOP)_place.def \
-	    $(LAYOUT_CMD) $(PROJECT_DIR)/flow/export_def.tcl && \
+	    $(call export_def,3_place.odb,place) && \
 	    IMAGE_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" IMAGE_DEF=$(FLOW_WORK)/$(DESIGN_TOP)_place.def \
 	    IMAGE_PNG=$(FLOW_WORK)/$(DESIGN_TOP)_place.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(PROJECT_DIR)/flow/save_image.tcl \
-	    > $(FLOW_WORK)/save_image.log 2>&1)
+	    > $(FLOW_WORK)/save_image.log 2>&1,,\
+	    $(call flow_settings,Scan|Placement))
+
+# Clock tree, with the timing repair behind it
+cts: place
+	$(call run_stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,\
+	    rm -f $(wordlist 2,4,$(STAGE_DEFS)) && \
+	    $(FLOW_MAKE) do-cts && \
+	    $(call export_def,4_cts.odb,cts),,\
+	    $(call flow_settings,Clock))
+
+# Global route and the repairs on its parasitics. The router writes a
+# congestion report only where it leaves overflow, and detailed routing does
+# not start on one.
+grt: cts
+	$(call run_stage,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,\
+	    rm -f $(wordlist 3,4,$(STAGE_DEFS)) $(FLOW_REPORTS)/congestion*.rpt && \
+	    $(FLOW_MAKE) do-grt,,\
+	    $(call flow_settings,Routing))
+
+route: grt
+	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,\
+	    rm -f $(wordlist 4,4,$(STAGE_DEFS)) && \
+	    { ! ls $(FLOW_REPORTS)/congestion*.rpt 2>/dev/null || \
+	      { echo "route: the global route overflowed"; exit 1; } } && \
+	    $(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	    $(call export_def,5_route.odb,route),,\
+	    $(call flow_settings,Routing))
+
+# Final database and the DEF that sign-off reads
+final: route
+	$(call run_stage,final,$(FINAL_INPUTS),$(FLOW_WORK)/$(DESIGN_TOP)_final.def,\
+	    $(FLOW_MAKE) do-finish && \
+	    cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/$(DESIGN_TOP)_final.def)
+
+# Every scripted register against its planned site, in the DEF of the latest
+# stage that was built
+SLICE_DEF ?= $(lastword $(wildcard $(STAGE_DEFS)))
+
+check_slices:
+	@test -n "$(SLICE_DEF)" || { echo "check_slices: no placed DEF in $(FLOW_WORK)"; exit 1; }
+	$(PYTHON) $(PROJECT_DIR)/scripts/slice_check.py --def $(SLICE_DEF) --sites $(SLICE_CSV)
 
 # The project's own check of the placed design against the floorplan
 check_floorplan:

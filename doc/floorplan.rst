@@ -13,14 +13,13 @@ Conger-MPE is a flat hard macro, long and narrow (4:1), between the
 channelizer on the west and the FEC decoder on the east. Data flows from west
 to east. Samples enter at the west edge and are written into the sample
 buffers of the memory column. The forward bus carries each sample east through
-one engine slice per user, and the return bus carries the residual back west to
-the residual buffers, which drain through the west edge. Soft symbols leave at
-the east edge through the output formatter. The AHB-Lite slave, the clocks,
-the core reset and scan sit on the north edge.
+one engine slice for each user, and the return bus carries the residual back
+west to the residual buffers, which drain through the west edge. Soft symbols
+leave at the east edge through the output formatter. The AHB-Lite slave, the
+clocks, the core reset and scan sit on the north edge.
 
-The outline below holds for ``ENGINE_COUNT`` = 4 and the planned 112,000
-cells. It is provisional until RTL freeze, when the trial synthesis sets the
-engine count and the outline with it.
+The outline below holds for ``ENGINE_COUNT`` = 2 and the trial synthesis of
+100,640 cells, with six SRAMs. It is fixed at RTL freeze.
 
 2. Outline
 ==========
@@ -28,8 +27,13 @@ engine count and the outline with it.
 Each region is sized from its own contents, and the outline is chosen so that
 the standard-cell area outside the memory column fills 62% of the rows outside
 it (finding DR-4 of the design review). Rows are the placeable area, that is
-the core less the SRAMs and their keep-outs. The table gives the derivation,
-starting from a first outline of 4,200 x 1,050 um.
+the core less the SRAMs and their keep-outs. The core height is set by the
+memory column, whose four 512x64 are stacked with two channels between them.
+The channels carry the sample and residual buses between the west logic and
+the buffers, and their height is the least that the global router carried
+without overflow. At 64.70 um, channel A overflowed at its west end, where
+about 280 wires from the west logic meet the two sample buffers. The table
+gives the derivation.
 
 .. list-table::
    :header-rows: 1
@@ -39,45 +43,50 @@ starting from a first outline of 4,200 x 1,050 um.
      - Value
      - Derivation
    * - Standard cells
-     - 112,000
-     - planned size
-   * - Mean cell area
-     - 17.5 um2
-     - planned, scan flops included
+     - 100,640
+     - trial synthesis, 12,959 registers
+   * - Standard-cell area
+     - 1.661 mm2
+     - every flop counted as its scan twin
    * - SRAM area
-     - 0.782 mm2
-     - four 512x64 at 150,102 um2, four 512x16 at 45,309 um2
+     - 0.691 mm2
+     - four 512x64 at 150,102 um2, two 512x16 at 45,309 um2
+   * - Channel height
+     - 76.04 um
+     - least height routed without overflow
    * - Core height
-     - 1,028.16 um
-     - 272 rows of 3.78 um, four 512x64 stacked with two channels
+     - 937.44 um
+     - 248 rows of 3.78 um: four 512x64 (765.36 um), two channels and a
+       gap of 20 um
    * - Core width
-     - 4,179.84 um
-     - sum of the regions of section 3, 8,708 sites of 0.48 um
+     - 3,761.76 um
+     - sum of the regions of section 3, 7,837 sites of 0.48 um
    * - Core margin
      - 10.08 um (x), 11.34 um (y)
      - core edge on the site, row and track grids
    * - Die
-     - 4,200.00 x 1,050.84 um
-     - aspect ratio 4.00
+     - 3,781.92 x 960.12 um
+     - aspect ratio 3.94
    * - Rows outside the memory column
-     - 3.261 mm2
-     - core less the column, the 512x16 and their keep-outs
+     - 2.657 mm2
+     - core less the column, the two 512x16 and their keep-outs
    * - Cells outside the memory column
-     - 2.018 mm2
-     - planned contents of section 3
+     - 1.647 mm2
+     - contents of section 3
    * - Utilization outside the column
-     - 61.9%
+     - 62.0%
      - the 62% rule
 
 3. Regions
 ==========
 
 From west to east the core holds the regions below. Each slice is one engine
-with its ``symbol_memory`` at the south edge. The planned figure is cell area
-over row area with the planned contents. The limit is what the floorplan check
-allows in the placed design, four points above the planned figure for the
-buffers and tie cells that placement adds. The memory column's limit follows
-the density cap on its channels (section 4).
+with its ``combiner_stage`` and its ``symbol_memory`` at the south edge. The
+planned figure is cell area over row area with the contents of the trial
+synthesis. The limit is what the floorplan check allows in the placed design,
+four points above the planned figure for the buffers and tie cells that
+placement adds. The memory column's limit follows the density cap on its
+channels (section 4).
 
 .. list-table::
    :header-rows: 1
@@ -93,47 +102,51 @@ the density cap on its channels (section 4).
      - Limit (%)
    * - West logic
      - 10.08
-     - 390.00
+     - 971.04
      - capture, acquisition, iteration controller, parameter table,
-       AHB-Lite slave (14,000 cells)
-     - 245,000
-     - 399,585
-     - 61.3
+       register file, AHB-Lite slave and bridge, residual output
+       (26,700 cells)
+     - 564,440
+     - 910,290
+     - 62.0
      - 66
    * - Memory column
-     - 400.08
-     - 800.00
-     - four 512x64, their read, write and bus registers (about 740 scan
-       flops)
-     - 47,000
-     - 157,248
-     - 30
+     - 981.12
+     - 806.40
+     - four 512x64, their read-data and control registers (250 cells)
+     - 14,430
+     - 85,350
+     - 17
      - 45
    * - Engine slice k
-     - 1,200.08 + 710 k
-     - 710.00
-     - one engine with its combiner stage (24,000 cells) and its 512x16
-     - 420,000
-     - 674,750 to 677,478
-     - 62.0 to 62.2
+     - 1,787.52 + 913.92 k
+     - 913.92
+     - one engine with its combiner stage (34,500 to 34,700 cells) and its
+       512x16
+     - 495,340 to 496,200
+     - 800,240
+     - 61.9 to 62.0
      - 66
    * - Output formatter
-     - 4,040.08
-     - 149.84
-     - lane deskew and the 16-beat FIFO (1,104 scan flops at 63.5 um2,
-       3,000 cells in all)
-     - 92,850
-     - 154,059
-     - 60.3
+     - 3,615.36
+     - 156.48
+     - lane deskew and the 16-beat FIFO (4,560 cells)
+     - 90,900
+     - 146,690
+     - 62.0
      - 66
    * - Whole core
      - 10.08
-     - 4,179.84
+     - 3,761.76
      - cells and SRAMs over the core area
-     - 2,846,497
-     - 4,297,544
-     - 66.2
-     - 70
+     - 2,352,340
+     - 3,526,420
+     - 66.7
+     - 71
+
+The placed design read 62.5% in the west logic, 37.1% in the memory column,
+63.5% and 64.4% in the slices, 61.9% in the formatter and 67.9% over the
+whole core.
 
 4. Memory column
 ================
@@ -159,7 +172,7 @@ placed as below.
    * - ``sample_buffer[1]``
      - MX
      - north
-     - below channel A (121.40 um)
+     - below channel A (76.04 um)
    * - ``residual_buffer[0]``
      - R0
      - south
@@ -167,25 +180,55 @@ placed as below.
    * - ``residual_buffer[1]``
      - MX
      - north
-     - south edge of the core, below channel B (121.40 um)
+     - south edge of the core, below channel B (76.04 um)
    * - ``symbol_memory[k]``
      - MX
      - north
      - south edge of slice k, centred in the slice
 
-Every SRAM keeps a halo of 10 um on each side, in which the rows are cut.
-Channel A holds the sample read and write registers and carries the forward
-bus east. Channel B holds the residual registers and receives the return bus.
-Global placement may fill the rows of both channels to 40% only, so that the
-buses have room. The cap is released before legalization, because the
-detailed placer takes any blockage as full.
+Every SRAM keeps a halo of 20 um on its sides and 10 um above and below, in
+which the rows are cut. The wider sides leave the edges of the memory column
+to the vertical wires that pass the stacked macros. Channel A holds the sample
+buffers' registers and carries the sample bus. Channel B holds the residual
+buffers' registers and receives the return bus. Global placement may fill the
+rows of both channels to 40% only, so that the buses have room. The cap is
+released before legalization, because the detailed placer takes any blockage
+as full.
+
+5. Datapath slices
+==================
+
+The slice script places the registers below on bit-ordered sites before the
+first global placement, and they are kept there (FIRM) to the routed
+database. It reads the floorplan with its scan flops and writes the sites as
+placement commands and as a table, which the slice check compares with every
+later layout. Every register must lie within 10 um of its site.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Registers
+     - Sites
+   * - Forward, return and lane registers of each ``combiner_stage``
+     - three columns at the slice's centre, 24 um apart, bit 0 at the bottom,
+       centred on the core's mid-height, so that every bit keeps one
+       horizontal track from slice to slice
+   * - Matched-filter delay line of each engine
+     - one column for each stage, from 330 um west of the slice's centre
+       eastwards, the four alignment stages 24 um apart and the eight taps
+       72 um apart, I below Q, 40 um above the symbol memory's halo
+   * - Read-data flops of every SRAM
+     - in front of their own ``A_DOUT`` pin, even bits in the first row
+       outside the halo and odd bits in the second
 
 The clock-to-output of the SRAMs is 6.45 ns (512x64) and 6.31 ns (512x16) at
-the slow corner, against a period of 7.692 ns. The flop that captures each read
-data bit is therefore placed before global placement in the nearest free row
-beside its pin, 14 to 19 um away, and kept there.
+the slow corner, against a period of 7.692 ns, so nothing may stand between a
+read-data pin and its flop. The taps stand further apart than the alignment
+stages, because each tap drives its own multipliers, which a free placement
+spread about 100 um apart along the line.
 
-5. Pins
+6. Pins
 =======
 
 Ports are placed by name pattern on the edges below. The flow settings name
@@ -218,7 +261,7 @@ the edge of every port, and the floorplan check holds the placed pins to them.
    * - Core clock
      - ``clk``
      - north
-     - middle (x = 2,100 um)
+     - middle (x = 1,890.96 um)
    * - Core reset
      - ``rst_n``
      - north
@@ -231,7 +274,7 @@ the edge of every port, and the floorplan check holds the placed pins to them.
 Signal pins use Metal2 on the north edge and Metal3 on the west and east
 edges. Signals are routed on Metal2 to Metal5.
 
-6. Power grid
+7. Power grid
 =============
 
 Metal1 rails feed the rows and reach the TopMetal1 straps through via stacks.
@@ -271,13 +314,12 @@ and cut rails off the grid.
 The static drop is held to 3% of the supply on each rail, with the grid fed
 at the crossings of the chip's TopMetal2 straps.
 
-7. Scan
+8. Scan
 =======
 
 Every flop is replaced by its scan twin after the floorplan, with its test
 enable on ``scan_en``. After the first global placement the flops are stitched
-by location into the chains below, and ``scan_en`` gets a buffer tree in the
-placement repair.
+by location into the chains below.
 
 .. list-table::
    :header-rows: 1
@@ -300,16 +342,88 @@ edge, beside its ports. No chain crosses clock domains, and no chain ends on
 the first stage of a synchronizer, that is a flop whose data comes from a flop
 of the other clock or whose reset comes straight from ``rst_n``.
 
-8. Clock distribution
-=====================
+9. Buffer trees of wide nets
+============================
 
-The ``clk`` pin sits at the middle of the north edge. The tree will start from
-a spine along the long axis with one tap for each region, so that adjacent
-engine slices, which exchange the forward and return buses, see little skew.
-The cell library's fanout limit of 8 binds the leaves.
+``scan_en`` reaches every flop, and the core reset behind its test-mode
+bypass reaches every ``clk`` flop. Each net of 1,000 loads or more that is no
+clock is built as a tree by location before the timing-driven placement and
+again before the placement repair. One buffer at the centre of the loads
+drives the tree, a branch longer than 1,500 um is halved, and every other
+level splits its loads into at most eight patches, so that every buffer drives
+at most the cell library's fanout limit of 8. The trees are kept out of the
+repairs, which would otherwise cut every branch of the reset net into pieces
+of about 300 um. Nets of a few hundred loads stay with the repairs, because
+their late paths need buffering by timing. The table gives the trees of the
+placed design at the slow corner, from the tree's first buffer to its last
+load.
 
-9. Floorplan check
-==================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 12 18 20
+
+   * - Net
+     - Loads
+     - Buffers
+     - Depth
+     - Worst slew (ns)
+     - Delay to last load (ns)
+   * - ``scan_en``
+     - 12,794
+     - 2,052
+     - 7
+     - 1.12
+     - 3.22
+   * - core reset
+     - 12,432
+     - 1,801
+     - 8
+     - 0.62
+     - 2.62
+
+10. Clock distribution
+======================
+
+The ``clk`` pin sits at the middle of the north edge. Its first buffer stands
+below the pin at the core's mid-height, and the trunk branches west and east
+from there along the long axis, with one branch for each region, so that
+adjacent engine slices, which exchange the forward and return buses, share
+their upper tree. The mean clock arrival of each region lies within 10 ps of
+the others, the read-data flops of the memory column aside. Leaf buffers drive at most eight clock pins, the cell library's
+fanout limit. The tree builder is bounded to 0.3 ns of skew, which keeps the
+port registers near the mean arrival that the port budgets count from.
+
+The read path of the SRAMs needs more than that bound gives. The tree takes
+the SRAMs' clock pins 0.20 to 0.24 ns ahead of the mean register arrival, and
+the flops that capture read data take their clock one buffer (about 0.1 ns)
+later than the tree gives them. ``hclk`` has a local tree of one level over the AHB-Lite
+slave, whose leaf buffers share two root buffers at the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 18 16 16
+
+   * - Clock
+     - Sinks
+     - Buffers
+     - Latency (ns)
+     - Skew (ns)
+     - Levels
+   * - ``clk``
+     - 12,727
+     - 2,045
+     - 1.33 to 1.82
+     - 0.27
+     - 10
+   * - ``hclk``
+     - 72
+     - 11
+     - 0.31
+     - 0.012
+     - 2
+
+11. Floorplan check
+===================
 
 ``make check_floorplan`` holds the placed DEF and the flow settings to this
 document. It exits with 1 when any of the following is found, and with 2 when
@@ -328,3 +442,7 @@ an input can't be read.
 - A number of chains other than 16, a chain that forks, misses its
   ``scan_out`` port, mixes clocks or ends on a synchronizer's first stage, a
   scan flop outside every chain, or a flop without a scan twin.
+
+``make check_slices`` compares the DEF of the latest stage built with the
+sites of section 5 and exits with 1 when a register lies further than 10 um
+from its site, and with 2 when an input can't be read.

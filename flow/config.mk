@@ -43,24 +43,25 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 
 # Outline and regions as derived in the floorplan document. The core edge
 # lies on the site grid (0.48 um), the row grid (3.78 um) and the track grid.
-export DIE_AREA  = 0 0 4200.00 1050.84
-export CORE_AREA = 10.08 11.34 4189.92 1039.50
+export DIE_AREA  = 0 0 3781.92 960.12
+export CORE_AREA = 10.08 11.34 3771.84 948.78
 
-export WEST_LOGIC_WIDTH    = 390
-export MEMORY_COLUMN_WIDTH = 800
-export ENGINE_SLICE_WIDTH  = 710
+export WEST_LOGIC_WIDTH    = 971.04
+export MEMORY_COLUMN_WIDTH = 806.40
+export ENGINE_SLICE_WIDTH  = 913.92
 export MEMORY_COLUMN_GAP   = 20
 
 # Highest cell density in channels A and B, in percent
 export MEMORY_CHANNEL_DENSITY = 40
 
-# Placement keep-out around every SRAM, x and y in um
-export MACRO_PLACE_HALO = 10 10
+# Placement keep-out around every SRAM, x and y in um. The wider sides keep
+# the edges of the memory column free for the vertical wires that pass the
+# stacked macros, which overflowed the global route at 10 um.
+export MACRO_PLACE_HALO = 20 10
 
 export MAKE_TRACKS         = $(FLOW_DIR)/make_tracks.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
-export POST_TAPCELL_TCL    = $(FLOW_DIR)/read_registers.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 # Pin sides by port name pattern, with clk at the middle of the north edge
@@ -74,7 +75,7 @@ export IO_PLACER_H    = Metal3
 export IO_PLACER_V    = Metal2
 
 # Placed utilization limits in percent (floorplan document, section 3)
-export UTILIZATION_LIMITS = core:70 memory_column:45 west_logic:66 engine_slice:66 output_formatter:66
+export UTILIZATION_LIMITS = core:71 memory_column:45 west_logic:66 engine_slice:66 output_formatter:66
 
 # ============================================================================
 # Scan
@@ -95,6 +96,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # Placement
 # ============================================================================
 
+# The datapath registers take the sites that the slice script planned on the
+# floorplan before the first global placement, and keep them.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/slice_placement.tcl
+export SLICE_PLACEMENT_SITES_TCL   ?= $(PROJECT_DIR)/build/flow/slice_sites.tcl
+
+# scan_en and the core reset get balanced buffer trees twice: held through
+# the timing-driven global placement, then built again ahead of the repair.
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/global_place_setup.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/fanout_trees.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/release_channels.tcl
 
 export PLACE_DENSITY          = 0.66
@@ -105,12 +115,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree
 # ============================================================================
 
-# Not built yet. clk enters at the middle of the north edge and will feed a
-# spine along the long axis with one tap for each region, so that adjacent
-# engine slices, which exchange the forward and return buses, see little
-# skew. The kit's fanout limit of 8 binds the leaves.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# clk enters at the middle of the north edge. The tree builder is bounded in
+# skew, so that the port registers stay near the mean arrival that the port
+# budgets count from, and may spend the rest on the SRAM read paths. The
+# kit's fanout limit of 8 binds the leaves.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
+
+# The flow's repair after the tree is skipped: it runs in POST_CTS_TCL once
+# the constraints are read again behind the tree. Hold into the SRAMs needs
+# 0.1 ns of margin at the fast corner.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.1
 
 # ============================================================================
 # Routing
@@ -119,3 +135,9 @@ export CTS_BUF_DISTANCE = 100
 # Signals stay on Metal2 to Metal5. TopMetal1 carries only the power straps.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_layers.tcl
+
+# Decap cells break the kit's Metal1 rule M1.b, so the rows are filled with
+# plain fill cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
