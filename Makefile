@@ -5,6 +5,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(PROJECT_DIR)/tools/tools.mk
+include $(PROJECT_DIR)/tools/simulation.mk
 
 NUM_CORES ?= 8
 PYTHON    ?= python3
@@ -96,7 +97,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan slices place cts grt route final check_floorplan check_slices clean_flow
+.PHONY: synth floorplan slices place cts grt route final picture check_floorplan check_slices clean_flow
 
 synth:
 	@test -n "$(strip $(RTL_FILES))" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
@@ -133,7 +134,7 @@ place: slices
 	    $(FLOW_MAKE) do-place && \
 	    $(call export_def,3_place.odb,place) && \
 	    IMAGE_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" IMAGE_DEF=$(FLOW_WORK)/$(DESIGN_TOP)_place.def \
-	    IMAGE_PNG=$(FLOW_WORK)/$(DESIGN_TOP)_place.png QT_QPA_PLATFORM=offscreen \
+	    IMAGE_PNG=$(FLOW_WORK)/$(DESIGN_TOP)_place.png IMAGE_WIDTH=3000 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(PROJECT_DIR)/flow/save_image.tcl \
 	    > $(FLOW_WORK)/save_image.log 2>&1,,\
 	    $(call flow_settings,Scan|Placement))
@@ -164,11 +165,18 @@ route: grt
 	    $(call export_def,5_route.odb,route),,\
 	    $(call flow_settings,Routing))
 
-# Final database and the DEF that sign-off reads
+# Final database, GDS and the DEF that sign-off reads
 final: route
 	$(call run_stage,final,$(FINAL_INPUTS),$(FLOW_WORK)/$(DESIGN_TOP)_final.def,\
-	    $(FLOW_MAKE) do-finish && \
+	    $(FLOW_MAKE) do-finish do-gds && \
 	    cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/$(DESIGN_TOP)_final.def)
+
+# Small picture of the routed block for the README
+picture: final
+	IMAGE_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" IMAGE_DEF=$(FLOW_WORK)/$(DESIGN_TOP)_final.def \
+	IMAGE_PNG=$(PROJECT_DIR)/doc/layout.png IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(PROJECT_DIR)/flow/save_image.tcl \
+	> $(FLOW_WORK)/picture.log 2>&1
 
 # Every scripted register against its planned site, in the DEF of the latest
 # stage that was built
@@ -186,3 +194,11 @@ check_floorplan:
 
 clean_flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+.PHONY: ci
+ci:
+	$(PROJECT_DIR)/scripts/ci.sh

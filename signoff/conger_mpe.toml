@@ -127,3 +127,23 @@ reason = "core reset state from clk into hclk, through u_ahb_registers.u_core_re
 scheme = "synchroniser"
 from   = ["u_register_file.irq_request"]
 reason = "interrupt request from clk into hclk, through u_ahb_registers.u_irq_sync"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules run on one core and take over an hour at this size;
+# the release run adds them.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
+          "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+          "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "only word accesses are decoded (byte lanes ignored), NONSEQ and SEQ are served alike, and no writable field lies above bit 18"

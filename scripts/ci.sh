@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh : checks of every landing
+# ----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+CI_DIR=build/ci
+rm -rf "$CI_DIR"
+mkdir -p "$CI_DIR"
+CONFIG=signoff/conger_mpe.toml
+PLACED_DEF=build/flow/conger_mpe_place.def
+passed=0
+failed=0
+failures=()
+
+# One named step: its log goes to build/ci/NAME.log, its verdict to stdout
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$CI_DIR/$name.log" 2>&1; then
+        echo "PASS  $name ($((SECONDS - start)) s)"
+        passed=$((passed + 1))
+    else
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $CI_DIR/$name.log:"
+        tail -15 "$CI_DIR/$name.log" | sed 's/^/      /'
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+}
+
+# Sign-off of the sources: lock, design, bench and mutants, beside the flow
+signoff run "$CONFIG" --only lock,design,bench,mutants --out "$CI_DIR/signoff_function" \
+    > "$CI_DIR/function.log" 2>&1 &
+function_job=$!
+
+# Model and project simulations
+step model          python3 -m pytest -q tests
+step random_start   scripts/random_start.sh
+step xcheck         make xcheck
+
+# Layout flow at full size through detailed routing and the GDS
+step flow           make final NUM_CORES=8
+step floorplan      make check_floorplan
+step slices         make check_slices
+step early          signoff run "$CONFIG" --early "$PLACED_DEF" --out "$CI_DIR/signoff_early"
+step layout         signoff run "$CONFIG" --only lock,placement,macros,grid,routing,sdc,constrained,exceptions,slack \
+                        --out "$CI_DIR/signoff_layout"
+step equivalence    make equivalence
+step scan_shift     make scan_shift
+
+start=$SECONDS
+if wait "$function_job"; then
+    echo "PASS  function (bench and mutants)"
+    passed=$((passed + 1))
+else
+    echo "FAIL  function (bench and mutants), last lines of $CI_DIR/function.log:"
+    tail -15 "$CI_DIR/function.log" | sed 's/^/      /'
+    failed=$((failed + 1))
+    failures+=("function")
+fi
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
