@@ -196,6 +196,34 @@ clean_flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK)
 
 # ============================================================================
+# Own checks of the layout
+# ============================================================================
+
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: check_topmetal2 random_start
+check_topmetal2:
+	$(KLAYOUT_PYTHON) $(PROJECT_DIR)/scripts/topmetal2_check.py $(FINAL_GDS)
+
+random_start:
+	$(PROJECT_DIR)/scripts/random_start.sh
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every level from the committed files, then the sign-off command and the
+# project's own checks. A failing step stops the rest.
+.PHONY: signoff
+signoff:
+	rm -rf $(PROJECT_DIR)/build/flow $(SYNTH_DIR)
+	$(MAKE) final
+	signoff run $(PROJECT_DIR)/signoff/conger_mpe.toml | tee $(PROJECT_DIR)/build/signoff.log
+	grep -q '^SIGNOFF PASS' $(PROJECT_DIR)/build/signoff.log
+	$(MAKE) check_floorplan check_slices check_topmetal2 equivalence scan_shift xcheck random_start
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 

@@ -44,6 +44,7 @@ step xcheck         make xcheck
 step flow           make final NUM_CORES=8
 step floorplan      make check_floorplan
 step slices         make check_slices
+step topmetal2      make check_topmetal2
 step early          signoff run "$CONFIG" --early "$PLACED_DEF" --out "$CI_DIR/signoff_early"
 step layout         signoff run "$CONFIG" --only lock,placement,macros,grid,routing,sdc,constrained,exceptions,slack \
                         --out "$CI_DIR/signoff_layout"

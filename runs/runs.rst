@@ -1,0 +1,78 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst : table of the runs of Conger-MPE
+.. ----------------------------------------------------------------------------
+
+=================
+Conger-MPE runs
+=================
+
+1. Table
+========
+
+Each row is one run that decided something. Setup slack is at the slow
+corner and hold slack at the fast corner, both in the functional mode. The
+area is the die area. A dash means that the stage was not reached or the
+figure does not apply. Each run has a short record in this folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 16 9 9 9 9 8 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - R1
+     - 986e25c
+     - synthesis, 2 to 5 engines
+     - -1.46
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R2
+     - 986e25c
+     - placement, 4 engines
+     - -0.81
+     - -
+     - -
+     - 0
+     - -
+     - 4.41
+   * - R3
+     - 2da684f
+     - synthesis, 2 engines
+     - -1.32
+     - -487
+     - -
+     - -
+     - -
+     - -
+   * - R4
+     - 209b80b
+     - detailed routing, 2 engines
+     - +0.392
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 3.63
+   * - R5
+     - bf64aad
+     - full sign-off
+     - +0.392
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 3.63
+
+Slacks of R1 and R3 are synthesis figures with ideal clocks and wire loads
+by fanout, before any repair, and R2's is the placed design with ideal
+clocks. R4 and R5 are sign-off figures on the extracted layout.
