@@ -72,6 +72,15 @@ figure does not apply. Each run has a short record in this folder.
      - 0
      - 0
      - 3.63
+   * - R6
+     - 264420c
+     - full sign-off, SIGNOFF PASS
+     - +0.392
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 3.63
 
 Slacks of R1 and R3 are synthesis figures with ideal clocks and wire loads
 by fanout, before any repair, and R2's is the placed design with ideal
