@@ -290,6 +290,51 @@ The cases ``collision_4`` and ``collision_5``, the same collision at
 ``collision`` and ``fec_stall`` runs when the bench is built at those counts
 (section 6.1).
 
+4.1 Additions for coverage and mutants
+--------------------------------------
+
+The first coverage and mutant runs left four mutants alive, and the runs
+were strengthened as the table lists. The rows above describe the runs
+before these additions where they differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Addition
+     - Reason
+   * - ``fec_stall``
+     - beyond the contract, the sink models the FIFO write rule of the
+       specification, section 9, and requires exactly the beats that the
+       rule keeps
+     - a stuck free-entry test in the formatter survived
+   * - ``acquisition``
+     - three more slots: a strong burst at start 44 with a weak one at 46
+       (the ghost at 45 must not suppress 46), a burst at 600 units of
+       frequency, and the unique word alone at full scale
+     - a stuck ghost-neighbour term survived; saturation of the seed
+   * - ``registers``
+     - the ``gains`` case, with ``THRESHOLD``, ``LOOP_GAIN`` and
+       ``AMPLITUDE_GAIN`` written before each slot from ``settings.hex``,
+       reaching the delay, frequency and amplitude limits and zero shifts
+     - a stuck bit of the frequency shift sum survived
+   * - ``core_reset``
+     - a write and a read at every offset of the sweep, starting two
+       ``hclk`` cycles before the address phase (26 points, 27 OKAY and 25
+       ERROR)
+     - reset while a write waits for its data phase
+   * - ``both_resets``
+     - a test-mode phase: with ``test_mode`` high, ``smp_tready`` rises two
+       ``clk`` edges sooner after ``rst_n``
+     - the reset synchronizer bypass
+
+With these, coverage is 100% of lines (1,848) and branches (753), with two
+exclusions for saturation that no input reaches, each with its bound in the
+sign-off configuration. The mutant check catches 29 of 30 and 20 of 20. The
+survivor, the engine's clock-gate enable stuck at 1, changes no output: every
+output of an engine is masked by its active bit on the ungated clock, so only
+power shows it.
+
 5. Results
 ==========
 

@@ -12,8 +12,9 @@ if __package__ in (None, ""):
 
 from model.fixed import to_unsigned
 from model.registers import Settings
-from model.signal import make_burst, make_slot, random_burst, rng_for
-from model.stream import run_stream
+from model.signal import SAMPLE_MAX, make_burst, make_slot, random_burst, rng_for
+from model.stream import StreamResult, frame_slots, run_slot, run_stream
+from model.tables import UW_SYMBOLS
 
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 NOISE_SIGMA = 40
@@ -85,6 +86,18 @@ ACQUISITION = [
     [(40.5, 2, 440, 0.8)],
     [(30.0, 1, 400, 1.2), (32.0, -1, 400, 1.4)],
     [(50.0, 2, 400, -0.6), (51.0, -2, 400, -0.3)],
+    [(44.0, 2, 1100, 1.0), (46.0, -1, 360, 1.0)],
+    [(20.0, 600, 800, 0.5), (55.0, -3, 400, 1.0)],
+]
+
+# Start of the full-scale unique word, whose C.im reaches 131,043
+FULL_SCALE_START = 40
+
+# Per slot: bursts, noise, THRESHOLD, TIMING_SHIFT, FREQUENCY_SHIFT, AMPLITUDE_GAIN
+GAINS = [
+    ([(20.0, 5, 400, 0.5), (47.5, -4, 380, -1.0)], 40, 0x4000, 0, 0, 0),
+    ([(20.0, 5, 400, 0.5), (47.5, -4, 380, 2.0)], 40, 0x4000, 31, 31, 0xFFFF),
+    ([(20.0, 5, 3, 0.5)], 0, 16, 4, 0, 84),
 ]
 
 FRAMING = [
@@ -106,6 +119,34 @@ def fixed_case(seed, slots):
     for bursts in slots:
         stream += slot_stream(build_slot(rng, bursts))
     return stream
+
+
+# The unique word alone at full scale on the even samples from the start,
+# rotated by a quarter turn, with every other sample 0
+def full_scale_slot():
+    samples = [(0, 0)] * 1024
+    for k, (u_re, u_im) in enumerate(UW_SYMBOLS):
+        level_re = SAMPLE_MAX if u_im < 0 else -SAMPLE_MAX - 1
+        level_im = SAMPLE_MAX if u_re > 0 else -SAMPLE_MAX - 1
+        samples[FULL_SCALE_START + 2 * k] = (level_re, level_im)
+    return samples
+
+
+def acquisition_case(seed):
+    return fixed_case(seed, ACQUISITION) + slot_stream(full_scale_slot())
+
+
+def gains_case(seed):
+    rng = rng_for(seed)
+    stream = []
+    settings = []
+    for bursts, noise, threshold, timing_shift, frequency_shift, amplitude_gain in GAINS:
+        made = [make_burst(rng, start, units(frequency), polar(magnitude, phase))
+                for start, frequency, magnitude, phase in bursts]
+        stream += slot_stream(make_slot(rng, made, noise))
+        settings.append(Settings(threshold=threshold, timing_shift=timing_shift,
+                                 frequency_shift=frequency_shift, amplitude_gain=amplitude_gain))
+    return stream, settings
 
 
 def framing_case(seed):
@@ -140,9 +181,10 @@ CASES = {
     "collision_4": (4, lambda: fixed_case(102, COLLISION)),
     "collision_5": (5, lambda: fixed_case(104, COLLISION_5)),
     "users": (ENGINE_COUNT, lambda: fixed_case(105, USERS)),
-    "acquisition": (ENGINE_COUNT, lambda: fixed_case(106, ACQUISITION)),
+    "acquisition": (ENGINE_COUNT, lambda: acquisition_case(106)),
     "framing": (ENGINE_COUNT, lambda: framing_case(107)),
     "workload": (ENGINE_COUNT, lambda: workload_case(112)),
+    "gains": (ENGINE_COUNT, lambda: gains_case(113)),
 }
 
 # Users each slot must seed, checked on every run
@@ -152,8 +194,9 @@ EXPECTED_USERS = {
     "collision_4": [4, 4, 4],
     "collision_5": [5, 5, 5],
     "users": [2, 2, 1, 0],
-    "acquisition": [1, 2, 1],
+    "acquisition": [1, 2, 1, 2, 2, 2],
     "framing": [1, 1, 1],
+    "gains": [2, 2, 2],
 }
 
 
@@ -183,6 +226,15 @@ def symbol_lines(result, engine_count):
 
 def user_lines(result):
     return ["%08x" % word for slot in result.slots for word in slot.words]
+
+
+def settings_lines(settings):
+    lines = []
+    for slot_settings in settings:
+        lines.append("%08x" % slot_settings.threshold)
+        lines.append("%08x" % (slot_settings.timing_shift | slot_settings.frequency_shift << 8))
+        lines.append("%08x" % slot_settings.amplitude_gain)
+    return lines
 
 
 def count_lines(stream, result):
@@ -216,10 +268,26 @@ def read_engine_count(directory):
 # Generation
 # ----------------------------------------------------------------------------
 
+# A case with settings processes each slot with its own registers
+def run_with_settings(stream, settings, engine_count):
+    slots, errors, dropped = frame_slots(stream)
+    if len(slots) != len(settings):
+        raise SystemExit("%d slots framed for %d register settings" % (len(slots), len(settings)))
+    result = StreamResult(frame_errors=errors, dropped_samples=dropped)
+    for samples, slot_settings in zip(slots, settings):
+        result.slots.append(run_slot(samples, slot_settings, engine_count))
+    return result
+
+
 def generate(name, directory):
     engine_count, build = CASES[name]
-    stream = build()
-    result = run_stream(stream, Settings(), engine_count)
+    built = build()
+    if isinstance(built, tuple):
+        stream, settings = built
+        result = run_with_settings(stream, settings, engine_count)
+    else:
+        stream, settings = built, None
+        result = run_stream(stream, Settings(), engine_count)
 
     expected = EXPECTED_USERS.get(name)
     seeded = [bin(slot.mask).count("1") for slot in result.slots]
@@ -233,6 +301,8 @@ def generate(name, directory):
     write_lines(os.path.join(directory, "symbols.hex"), symbol_lines(result, engine_count))
     write_lines(os.path.join(directory, "users.hex"), user_lines(result))
     write_lines(os.path.join(directory, "counts.hex"), count_lines(stream, result))
+    if settings is not None:
+        write_lines(os.path.join(directory, "settings.hex"), settings_lines(settings))
     return result, seeded
 
 

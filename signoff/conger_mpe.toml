@@ -1063,3 +1063,17 @@ sources.VSS = [
     ["TopMetal1", 3728.08, 900.00],
 ]
 # END power sources
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "parameter_update"
+text   = ["if (rounded_over) begin", "amplitude_result = rounded_negative ? -12'sd2048 : 12'sd2047;"]
+reason = "A sums at most 472 terms q_j, each at most 2^16 in magnitude, so it stays below 2^25 and never leaves the 29 bits that amplitude_over guards"
+
+[[coverage.exclude]]
+module = "seed_calculator"
+text   = ["amplitude_re <= (rounded_re > 14'sd2047)"]
+reason = "C.re is at most 64 * 2047 + 27 = 131035, as 27 of the 64 UW bits are ones, so rshift_round(C.re, 6) never exceeds 2047"

@@ -278,6 +278,7 @@ module conger_mpe_tb;
   int                   case_symbol_beats = 0;
   int                   case_slots = 0;
   int                   symbol_base    [MAX_SLOTS];
+  logic [32:0]          settings_words [MAX_SLOTS * 3];
 
   function automatic void check_length(string file, int length, bit present_last, bit absent_next);
     if (!present_last) fail($sformatf("%s/%s/%s holds fewer than %0d words", case_root, case_name, file, length));
@@ -354,6 +355,16 @@ module conger_mpe_tb;
     end
     $display("case %s: %0d samples, %0d processed slots, %0d soft-symbol beats",
              name, case_samples, case_slots, case_symbol_beats);
+  endtask
+
+  // THRESHOLD, LOOP_GAIN and AMPLITUDE_GAIN for every slot of the case
+  task automatic load_settings();
+    string file;
+    file = {case_root, "/", case_name, "/settings.hex"};
+    for (int i = 0; i < MAX_SLOTS * 3; i++) settings_words[i] = {1'b1, 32'd0};
+    $readmemh(file, settings_words);
+    check_length("settings.hex", 3 * case_slots, !settings_words[3 * case_slots - 1][32],
+                 settings_words[3 * case_slots][32]);
   endtask
 
   function automatic int slot_users(int slot);
@@ -598,6 +609,14 @@ module conger_mpe_tb;
   int     slot_stalls           [MAX_RECORDS];
   int     symbol_stalls         = 0;
   bit     symbol_unexpected     = 0;
+
+  // The FIFO's write rule, on the beats of the open slot. The final pass
+  // delivers one address in every two cycles, so beat j reaches the FIFO in
+  // cycle 1 + 2j of symbol_slot_cycle, and beat 0 is the one that opens the
+  // slot from the output register.
+  localparam int FIFO_WRITE_LIMIT = 16;
+  int     fifo_occupancy        = 0;
+  int     fifo_kept[$];
   longint slot_cycles_max       = -1;
   int     slot_cycles_measured  = 0;
 
@@ -679,26 +698,24 @@ module conger_mpe_tb;
                        target == SLOT_BEATS - 1, sym_tlast));
       end
     end else begin
-      // Beats may be missing, but those that arrive keep their order
+      // Beats may be missing, and exactly those that the write rule keeps
+      // arrive, in order
       target = -1;
-      if (sym_tlast === 1'b1) begin
-        target   = SLOT_BEATS - 1;
+      if (fifo_kept.size() > 0) target = fifo_kept[0];
+      if (target < 0) begin
+        fail($sformatf("soft symbols slot %0d: a beat after beat %0d, which the FIFO's write rule does not keep (0x%h)",
+                       slot, symbol_beat - 1, seen));
+        target = symbol_beat;
+      end else begin
         expected = symbol_words[base + target][SYMBOL_BITS-1:0];
         if (seen !== expected) report_symbol_mismatch(slot, target, expected, seen);
-      end else begin
-        for (int j = symbol_beat; j < SLOT_BEATS - 1; j++) begin
-          if (symbol_words[base + j][SYMBOL_BITS-1:0] === seen) begin
-            target = j;
-            break;
-          end
-        end
-        if (target < 0) begin
-          fail($sformatf("soft symbols slot %0d: beat seen after beat %0d matches no later beat of the slot (0x%h)",
-                         slot, symbol_beat - 1, seen));
-          target = symbol_beat;
+        if (sym_tlast !== (target == SLOT_BEATS - 1)) begin
+          fail($sformatf("soft symbols slot %0d beat %0d lane tlast: expected %0d, seen %b", slot, target,
+                         target == SLOT_BEATS - 1, sym_tlast));
         end
       end
     end
+    if (fifo_kept.size() > 0) void'(fifo_kept.pop_front());
     symbol_beat = target + 1;
     symbol_received++;
     if (symbol_beat == SLOT_BEATS) close_symbol_slot(r);
@@ -725,16 +742,35 @@ module conger_mpe_tb;
     endcase
   endfunction
 
+  // Occupancy is counted before the arriving beat is written and after the
+  // read of the same cycle
+  function automatic void fifo_step(int k, bit read);
+    int beat;
+    bit write;
+    beat  = (k - 1) / 2;
+    write = 0;
+    if (k % 2 == 1 && beat >= 1 && beat < SLOT_BEATS) begin
+      write = (fifo_occupancy - int'(read) <= FIFO_WRITE_LIMIT) || (beat == SLOT_BEATS - 1);
+      if (write) fifo_kept.push_back(beat);
+    end
+    fifo_occupancy += int'(write) - int'(read);
+  endfunction
+
   always @(posedge clk) begin
     bit ready;
+    bit read;
     if (rst_n === 1'b1) begin
       if (symbol_slot_open) symbol_slot_cycle++;
       else if (sym_tvalid === 1'b1) begin
         symbol_slot_open  = 1;
         symbol_slot_cycle = 2;
+        fifo_occupancy    = 1;
+        fifo_kept         = {0};
       end
+      read = (sym_tvalid === 1'b1 && sym_tready === 1'b1);
+      if (symbol_slot_open) fifo_step(symbol_slot_cycle, read);
       if (sym_tvalid === 1'b1 && sym_tready !== 1'b1) symbol_stalls++;
-      if (sym_tvalid === 1'b1 && sym_tready === 1'b1) check_symbol_beat();
+      if (read) check_symbol_beat();
     end
     ready = symbol_ready_next();
     symbol_deficit = (symbol_deficit > 0 ? symbol_deficit : 0) + (ready ? -1 : 1);
@@ -1190,6 +1226,8 @@ module conger_mpe_tb;
     symbol_beat             = 0;
     symbol_received         = 0;
     symbol_slot_open        = 0;
+    fifo_occupancy          = 0;
+    fifo_kept.delete();
     observed_symbol_drops   = 0;
     published_count         = 0;
     slot_done_base          = 0;
@@ -1416,8 +1454,11 @@ module conger_mpe_tb;
     watchdog_cycles = 60000;
     load_case("acquisition");
     initial_reset(0);
-    if (case_slots < 3 || slot_users(0) != 1 || slot_users(1) != 2 || slot_users(2) != 1) begin
-      fail("case acquisition does not seed one, two and one users in its three slots");
+    // A strong burst two samples ahead of a weak one, a burst whose UW halves
+    // are over a quarter turn apart and a full-scale UW seed two users each
+    if (case_slots < 6 || slot_users(0) != 1 || slot_users(1) != 2 || slot_users(2) != 1
+        || slot_users(3) != 2 || slot_users(4) != 2 || slot_users(5) != 2) begin
+      fail("case acquisition does not seed one, two, one, two, two and two users in its six slots");
     end
 
     phase = "acquisition slots";
@@ -1554,11 +1595,14 @@ module conger_mpe_tb;
 
     measure_access(length_ns, length_edges);
     step       = 0.75 * clk_period_ns;
-    points     = int'((length_ns + 3.0 * clk_period_ns) / step) + 1;
+    points     = int'((length_ns + 2.0 * hclk_period_ns + 3.0 * clk_period_ns) / step) + 1;
     okay_count = 0;
     error_count_sweep = 0;
-    for (int i = 0; i < points; i++) begin
-      offset = -0.5 * hclk_period_ns + i * step + 0.113;
+    // A write and a read at every offset, from two hclk cycles before the
+    // address phase, so that the core reset synchronizer also falls while a
+    // write waits for its data phase
+    for (int i = 0; i < 2 * points; i++) begin
+      offset = -2.5 * hclk_period_ns + (i / 2) * step + 0.113;
       write  = (i % 2 == 0);
       held_value = 32'h0001_0000 + 32'h111 * i;
       written_value = 32'h0004_0000 + 32'h222 * i;
@@ -1569,11 +1613,12 @@ module conger_mpe_tb;
       pulse_done = 0;
       fork
         begin
-          #(hclk_period_ns + offset);
+          #(3.0 * hclk_period_ns + offset);
           pulse_core_reset(core_reset_ns);
           pulse_done = 1;
         end
       join_none
+      repeat (2) @(posedge hclk);
       bus_access(write, REG_THRESHOLD, written_value, HSIZE_WORD, status, value);
       if (status == XFER_OKAY) okay_count++;
       else if (status == XFER_ERROR) error_count_sweep++;
@@ -1590,7 +1635,7 @@ module conger_mpe_tb;
       bus_expect(REG_SLOT_COUNT, 32'd0);
       ahb_release();
     end
-    $display("rst_n swept over a %0.1f ns access at %0d points: %0d OKAY, %0d ERROR",
+    $display("rst_n swept over a %0.1f ns access at %0d points, a write and a read at each: %0d OKAY, %0d ERROR",
              length_ns, points, okay_count, error_count_sweep);
   endtask
 
@@ -1784,9 +1829,24 @@ module conger_mpe_tb;
     while (!core_done) @(posedge hclk);
   endtask
 
+  // Clock edges from the release of rst_n, between edges, to smp_tready high
+  task automatic measure_core_release(output int edges);
+    @(posedge clk);
+    #(0.41);
+    pulse_core_reset(core_reset_ns);
+    edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+      #(0.1);
+    end while (smp_tready !== 1'b1 && edges < 64);
+  endtask
+
   task automatic test_both_resets();
     int          status;
     logic [31:0] value;
+    int          functional_edges;
+    int          test_edges;
     watchdog_cycles = 60000;
     load_case("basic");
 
@@ -1848,6 +1908,28 @@ module conger_mpe_tb;
     if (expected_frame_errors != 1) fail("the slot cut by the resets did not end in a framing error");
     feed_slot(0);
     final_checks();
+
+    // Test mode takes the two flops of the reset synchronizer out of the
+    // path, so smp_tready rises two clk edges sooner after rst_n
+    phase = "rst_n in test mode";
+    ahb_acquire();
+    measure_core_release(functional_edges);
+    test_mode = 1'b1;
+    measure_core_release(test_edges);
+    repeat (4) @(posedge clk);
+    test_mode = 1'b0;
+    repeat (6) @(posedge hclk);
+    ahb_release();
+    $display("smp_tready rises %0d clk edges after rst_n, %0d in test mode", functional_edges, test_edges);
+    if (test_edges != functional_edges - 2) begin
+      fail($sformatf("smp_tready rises %0d clk edges after rst_n in test mode and %0d without, expected two fewer",
+                     test_edges, functional_edges));
+    end
+    check_register_defaults();
+
+    phase = "traffic after the test-mode reset";
+    feed_slot(0);
+    final_checks();
   endtask
 
   task automatic wait_irq(bit level, string what);
@@ -1873,7 +1955,7 @@ module conger_mpe_tb;
     bit          pass_seen [5];
     int          last_pass;
     bit          symbols_pending_seen;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
     load_case("basic");
     initial_reset(0);
 
@@ -2017,6 +2099,28 @@ module conger_mpe_tb;
     reg_write(REG_IRQ_ENABLE, 32'd0);
 
     phase = "counters";
+    final_checks();
+
+    // Each slot of the gains case with its own threshold and loop gains,
+    // written while the block is idle so that the slot takes them all
+    load_case("gains");
+    load_settings();
+    residual_ready_mode = READY_RANDOM;
+    symbol_ready_mode   = READY_RANDOM;
+    source_gap          = 1;
+    for (int slot = 0; slot < case_slots; slot++) begin
+      phase = $sformatf("register settings of gains slot %0d", slot);
+      reg_write(REG_THRESHOLD, settings_words[3 * slot][31:0]);
+      reg_write(REG_LOOP_GAIN, settings_words[3 * slot + 1][31:0]);
+      reg_write(REG_AMPLITUDE_GAIN, settings_words[3 * slot + 2][31:0]);
+      feed_slot(slot);
+      wait_outputs();
+    end
+    reg_write(REG_THRESHOLD, THRESHOLD_RESET);
+    reg_write(REG_LOOP_GAIN, LOOP_GAIN_RESET);
+    reg_write(REG_AMPLITUDE_GAIN, AMPLITUDE_GAIN_RESET);
+
+    phase = "counters after the gains case";
     final_checks();
   endtask
 

@@ -186,7 +186,10 @@ def test_clean_single_user_amplitude_is_unbiased():
 def test_cases_are_current(tmp_path):
     generate_cases.main(["--output", str(tmp_path)])
     for name in generate_cases.CASES:
-        for file_name in ("engine_count", "input.hex", "residual.hex", "symbols.hex", "users.hex", "counts.hex"):
+        names = ["engine_count", "input.hex", "residual.hex", "symbols.hex", "users.hex", "counts.hex"]
+        if os.path.exists(os.path.join(CASES, name, "settings.hex")):
+            names.append("settings.hex")
+        for file_name in names:
             committed = os.path.join(CASES, name, file_name)
             fresh = os.path.join(str(tmp_path), name, file_name)
             assert filecmp.cmp(committed, fresh, shallow=False), committed
