@@ -6,6 +6,8 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/tools/simulation.mk
+include $(PROJECT_DIR)/tools/equivalence.mk
+include $(PROJECT_DIR)/tools/scan_shift.mk
 
 NUM_CORES ?= 8
 PYTHON    ?= python3

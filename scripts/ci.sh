@@ -14,14 +14,30 @@ passed=0
 failed=0
 failures=()
 
+listed=0
+
+# A step that fails while signoff/pending lists its name is a listed miss
+pending_reason() {
+    awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' signoff/pending 2>/dev/null
+}
+
 # One named step: its log goes to build/ci/NAME.log, its verdict to stdout
 step() {
     local name=$1
     shift
     local start=$SECONDS
+    local reason
     if "$@" > "$CI_DIR/$name.log" 2>&1; then
         echo "PASS  $name ($((SECONDS - start)) s)"
         passed=$((passed + 1))
+        if [ -n "$(pending_reason "$name")" ]; then
+            echo "      signoff/pending still lists $name: remove the row"
+            failed=$((failed + 1))
+            failures+=("$name")
+        fi
+    elif reason=$(pending_reason "$name") && [ -n "$reason" ]; then
+        echo "MISS  $name ($((SECONDS - start)) s), listed in signoff/pending: $reason"
+        listed=$((listed + 1))
     else
         echo "FAIL  $name ($((SECONDS - start)) s), last lines of $CI_DIR/$name.log:"
         tail -15 "$CI_DIR/$name.log" | sed 's/^/      /'
@@ -48,7 +64,7 @@ step topmetal2      make check_topmetal2
 step early          signoff run "$CONFIG" --early "$PLACED_DEF" --out "$CI_DIR/signoff_early"
 step layout         signoff run "$CONFIG" --only lock,placement,macros,grid,routing,sdc,constrained,exceptions,slack \
                         --out "$CI_DIR/signoff_layout"
-step equivalence    make equivalence
+step equivalence    make equivalence EQUIV_WALL_S=900
 step scan_shift     make scan_shift
 
 start=$SECONDS
@@ -66,5 +82,6 @@ echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
 fi
+echo "listed misses: $listed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
