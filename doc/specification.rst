@@ -881,5 +881,15 @@ acquisition to about 18,000 cells against 9,000. The engine's area is close
 to the plan's, but its mean cell is smaller (12.7 um2 against 17.5 um2). The
 count nearest 112,000 is therefore 2, and ``ENGINE_COUNT`` is 2. The block
 then holds six SRAMs: four 512x64 and two 512x16. After the correlator line
-and the seed registers were put behind clock gates, the block synthesizes to
-99,186 cells.
+and the seed registers were put behind clock gates and the long paths were
+split, the block synthesizes to 100,372 cells (sign-off run R6).
+
+14.1 RTL freeze
+---------------
+
+The RTL of commit 2da684f is frozen, with the outline of the floorplan
+document: a die of 3,781.92 x 960.12 um (3.631 mm2). Its aspect ratio is
+3.94 rather than 4, because the channels of the memory column were widened
+to 76.04 um for the buses that meet at channel A's west end. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test.
