@@ -63,6 +63,7 @@ Open items and known weaknesses:
 - At five engines the `users` run fails: the model seeds a false fifth user from
   a unique-word side peak above the fixed threshold. The RTL matches the model.
 - About half of the soft symbols of a clean user saturate at +-127.
+- The hand-off views beyond the GDS (LEF, Liberty at both corners, SPEF, SDC as a make target), the project's clock report and the integration notes are not written yet. The equivalence proof of the routed netlist against the RTL is undecided within its budget (listed in `signoff/pending`).
 - One mutant survives: the engine's clock-gate enable stuck at 1, which changes power and no output.
 
 ## Building
@@ -78,7 +79,6 @@ pytest.
 | `make ci` | the checks of every landing (the test command; `.ci/run` calls it) |
 | `make final` | synthesis, floorplan, slice placement, placement, clock tree, routing, GDS |
 | `make signoff` | everything from a clean checkout, then the sign-off command and the project's own checks |
-| `make handoff` | the hand-off views: GDS, LEF, Liberty at both corners, netlist, SPEF, SDC |
 | `make check_floorplan`, `make check_slices` | the project's floorplan and R1 checks |
 
 `build/` is not part of the repository; every result rebuilds from the
@@ -89,7 +89,6 @@ committed files.
 - [doc/specification.rst](doc/specification.rst): the block, its arithmetic, schedule, clocks, resets and modes
 - [doc/interface.rst](doc/interface.rst): ports, registers and the outcome where requests meet
 - [doc/floorplan.rst](doc/floorplan.rst): outline, regions, power grid, scan
-- [doc/integration.rst](doc/integration.rst): what the chip top needs
 - [doc/design_review.rst](doc/design_review.rst): review findings and their fixes
 - [doc/verification.rst](doc/verification.rst): test plan and results
 - [runs/runs.rst](runs/runs.rst): the runs and their records
