@@ -226,6 +226,97 @@ signoff:
 	$(MAKE) check_floorplan check_slices check_topmetal2 equivalence scan_shift xcheck random_start
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The views for the chip top are read from the routed database as it lies, so
+# the flow must have reached final. Each timed view is written in a session
+# of its own with one corner loaded, since a second corner would give the
+# fast view the slow clock-to-output.
+HANDOFF_DIR     = $(PROJECT_DIR)/build/handoff
+HANDOFF_WORK    = $(HANDOFF_DIR)/work
+HANDOFF_SOURCE  = $(FLOW_RESULTS)/6_final
+HANDOFF_SPEF    = $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+HANDOFF_MODES   = func shift capture
+HANDOFF_CORNERS = slow fast
+
+FAST_LIBERTY    = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+CORNER_slow     = slow_1p08V_125C
+CORNER_fast     = fast_1p32V_m40C
+LIBERTY_slow    = $(SLOW_LIBERTY)
+LIBERTY_fast    = $(FAST_LIBERTY)
+RC_RULES        = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# The timing models leave the input drivers to the chip, so they are written
+# from a copy of the constraints without set_driving_cell. Their mode leaves
+# scan_en and test_mode free, which gives one model the arcs of every mode.
+HANDOFF_MODEL_SDC  = $(HANDOFF_WORK)/$(DESIGN_TOP)_models.sdc
+HANDOFF_MODEL_MODE = flow
+
+flow_value = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG))
+
+# $(1) view, $(2) file in the hand-off folder, $(3) mode, $(4) constraints,
+# $(5) corner
+define handoff_session
+	HANDOFF_VIEW=$(1) HANDOFF_OUTPUT=$(HANDOFF_DIR)/$(2) HANDOFF_LIBRARY=$(basename $(2)) \
+	HANDOFF_DB=$(HANDOFF_SOURCE).odb HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	HANDOFF_TECH_LEF=$(firstword $(CELL_LEFS)) HANDOFF_RCX_RULES=$(RC_RULES) \
+	HANDOFF_MODE=$(3) HANDOFF_SDC=$(4) HANDOFF_LIBERTY="$(LIBERTY_$(5))" \
+	$(LAYOUT_CMD) $(PROJECT_DIR)/flow/handoff.tcl > $(HANDOFF_WORK)/$(2).log 2>&1 \
+	|| { tail -20 $(HANDOFF_WORK)/$(2).log; exit 1; }
+endef
+
+# $(1) corner
+define clock_session
+	CLOCK_DB=$(HANDOFF_SOURCE).odb CLOCK_SPEF=$(HANDOFF_SPEF) CLOCK_SDC=$(SDC) \
+	CLOCK_LIBERTY="$(LIBERTY_$(1))" CLOCK_CORNER=$(CORNER_$(1)) \
+	CLOCK_REPORT=$(HANDOFF_DIR)/clock_$(CORNER_$(1)).rpt \
+	WEST_LOGIC_WIDTH=$(call flow_value,WEST_LOGIC_WIDTH) \
+	MEMORY_COLUMN_WIDTH=$(call flow_value,MEMORY_COLUMN_WIDTH) \
+	ENGINE_SLICE_WIDTH=$(call flow_value,ENGINE_SLICE_WIDTH) \
+	$(LAYOUT_CMD) $(PROJECT_DIR)/flow/clock_report.tcl > $(HANDOFF_WORK)/clock_$(1).log 2>&1 \
+	|| { tail -20 $(HANDOFF_WORK)/clock_$(1).log; exit 1; }
+endef
+
+.PHONY: handoff clock_report
+
+# One extraction of the routed database at the kit's rules serves both
+# corners, the views and the clock report.
+$(HANDOFF_SPEF): $(HANDOFF_SOURCE).odb $(PROJECT_DIR)/flow/handoff.tcl
+	mkdir -p $(HANDOFF_WORK)
+	$(call handoff_session,parasitics,$(DESIGN_TOP).spef)
+
+handoff: $(HANDOFF_SPEF)
+	@for file in def gds v; do \
+	    test -f $(HANDOFF_SOURCE).$$file || { echo "handoff: no $(HANDOFF_SOURCE).$$file, run make final"; exit 1; }; \
+	done
+	rm -f $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),.gds .v .lef _*.sdc _*.lib)
+
+	cp $(HANDOFF_SOURCE).gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	cp $(HANDOFF_SOURCE).v   $(HANDOFF_DIR)/$(DESIGN_TOP).v
+
+	$(call handoff_session,abstract,$(DESIGN_TOP).lef)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_session,constraints,$(DESIGN_TOP)_$(mode).sdc,$(mode),$(SDC),slow) &&) true
+
+	sed '/^[[:space:]]*set_driving_cell/d' $(SDC) > $(HANDOFF_MODEL_SDC)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,model,$(DESIGN_TOP)_$(CORNER_$(corner)).lib,$(HANDOFF_MODEL_MODE),$(HANDOFF_MODEL_SDC),$(corner)) &&) true
+
+	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_check.py --top $(DESIGN_TOP) --def $(HANDOFF_SOURCE).def \
+	    --lef $(HANDOFF_DIR)/$(DESIGN_TOP).lef \
+	    --liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(CORNER_$(corner)).lib) \
+	    --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v --spef $(HANDOFF_SPEF) \
+	    --sdc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode).sdc) \
+	    --gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(HANDOFF_SOURCE).gds
+
+# Latency and skew of the clocks by region and at the SRAMs, and the largest
+# slew on the trees, at each corner in the functional mode. Sign-off counts
+# only the registers.
+clock_report: $(HANDOFF_SPEF)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call clock_session,$(corner)) &&) true
+	@cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/clock_$(CORNER_$(corner)).rpt)
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 

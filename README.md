@@ -63,7 +63,7 @@ Open items and known weaknesses:
 - At five engines the `users` run fails: the model seeds a false fifth user from
   a unique-word side peak above the fixed threshold. The RTL matches the model.
 - About half of the soft symbols of a clean user saturate at +-127.
-- The hand-off views beyond the GDS (LEF, Liberty at both corners, SPEF, SDC as a make target), the project's clock report and the integration notes are not written yet. The equivalence proof of the routed netlist against the RTL is undecided within its budget (listed in `signoff/pending`).
+- `make handoff` (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC), `make clock_report` and doc/integration.rst were added after the last CI dry run and are not yet exercised by CI. The flow's own SPEF uses 2 ohm per via cut against the LEF's 20 ohm, so its post-route timing is slightly optimistic; sign-off extracts its own. The equivalence proof of the routed netlist against the RTL is undecided within its budget (listed in `signoff/pending`).
 - One mutant survives: the engine's clock-gate enable stuck at 1, which changes power and no output.
 
 ## Building
