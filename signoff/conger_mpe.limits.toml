@@ -112,3 +112,8 @@ load_ff = 30
 [[goal]]
 figure = "bench_slot_cycles"
 max    = 5120
+
+# Outline fixed at RTL freeze, 3,781.92 x 960.12 um
+[[goal]]
+figure = "die_area_um2"
+max    = 3631100
