@@ -12,17 +12,17 @@ read -r -a liberty <<< "${SYNTH_LIBERTY:?}"
 read -r -a parameters <<< "${SYNTH_PARAMETERS:-}"
 read -r -a scan_outputs <<< "${EQUIV_SCAN_OUTPUTS:-scan_out}"
 threads=${EQUIV_THREADS:-4}
-wall_s=${EQUIV_WALL_S:-1800}
+wall_s=${EQUIV_WALL_S:-900}
 rss_gb=${EQUIV_RSS_GB:-16}
 tools=$(dirname "$(readlink -f "$0")")
-template=$tools/equivalence.yaml
+
 fail() {
     echo "equivalence: FAIL, $*"
     exit 1
 }
 
-[ -s "$netlist" ] || fail "no netlist $netlist"
-for file in "${rtl[@]}" "${liberty[@]}" "$template"; do
+for file in "$netlist" "$synth_netlist" "${rtl[@]}" "${liberty[@]}" \
+            "$tools/equivalence_synthesis.yaml" "$tools/equivalence_layout.yaml"; do
     [ -s "$file" ] || fail "missing input $file"
 done
 
@@ -34,8 +34,8 @@ done
 # folder, so it runs in the resolved folder with its inputs in in/.
 mkdir -p "${EQUIV_WORK:?}"
 work=$(cd "$EQUIV_WORK" && pwd -P)
-rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log" "$work/difference.vcd"
-mkdir -p "$work/in"
+rm -rf "$work/in" "$work/synth" "$work"/*.json "$work"/*.log "$work"/*.vcd "$work"/*.yaml
+mkdir -p "$work/in" "$work/synth"
 start=$SECONDS
 
 # ============================================================================
@@ -43,7 +43,7 @@ start=$SECONDS
 # ============================================================================
 
 # The RTL ties the scan outputs low, and the layout stitches the chains to
-# them, so they are compared in neither design.
+# them, so they are compared in no design.
 ref_args=(--top "$top" -o "$work/in/ref.v" --findings "$work/in/ref.findings")
 for file in "${liberty[@]}"; do
     ref_args+=(--lib "$file")
@@ -62,71 +62,73 @@ gatesyn ref "${ref_args[@]}" "${rtl[@]}" > "$work/ref.log" 2>&1 \
 # Synthesis stages as hints
 # ============================================================================
 
-# The large multipliers stay undecided without the stages of the synthesis
-# run. The netlist of this run must match the flow's, or the stages would
-# describe another netlist.
-mkdir -p "$work/synth"
+# Without the stages the multipliers of the error accumulators stay
+# undecided. This run must give the netlist that layout started from, or
+# the stages would describe another one.
 NUM_CORES=$threads EQUIV_STAGES="$work/in/stages" SYNTH_NETLIST="$work/synth/$top.v" \
 SYNTH_REPORTS="$work/synth" gatesyn "$tools/equivalence_synth.tcl" > "$work/synth/synth.log" 2>&1 \
     || fail "synthesis with stages exited $?, see $work/synth/synth.log"
 cmp -s "$work/synth/$top.v" "$synth_netlist" \
-    || fail "synthesis gives another netlist than $synth_netlist, so the flow is older than the RTL or the script"
+    || fail "synthesis now gives another netlist than $synth_netlist, so the layout is older than the RTL or the script"
 
 # ============================================================================
-# Netlist without the scan outputs
+# Netlists without the scan outputs
 # ============================================================================
 
-# Each scan output becomes an internal wire, so its buffer stays and drives
-# nothing.
+# Each scan output becomes an internal wire, and its driver stays.
 script=""
 for port in "${scan_outputs[@]}"; do
     script+="/^module ${top}[ (]/,/;/{/^ *${port},\$/d;s/, *${port})/)/;s/\\b${port},//};"
     script+="s/^\\( *\\)output\\(.*[] ]${port};\\)/\\1wire\\2/;"
 done
+sed -e "$script" "$synth_netlist" > "$work/in/synth.v" || fail "cannot copy $synth_netlist"
 sed -e "$script" "$netlist" > "$work/in/net.v" || fail "cannot copy $netlist"
-for port in "${scan_outputs[@]}"; do
-    if grep -E -q "^ *output .*[] ]${port};" "$work/in/net.v" \
-        || sed -n "/^module ${top}[ (]/,/;/p" "$work/in/net.v" | grep -E -q "(^|[ (,])${port}[,)]"; then
-        fail "port $port is still on the netlist copy"
-    fi
+for copy in "$work/in/synth.v" "$work/in/net.v"; do
+    for port in "${scan_outputs[@]}"; do
+        if grep -E -q "^ *output .*[] ]${port};" "$copy" \
+            || sed -n "/^module ${top}[ (]/,/;/p" "$copy" | grep -E -q "(^|[ (,])${port}[,)]"; then
+            fail "port $port is still on $copy"
+        fi
+    done
 done
 
 # ============================================================================
-# Job
+# Checks
 # ============================================================================
 
+# RTL against the synthesized netlist, then that netlist against the routed
+# one register by register. Each run passes only on exit 0, since 2 (no
+# answer) can hide a real difference.
 liberty_list=$(printf '%s, ' "${liberty[@]}")
-sed -e "s|@TOP@|$top|g" \
-    -e "s|@LIBERTY@|${liberty_list%, }|" \
-    -e "s|@THREADS@|$threads|" \
-    -e "s|@WALL_S@|$wall_s|" \
-    -e "s|@RSS_GB@|$rss_gb|" \
-    "$template" > "$work/job.yaml"
-if grep -v '^#' "$work/job.yaml" | grep -q '@[A-Z_]*@'; then
-    fail "unfilled field in $work/job.yaml"
-fi
+for step in synthesis layout; do
+    sed -e "s|@TOP@|$top|g" \
+        -e "s|@LIBERTY@|${liberty_list%, }|" \
+        -e "s|@THREADS@|$threads|" \
+        -e "s|@WALL_S@|$wall_s|" \
+        -e "s|@RSS_GB@|$rss_gb|" \
+        "$tools/equivalence_$step.yaml" > "$work/$step.yaml"
+    if grep -v '^#' "$work/$step.yaml" | grep -q '@[A-Z_]*@'; then
+        fail "unfilled field in $work/$step.yaml"
+    fi
 
-# ============================================================================
-# Check
-# ============================================================================
+    step_start=$SECONDS
+    (cd "$work" && eqcheck --config "$step.yaml") > "$work/$step.log" 2>&1
+    status=$?
+    grep -E 'Verdict:|diagnosis:' "$work/$step.log" | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //'
 
-# Only exit 0 is a proof. 2 (no answer) can hide a real difference.
-(cd "$work" && eqcheck --config job.yaml) > "$work/run.log" 2>&1
-status=$?
-elapsed=$((SECONDS - start))
-tail -n 25 "$work/run.log"
+    case $status in
+        0) verdict="equivalent" ;;
+        1) verdict="NOT equivalent, differences in $work/$step.json and $work/$step.vcd" ;;
+        2) verdict="no answer" ;;
+        3) verdict="netlist refused" ;;
+        4) verdict="job, library or reference refused" ;;
+        5) verdict="eqcheck could not run" ;;
+        *) verdict="unexpected exit" ;;
+    esac
+    if [ $status -ne 0 ]; then
+        fail "$step step, eqcheck exit $status ($verdict) after $((SECONDS - step_start)) s, see $work/$step.log"
+    fi
+    echo "equivalence: $step step equivalent in $((SECONDS - step_start)) s"
+done
 
-case $status in
-    0) verdict="equivalent" ;;
-    1) verdict="NOT equivalent, differences in $work/report.json and $work/difference.vcd" ;;
-    2) verdict="no answer" ;;
-    3) verdict="netlist refused" ;;
-    4) verdict="job, library or reference refused" ;;
-    5) verdict="eqcheck could not run" ;;
-    *) verdict="unexpected exit" ;;
-esac
-
-if [ $status -ne 0 ]; then
-    fail "eqcheck exit $status ($verdict) after $elapsed s, see $work/run.log"
-fi
-echo "equivalence: PASS, $netlist equivalent to the RTL in $elapsed s"
+echo "equivalence: PASS, $netlist equivalent to the RTL in $((SECONDS - start)) s"
