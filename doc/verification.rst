@@ -718,3 +718,192 @@ and the last two lines of the failing run are these:
     BENCH FAIL
 
 The bench was not run at other engine counts, nor on a netlist.
+
+7. Checks of the routed netlist
+===============================
+
+The routed netlist that the layout flow leaves
+(``build/flow/results/ihp-sg13g2/conger_mpe/base/6_final.v``) is checked
+twice outside the sign-off command: for equivalence with the RTL in
+functional mode, and by a shift simulation through every scan chain. Both
+read the netlist as the flow leaves it, after scan replacement, stitching,
+clock tree, repair and routing. The tool commands are kept in ``tools/``.
+
+7.1 Equivalence with the RTL
+----------------------------
+
+``make equivalence`` proves the routed netlist equal to the RTL in two steps,
+which together cover every register, output and SRAM pin. Synthesis is run
+again with the settings of the ``synth`` target and its intermediate stages
+kept, and it must give the netlist that layout started from, byte for byte.
+Those stages guide the first step through the multipliers. The steps are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 22 10 10
+
+   * - Step
+     - Reference
+     - Netlist
+     - Registers
+     - Result
+     - Time (s)
+   * - synthesis
+     - RTL, elaborated without optimization
+     - synthesized netlist
+     - matched by behaviour
+     - pass
+     - 32
+   * - layout
+     - synthesized netlist
+     - routed netlist
+     - paired by name, one to one
+     - pass
+     - 2
+
+The whole target, including the reference and the new synthesis, took 46 s
+on four threads on the layout of run R6. Both steps hold ``scan_en`` and ``test_mode`` at 0, so the
+scan multiplexers and the reset bypass of test mode are left to the scan
+shift simulation (section 7.2). ``scan_out`` is removed from the reference
+and from copies of both netlists, because the RTL ties it low and the layout
+stitches the chains to it. ``clk`` and ``hclk`` are both listed as clocks.
+They are asynchronous, so glitches on clocks and resets are not looked for,
+and the crossings are left to the sign-off command. The six SRAMs are
+compared at their pins. Only a proof passes. A check that ends without an
+answer fails the target, as does any refused input. Neither step runs on SBY or
+EQY, so no SMT solver is involved in the proof of the wide sums of the
+combiner.
+
+A single check of the routed netlist against the RTL ended without an
+answer at its budget of 1,800 s in both tries. Without the synthesis stages
+23 points of the multiplier into
+``gen_engine[1].u_engine.u_error_accumulator.timing_product`` stayed open.
+With them 94 points of the multiplier into
+``gen_engine[0].u_engine.u_error_accumulator.frequency_product`` stayed open,
+after the stages had left bits 11 to 2 of ``u_ahb_registers.bridge_address``
+undecided. The same job passes on the synthesized netlist in under 30 s, and the
+routed netlist equals the synthesized one register by register, so the
+check was split in two at the synthesized netlist.
+
+The routed netlist can't be paired with the RTL register by register,
+because synthesis drops 160 registers of the RTL on which no output
+depends, even with its registers kept. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 14 22
+
+   * - Register
+     - Bits
+     - Dropped bits
+   * - ``u_ahb_registers.bridge_address``, ``u_register_bridge.access_address``
+     - 2 each
+     - 1 to 0
+   * - ``u_ahb_registers.bridge_write_data``,
+       ``u_register_bridge.access_write_data``
+     - 13 each
+     - 31 to 19
+   * - ``u_sample_buffer_0.read_data``, ``u_sample_buffer_1.read_data``
+     - 16 each
+     - 63 to 48
+   * - ``u_iteration_controller.load_parameters``, ``parameters`` of each
+       engine
+     - 1 each
+     - 68
+   * - ``u_iteration_controller.u_parameter_update.product[0]``
+     - 4
+     - 3 to 0, below the rounding point of the sum
+   * - ``coefficients`` of each engine
+     - 14 each
+     - between 79 and 7
+   * - ``lane_address`` of each engine
+     - 9 each
+     - 8 to 0
+   * - ``u_regeneration_filter.sum_i`` and ``sum_q`` of each engine
+     - 4 each
+     - 3 to 0
+   * - ``u_combiner_stage.lane_register`` of engines 0 and 1
+     - 9 and 18
+     - between 50 and 16
+   * - ``u_acquisition.u_peak_filter.older_weighted_re`` and ``_im``
+     - 1 each
+     - 23
+
+To see that the target fails on a real difference, one ``sg13g2_nand2_1`` of
+a copy of the routed netlist of run R6 (instance ``_091509_``) was changed
+into ``sg13g2_nor2_1``. The synthesis step passed and the layout step failed
+in 2 s with exit 1. It named 12 differing points, among them the data inputs
+of ``u_acquisition.u_seed_calculator.u_cordic_angle.step_z[0]``, and the
+changed gate as the suspect.
+
+7.2 Scan shift simulation
+-------------------------
+
+``make scan_shift`` runs ``tests/scan_shift_tb.sv`` on the routed netlist in
+the four-state simulator, with the kit's Verilog models of the cells and
+SRAMs and their timing paths and checks turned off. ``test_mode`` and
+``scan_en`` are high, and both resets stay released. The bench reads the
+number of flops and the clock of every chain from the stitching report
+(``scan_chains.rpt`` in the flow's reports), so the netlist is held to the
+chains that stitching built. ``clk`` runs at 40 ns (25 MHz) and ``hclk`` at
+56 ns, so a chain that shifts on the wrong clock sees a different number of
+edges and fails.
+
+All 16 chains shift at once. A chain of L flops is given 2L bits from a
+16-bit maximal-length LFSR (x^16 + x^14 + x^13 + x^11 + 1, seeded by chain)
+and then L bits of the pattern 0011, on the falling edge of its own clock.
+Every bit must appear at its ``scan_out`` exactly L rising edges after it
+was driven, and it is read on the falling edge before the next, so 3L bits
+are compared on every chain. An unknown value counts as a mismatch. The
+results on the routed netlist are given below. The run takes 2 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 18 22 26
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Bits compared each
+     - Result
+   * - 0 to 13
+     - ``clk``
+     - 848
+     - 2,544
+     - pass
+   * - 14
+     - ``clk``
+     - 849
+     - 2,547
+     - pass
+   * - 15
+     - ``hclk``
+     - 72
+     - 216
+     - pass
+
+The chain lengths of the report agree with a trace of the netlist from each
+``scan_in`` through the scan data pins to its ``scan_out``, which found all
+12,793 flops in exactly one chain and no inversion along any chain. The
+bench was run on two bad inputs to see it fail, with the results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Input
+     - Result
+   * - Netlist copy with the scan data pins of
+       ``u_acquisition.u_peak_filter.deviation_metric[15]`` (flop 100 of
+       chain 3) and ``gen_engine[0].u_engine.coefficients[11]`` (flop 500 of
+       chain 9) swapped, which makes chains of 448 and 1,248 flops that end
+       at each other's ``scan_out``
+     - **fail**: chain 3, 1,241 of 2,544 bits wrong (unknown from the first
+       bit), chain 9, 1,041 of 2,544 bits wrong, the others pass
+   * - Routed netlist with a report that puts chain 15 on ``clk``
+     - **fail**: chain 15, 108 of 216 bits wrong
+
+The simulation checks shift alone. Capture, the reset bypass of test mode
+with a reset asserted, and shift timing at 25 MHz are not simulated, and
+no test patterns are generated.

@@ -88,9 +88,10 @@ module scan_shift_tb;
     int    file;
     int    chain;
     int    flops;
-    int    found = 0;
+    int    found;
 
     foreach (length[i]) length[i] = 0;
+    found = 0;
     if (!$value$plusargs("chains=%s", path)) $fatal(1, "no +chains=REPORT");
     file = $fopen(path, "r");
     if (file == 0) $fatal(1, "cannot open %s", path);
@@ -143,7 +144,8 @@ module scan_shift_tb;
       bit bits[];
       bit expected;
       int total;
-      int mismatches = 0;
+      int mismatches;
+      mismatches = 0;
       #100.0;
       fill_pattern(chain, bits);
       total = bits.size();
@@ -163,10 +165,10 @@ module scan_shift_tb;
         scan_in[chain] = (t < total) ? bits[t] : 1'b0;
       end
       if (mismatches) begin
-        $display("chain %2d  %-4s  %4d flops  FAIL, %0d of %0d bits wrong",
+        $display("chain %0d, %s, %0d flops: FAIL, %0d of %0d bits wrong",
                  chain, chain_clock[chain], length[chain], mismatches, total);
       end else begin
-        $display("chain %2d  %-4s  %4d flops  pass, %0d bits", chain, chain_clock[chain],
+        $display("chain %0d, %s, %0d flops: pass, %0d bits", chain, chain_clock[chain],
                  length[chain], total);
       end
       error_count += mismatches;
