@@ -54,7 +54,7 @@ SLICE_SITES      = $(FLOW_WORK)/slice_sites.tcl
 SLICE_CSV        = $(FLOW_WORK)/slice_sites.csv
 
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC) $(PROJECT_DIR)/tools/tools.mk \
-                   $(addprefix $(PROJECT_DIR)/flow/,make_tracks.tcl pin_placement.tcl \
+                   $(addprefix $(PROJECT_DIR)/flow/,layer_rc.tcl make_tracks.tcl pin_placement.tcl \
                    scan_replace.tcl macro_placement.tcl tapcell.tcl pdn.tcl)
 SLICES_INPUTS    = $(FLOW_WORK)/floorplan.sha256 $(PROJECT_DIR)/scripts/slice_placement.py
 PLACE_INPUTS     = $(FLOW_WORK)/floorplan.sha256 $(FLOW_WORK)/slices.sha256 $(SLICE_SITES) \
@@ -210,6 +210,28 @@ check_topmetal2:
 
 random_start:
 	$(PROJECT_DIR)/scripts/random_start.sh
+
+# Worst setup and hold of the final database in each mode and corner, on the
+# flow's own extraction, to hold the flow's repairs against sign-off
+MODE_TIMING_DIR = $(PROJECT_DIR)/build/mode_timing
+
+.PHONY: mode_timing
+mode_timing:
+	@mkdir -p $(MODE_TIMING_DIR)
+	@for corner in slow fast; do \
+	    for mode in func shift capture; do \
+	        report=$(MODE_TIMING_DIR)/$${mode}_$${corner}.rpt; \
+	        liberty="$(SLOW_LIBERTY)"; [ $$corner = fast ] && liberty="$(FAST_LIBERTY)"; \
+	        TIMING_DB=$(FLOW_RESULTS)/6_final.odb TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	        TIMING_SDC=$(SDC) TIMING_LIBERTY="$$liberty" TIMING_MODE=$$mode TIMING_REPORT=$$report \
+	        $(LAYOUT_CMD) $(PROJECT_DIR)/flow/mode_timing.tcl > $$report.log 2>&1 \
+	            || { tail -20 $$report.log; exit 1; }; \
+	        grep -Eq '^setup -?[0-9]+[.][0-9]+$$' $$report && grep -Eq '^hold +-?[0-9]+[.][0-9]+$$' $$report \
+	            || { echo "mode_timing: no slack in $$report"; exit 1; }; \
+	        printf '%-8s %-5s setup %8s ns  hold %8s ns\n' $$mode $$corner \
+	            $$(awk '$$1 == "setup" { print $$2 }' $$report) $$(awk '$$1 == "hold" { print $$2 }' $$report); \
+	    done; \
+	done
 
 # ============================================================================
 # Sign-off

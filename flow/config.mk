@@ -34,6 +34,10 @@ export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_t
 
 export CORNERS = slow fast
 
+# Wire parasitics as the platform gives them, via cuts at the technology
+# LEF's resistance
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Pad cells, besides the platform's own list
 export DONT_USE_CELLS = sg13g2_IOPad*
 
