@@ -46,8 +46,9 @@ step() {
     fi
 }
 
-# Sign-off of the sources: lock, design, bench and mutants, beside the flow
-signoff run "$CONFIG" --only lock,design,bench,mutants --out "$CI_DIR/signoff_function" \
+# Sign-off of the sources: lock, design, bench, mutants and coverage, beside
+# the flow
+signoff run "$CONFIG" --only lock,design,bench,mutants,coverage --out "$CI_DIR/signoff_function" \
     > "$CI_DIR/function.log" 2>&1 &
 function_job=$!
 
@@ -66,13 +67,14 @@ step layout         signoff run "$CONFIG" --only lock,placement,macros,grid,rout
                         --out "$CI_DIR/signoff_layout"
 step equivalence    make equivalence EQUIV_WALL_S=900
 step scan_shift     make scan_shift
+step handoff        make handoff
 
 start=$SECONDS
 if wait "$function_job"; then
-    echo "PASS  function (bench and mutants)"
+    echo "PASS  function (bench, mutants and coverage)"
     passed=$((passed + 1))
 else
-    echo "FAIL  function (bench and mutants), last lines of $CI_DIR/function.log:"
+    echo "FAIL  function (bench, mutants and coverage), last lines of $CI_DIR/function.log:"
     tail -15 "$CI_DIR/function.log" | sed 's/^/      /'
     failed=$((failed + 1))
     failures+=("function")
