@@ -410,9 +410,64 @@ A candidate m is kept unless a neighbouring candidate is stronger:
 * m is dropped if m+1 is a candidate and P[m+1] > P[m].
 
 Equal neighbours therefore keep the earlier start, and users within one sample
-of each other are seeded as one. The kept starts are ranked by P, larger
-first, and by m, smaller first, for equal P. The first ``ENGINE_COUNT`` of them
-are the users of the slot, and user r (rank r) goes to engine r.
+of each other are seeded as one.
+
+The kept starts enter the peak list in order of m, which removes the UW side
+lobes of stronger bursts. The list is ranked by P, larger first, and by m,
+smaller first, for equal P. Each list entry m' sets the side-lobe level
+
+::
+
+    L(P[m']) = (P[m'] >> 2) + (P[m'] >> 4)
+
+which is 5/16 of P[m'] rounded down in each term, so it may lie up to 1
+below floor(5 P / 16). When start m enters, it is compared with every entry,
+all of which are earlier starts:
+
+* m is dropped if P[m] < L(P[m']) for any entry m';
+* otherwise every entry m' with m - m' < 64 (one UW length) and
+  P[m'] < L(P[m]) is removed, and m is inserted at its rank.
+
+The drop test holds at any distance, because a later start's correlation
+window lies in the payload of every earlier burst, while removal reaches
+back one UW length only. The list has ``ENGINE_COUNT`` + 1 places and is
+trimmed after each insertion. Entries ranked ``ENGINE_COUNT`` and lower are
+lost, except the one with the smallest m among those with m below 16, which
+keeps the last place. After start 79 the first ``ENGINE_COUNT`` entries are
+the users of the slot, and user r (rank r) goes to engine r.
+
+The level is derived from the aperiodic side lobes of the UW alone (section
+3.1), which the pulse raises, because a start between two symbol lags takes
+0.555 of each. The correlation of a shaped UW with nothing around it
+reaches 0.181 of its peak magnitude three or more samples from its start,
+and 0.216 at two samples, for a burst on the sample grid. P lies between the
+magnitude of C and 1.414 times it, so a side lobe reaches at most 0.256 and
+0.305 of the burst's P. The level of 5/16 (0.3125) lies above both. Three or
+more samples out, its margin of 0.057 of P covers the correlation noise,
+about 1,400 in P at three standard deviations for a noise of 40 in I and Q,
+at the 64,000 of the weakest burst whose side lobes reach the reset value of
+``THRESHOLD``. A burst between two samples has larger side lobes. At two
+samples they can exceed the level, and the ghost test and neighbour rule of
+this section remove them instead.
+
+A burst after a stronger one is therefore seeded only if its P reaches 5/16
+of the stronger one's, about 10 dB below it, and is taken for a side lobe
+otherwise. Within one UW length the same holds for a burst before a
+stronger one, and for two bursts two samples apart. A burst 64 or more
+samples before every stronger start is not compared with it, and the last
+place keeps it while side lobes of the later, stronger burst outrank it,
+until that burst removes them. Such a burst is lost only if a side lobe that
+the list holds lies less than 64 samples from it and the burst is below 5/16
+of that side lobe. The side lobes of a burst 64 or more samples later reach
+at most 0.305 of 131,072, the largest P, so this needs P below 12,492 and
+cannot happen while ``THRESHOLD`` is 12,492 or more.
+
+The level bounds the UW's own side lobes, and most of the correlation with
+the payload of earlier bursts. That correlation can still reach 5/16 of the
+burst's P at some starts (in about half of the bursts, by the reference
+model without noise), and the correlations of several bursts add, so such a
+start can pass the rule and be seeded when it reaches ``THRESHOLD``. Such a
+false user takes an engine, and the soft symbols of its lane are noise.
 
 5.3 Seeds
 ---------
@@ -882,7 +937,9 @@ to the plan's, but its mean cell is smaller (12.7 um2 against 17.5 um2). The
 count nearest 112,000 is therefore 2, and ``ENGINE_COUNT`` is 2. The block
 then holds six SRAMs: four 512x64 and two 512x16. After the correlator line
 and the seed registers were put behind clock gates and the long paths were
-split, the block synthesizes to 100,372 cells (sign-off run R6).
+split, the block synthesized to 100,372 cells (sign-off run R6). The
+side-lobe rule of section 5.2 adds about 1,750 cells to the peak list, and
+the block now synthesizes to 102,127 cells.
 
 14.1 RTL freeze
 ---------------
@@ -893,3 +950,9 @@ document: a die of 3,781.92 x 960.12 um (3.631 mm2). Its aspect ratio is
 to 76.04 um for the buses that meet at channel A's west end. After the
 freeze an RTL change needs a reason from a report, a review or a failing
 test.
+
+One change followed the freeze. The ``users`` run at five engines, and a
+directed slot in which a strong burst's UW side lobes outranked a weak burst
+at two engines, showed that the peak list seeded side lobes. The side-lobe
+level of section 5.2 was added to the peak list, with no change of ports,
+registers or schedule, and the layout was built again on the same outline.

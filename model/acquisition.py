@@ -9,6 +9,8 @@ from .parameters import INACTIVE, Parameters, phase_for, soft_shift_for
 from .tables import UW_SYMBOLS, cordic_angle
 
 STARTS = 80
+SIDE_LOBE_SPAN = 64        # one UW length in samples
+EARLY_STARTS = 16          # starts that can lie a UW length ahead of a later one
 
 
 @dataclass
@@ -20,6 +22,8 @@ class Acquisition:
     ghosts: list           # ghost flag of each start, m = 0..79
     candidates: list       # starts at or above threshold that are not ghosts
     kept: list             # candidates left by the neighbour rule, ranked
+    side_lobes: list       # kept starts dropped or removed by the side-lobe rule
+    users: list            # starts of the seeded users, ranked
     seeds: list            # Parameters for each engine
     seed_metrics: list     # P[m] of each engine's user, 0 when none
 
@@ -42,6 +46,34 @@ def is_ghost(correlation, metric, m):
     ghost_im = rshift_round(9 * (before[1] + after[1]), 4)
     value = correlation[m]
     return 4 * (abs(value[0] - ghost_re) + abs(value[1] - ghost_im)) < metric[m]
+
+
+def side_lobe_level(metric):
+    return (metric >> 2) + (metric >> 4)
+
+
+# Kept starts enter in order of m. A start below the level of any entry is
+# dropped, and a start removes the entries within one UW length below its own
+# level. The list has one place beyond the engines, which holds only the
+# earliest start below 16, so that the side lobes of a later burst cannot
+# push out a weak burst that lies beyond their reach.
+def peak_list(kept, metric, engine_count):
+    entries = []
+    side_lobes = []
+    for m in sorted(kept):
+        near = [e for e in entries if m - e < SIDE_LOBE_SPAN]
+        if any(metric[m] < side_lobe_level(metric[e]) for e in entries):
+            side_lobes.append(m)
+            continue
+        level = side_lobe_level(metric[m])
+        removed = [e for e in near if metric[e] < level]
+        side_lobes += removed
+        entries = [e for e in entries if e not in removed]
+        rank = sum(1 for e in entries if metric[e] >= metric[m])
+        entries.insert(rank, m)
+        spare = [e for e in entries[engine_count:] if e < EARLY_STARTS]
+        entries = entries[:engine_count] + sorted(spare)[:1]
+    return entries[:engine_count], sorted(side_lobes)
 
 
 def seed(m, first, second, value, metric):
@@ -84,7 +116,7 @@ def acquire(samples, threshold, engine_count):
     candidate.append(False)
     candidates = [m for m in range(STARTS) if candidate[m]]
 
-    # Neighbour rule and ranking
+    # Neighbour rule
     kept = []
     for m in candidates:
         if m > 0 and candidate[m - 1] and metric[m - 1] >= metric[m]:
@@ -94,14 +126,18 @@ def acquire(samples, threshold, engine_count):
         kept.append(m)
     kept.sort(key=lambda m: (-metric[m], m))
 
+    # Side-lobe rule and ranking
+    users, side_lobes = peak_list(kept, metric, engine_count)
+
     seeds = []
     seed_metrics = []
     for rank in range(engine_count):
-        if rank < len(kept):
-            m = kept[rank]
+        if rank < len(users):
+            m = users[rank]
             seeds.append(seed(m, first[m], second[m], correlation[m], metric[m]))
             seed_metrics.append(metric[m])
         else:
             seeds.append(INACTIVE)
             seed_metrics.append(0)
-    return Acquisition(first, second, correlation, metric, ghost, candidates, kept, seeds, seed_metrics)
+    return Acquisition(first, second, correlation, metric, ghost, candidates, kept, side_lobes, users, seeds,
+                       seed_metrics)

@@ -90,6 +90,20 @@ ACQUISITION = [
     [(20.0, 600, 800, 0.5), (55.0, -3, 400, 1.0)],
 ]
 
+# Last slot of the acquisition case: a strong burst at start 78 and a burst
+# just above THRESHOLD at start 0.
+# The strong burst's UW side lobes six and sixteen symbols early (starts 66
+# and 46) have a larger P than the weak burst.
+SIDELOBE = [
+    [(78.0, 3, 1400, 0.5), (0.0, -2, 200, 1.0)],
+]
+
+# Last slot of the acquisition case: two bursts whose P differ by less than
+# 4,096, so the ranking of the later, weaker one is decided by its low bits
+RANKING = [
+    [(10.0, 3, 420, 0.7), (50.0, -2, 400, -1.2)],
+]
+
 # Start of the full-scale unique word, whose C.im reaches 131,043
 FULL_SCALE_START = 40
 
@@ -133,7 +147,7 @@ def full_scale_slot():
 
 
 def acquisition_case(seed):
-    return fixed_case(seed, ACQUISITION) + slot_stream(full_scale_slot())
+    return fixed_case(seed, ACQUISITION) + slot_stream(full_scale_slot()) + fixed_case(115, SIDELOBE) + fixed_case(116, RANKING)
 
 
 def gains_case(seed):
@@ -194,9 +208,9 @@ EXPECTED_USERS = {
     "collision_4": [4, 4, 4],
     "collision_5": [5, 5, 5],
     "users": [2, 2, 1, 0],
-    "acquisition": [1, 2, 1, 2, 2, 2],
+    "acquisition": [1, 2, 1, 2, 2, 1, 2, 2],
     "framing": [1, 1, 1],
-    "gains": [2, 2, 2],
+    "gains": [2, 2, 1],
 }
 
 

@@ -4,6 +4,22 @@
 
 `timescale 1ns/1ps
 
+// ============================================================================
+// Engine clock activity
+// ============================================================================
+
+// Rising edges of each engine's gated clock, counted by the monitors that
+// are bound into the clock gate cells
+package engine_clock_activity;
+
+  localparam int MAX_ENGINES = 8;
+
+  int     gates_bound  = 0;
+  bit     engine_bound [MAX_ENGINES] = '{default: 0};
+  longint edges        [MAX_ENGINES] = '{default: 0};
+
+endpackage
+
 module conger_mpe_tb;
 
   // ==========================================================================
@@ -1138,7 +1154,8 @@ module conger_mpe_tb;
     return REG_USER_BASE + 12'(16 * ((index - 1) / 4) + 4 * ((index - 1) % 4));
   endfunction
 
-  function automatic void check_published(logic [31:0] count, logic [31:0] words [USER_WORDS]);
+  function automatic void check_published(logic [31:0] count, logic [31:0] words [USER_WORDS], longint old_cycle,
+                                         longint new_cycle);
     int          r;
     int          slot;
     logic [31:0] expected;
@@ -1152,6 +1169,7 @@ module conger_mpe_tb;
     end
     r    = user_queue.pop_front();
     slot = record_slot[r];
+    check_idle_engines(slot, old_cycle, new_cycle);
     for (int i = 0; i < USER_WORDS; i++) begin
       expected = user_words[slot * USER_WORDS + i][31:0];
       if (words[i] !== expected) begin
@@ -1162,6 +1180,8 @@ module conger_mpe_tb;
     end
   endfunction
 
+  // old_cycle is the start of the last poll that still read the previous
+  // SLOT_COUNT, and new_cycle the end of the poll that read the increment.
   task automatic user_monitor();
     logic [31:0] count;
     logic [31:0] again;
@@ -1169,13 +1189,26 @@ module conger_mpe_tb;
     int          status;
     int          epoch;
     bit          good;
+    longint      poll_cycle;
+    longint      old_cycle;
+    longint      new_cycle;
+    int          old_epoch;
+    old_cycle = -1;
+    old_epoch = -1;
     forever begin
       repeat (32) @(posedge hclk);
       if (!monitor_enable || rst_n !== 1'b1 || ahb_hresetn !== 1'b1) continue;
       ahb_acquire();
-      epoch = reset_epoch;
+      epoch      = reset_epoch;
+      poll_cycle = clk_cycle;
       bus_read(REG_SLOT_COUNT, count, status);
+      new_cycle  = clk_cycle;
+      if (status == XFER_OKAY && epoch == reset_epoch && count == published_count) begin
+        old_cycle = poll_cycle;
+        old_epoch = epoch;
+      end
       if (status == XFER_OKAY && epoch == reset_epoch && count != published_count) begin
+        if (old_epoch != epoch) old_cycle = -1;
         good = 1;
         for (int i = 0; i < USER_WORDS; i++) begin
           bus_read(user_address(i), words[i], status);
@@ -1185,7 +1218,7 @@ module conger_mpe_tb;
         if (status != XFER_OKAY) good = 0;
         if (good && epoch == reset_epoch) begin
           if (again != count) fail($sformatf("SLOT_COUNT moved from %0d to %0d during the read-out", count, again));
-          else check_published(count, words);
+          else check_published(count, words, old_cycle, new_cycle);
         end
       end
       ahb_release();
@@ -1201,6 +1234,85 @@ module conger_mpe_tb;
       join_none
     end
   endtask
+
+  // ==========================================================================
+  // Engine clock gates
+  // ==========================================================================
+
+  // An engine without a user has its clock gated off for every pass of the
+  // slot. The passes fill at least the last 4,096 cycles before the slot is
+  // published, so a published slot's idle engines must show no edge from
+  // 4,096 cycles before the poll that read the increment to the start of the
+  // poll before it. The monitors look inside the design, so they are bound
+  // only when CONGER_CLOCK_GATE_CHECK is defined, on the RTL or a netlist
+  // that keeps the clock gate cells.
+  localparam int GATE_HISTORY     = 16384;
+  localparam int SLOT_PASS_CYCLES = 4 * SLOT_SAMPLES;
+  localparam int SEED_MARGIN      = 128;
+  localparam int GATE_WINDOW_MIN  = 1024;
+
+  longint gate_history [ENGINE_COUNT][GATE_HISTORY];
+  longint core_reset_cycle    = 0;
+  int     gate_slots_idle     = 0;
+  int     gate_slots_checked  = 0;
+  int     gate_windows_short  = 0;
+
+  always @(posedge clk) begin
+    for (int e = 0; e < ENGINE_COUNT; e++) gate_history[e][clk_cycle % GATE_HISTORY] = engine_clock_activity::edges[e];
+  end
+
+  always @(rst_n) core_reset_cycle = clk_cycle;
+
+  function automatic bit gate_check_enabled();
+`ifdef CONGER_CLOCK_GATE_CHECK
+    return 1;
+`else
+    return 0;
+`endif
+  endfunction
+
+  function automatic void check_idle_engines(int slot, longint old_cycle, longint new_cycle);
+    logic [ENGINE_COUNT-1:0] mask;
+    longint                  first;
+    longint                  last;
+    longint                  edges;
+    mask = user_words[slot * USER_WORDS][8 +: ENGINE_COUNT];
+    if (&mask || !gate_check_enabled()) return;
+    gate_slots_idle++;
+    first = new_cycle - SLOT_PASS_CYCLES;
+    last  = old_cycle - SEED_MARGIN;
+    if (old_cycle < 0 || last - first < GATE_WINDOW_MIN || first <= core_reset_cycle
+        || clk_cycle - first >= GATE_HISTORY) begin
+      gate_windows_short++;
+      return;
+    end
+    gate_slots_checked++;
+    for (int e = 0; e < ENGINE_COUNT; e++) begin
+      if (mask[e]) continue;
+      edges = gate_history[e][last % GATE_HISTORY] - gate_history[e][first % GATE_HISTORY];
+      if (edges != 0) begin
+        fail($sformatf("engine %0d holds no user in slot %0d, but its gated clock rose %0d times in clk cycles %0d to %0d",
+                       e, slot, edges, first, last));
+      end
+    end
+  endfunction
+
+  function automatic void report_engine_gates();
+    int found;
+    if (!gate_check_enabled()) begin
+      $display("engine clock gates: not checked, CONGER_CLOCK_GATE_CHECK is not defined");
+      return;
+    end
+    found = 0;
+    for (int e = 0; e < engine_clock_activity::MAX_ENGINES; e++) found += int'(engine_clock_activity::engine_bound[e]);
+    if (found != ENGINE_COUNT) begin
+      fail($sformatf("%0d clock gate cells found, %0d of them in the %0d engines", engine_clock_activity::gates_bound,
+                     found, ENGINE_COUNT));
+    end
+    if (gate_slots_idle > 0 && gate_slots_checked == 0) fail("no slot with an idle engine was checked for a stopped clock");
+    $display("engine clock gates: %0d of %0d published slots with an idle engine checked, %0d windows too short",
+             gate_slots_checked, gate_slots_idle, gate_windows_short);
+  endfunction
 
   // ==========================================================================
   // Resets
@@ -1324,6 +1436,7 @@ module conger_mpe_tb;
     reg_expect(REG_RESIDUAL_DROP_COUNT, expected_residual_drops);
     reg_expect(REG_IRQ_STATUS, expected_irq_status());
     check_irq_pin();
+    report_engine_gates();
     $display("%0d slots processed, %0d residual slots and %0d soft-symbol slots compared, %0d frame errors, %0d beats dropped",
              published_count, residual_slots_done, symbol_slots_done, expected_frame_errors, observed_symbol_drops);
   endtask
@@ -1451,14 +1564,36 @@ module conger_mpe_tb;
   endtask
 
   task automatic test_acquisition();
-    watchdog_cycles = 60000;
+    logic [8:0] strong_start;
+    logic [8:0] weak_start;
+    watchdog_cycles = 80000;
     load_case("acquisition");
     initial_reset(0);
-    // A strong burst two samples ahead of a weak one, a burst whose UW halves
-    // are over a quarter turn apart and a full-scale UW seed two users each
-    if (case_slots < 6 || slot_users(0) != 1 || slot_users(1) != 2 || slot_users(2) != 1
-        || slot_users(3) != 2 || slot_users(4) != 2 || slot_users(5) != 2) begin
-      fail("case acquisition does not seed one, two, one, two, two and two users in its six slots");
+    // A strong burst two samples ahead of a weak one and a burst whose UW
+    // halves are over a quarter turn apart seed two users each. The full-scale
+    // UW seeds one, since its side lobes stay below the side-lobe level.
+    if (case_slots < 8 || slot_users(0) != 1 || slot_users(1) != 2 || slot_users(2) != 1
+        || slot_users(3) != 2 || slot_users(4) != 2 || slot_users(5) != 1 || slot_users(6) != 2
+        || slot_users(7) != 2) begin
+      fail("case acquisition does not seed one, two, one, two, two, one, two and two users in its eight slots");
+    end
+
+    // In the last slot the burst at 78 seeds engine 0 and the weak burst at 0
+    // engine 1, ahead of the strong burst's UW side lobes at 66 and 46
+    strong_start = user_words[6 * USER_WORDS + 1][8:0];
+    weak_start   = user_words[6 * USER_WORDS + 5][8:0];
+    if (strong_start != 9'd39 || weak_start != 9'd0) begin
+      fail($sformatf("case acquisition seeds start addresses %0d and %0d in its side-lobe slot, not the bursts' 39 and 0",
+                     strong_start, weak_start));
+    end
+
+    // In the last slot the burst at 10 is ranked first, since its P exceeds
+    // that of the burst at 50 by less than 4,096
+    strong_start = user_words[7 * USER_WORDS + 1][8:0];
+    weak_start   = user_words[7 * USER_WORDS + 5][8:0];
+    if (strong_start != 9'd5 || weak_start != 9'd25) begin
+      fail($sformatf("case acquisition seeds start addresses %0d and %0d in its ranking slot, not 5 and 25",
+                     strong_start, weak_start));
     end
 
     phase = "acquisition slots";
@@ -2155,3 +2290,47 @@ module conger_mpe_tb;
   end
 
 endmodule
+
+// ============================================================================
+// Engine clock monitor
+// ============================================================================
+
+`ifdef CONGER_CLOCK_GATE_CHECK
+
+// Bound into every clock gate cell. Only the cells of the engines' gates,
+// gen_engine[k].u_engine.u_clock_gate, count edges.
+module engine_clock_monitor (
+  input logic GCLK
+);
+
+  int engine = -1;
+
+  initial begin
+    string path;
+    string key;
+    int    index;
+    path = $sformatf("%m");
+    key  = "gen_engine[";
+    engine_clock_activity::gates_bound++;
+    for (int i = 0; i + key.len() < path.len(); i++) begin
+      if (path.substr(i, i + key.len() - 1) == key) begin
+        index = path.substr(i + key.len(), path.len() - 1).atoi();
+        for (int j = i; j + 12 <= path.len(); j++) begin
+          if (path.substr(j, j + 11) == "u_clock_gate" && index < engine_clock_activity::MAX_ENGINES) engine = index;
+        end
+      end
+    end
+    if (engine >= 0) engine_clock_activity::engine_bound[engine] = 1;
+  end
+
+  always @(posedge GCLK) begin
+    if (engine >= 0) engine_clock_activity::edges[engine]++;
+  end
+
+endmodule
+
+bind sg13g2_slgcp_1 engine_clock_monitor u_engine_clock_monitor (
+  .GCLK (GCLK)
+);
+
+`endif

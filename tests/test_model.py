@@ -15,11 +15,11 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model import generate_cases
-from model.acquisition import acquire
+from model.acquisition import acquire, peak_list, side_lobe_level
 from model.registers import Settings
 from model.signal import make_burst, make_slot, rng_for
 from model.slot import process_slot, trace_slot
-from model.stream import frame_slots
+from model.stream import frame_slots, run_slot
 from model.tables import COEFFICIENTS, COS, SIN, TABLE_AMPLITUDE, cordic_angle
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -117,6 +117,17 @@ def test_bursts_one_sample_apart_seed_one_engine():
     assert 49 <= starts[0] <= 52
 
 
+# The published start addresses j0 of the users are those of the two bursts,
+# whatever the side lobes of the strong one rank
+def test_side_lobes_of_a_strong_burst_seed_no_user():
+    slots, _ = case_slots("acquisition")
+    result = run_slot(slots[6], Settings(), generate_cases.ENGINE_COUNT)
+    users = result.words[0] & 0xFF
+    seeded = sorted(result.words[1 + 4 * k] & 0x1FF for k in range(users))
+    bursts = sorted(int(start) >> 1 for start, _, _, _ in generate_cases.SIDELOBE[0])
+    assert seeded == bursts
+
+
 def test_noise_only_slots_seed_nobody():
     for seed in range(20):
         rng = rng_for(900 + seed)
@@ -128,6 +139,81 @@ def test_framing_discards_bad_slots():
     slots, errors = case_slots("framing")
     assert len(slots) == 3
     assert len(errors) == 2
+
+
+# ----------------------------------------------------------------------------
+# Side-lobe rule
+# ----------------------------------------------------------------------------
+
+def test_side_lobe_level_is_five_sixteenths():
+    for metric in (0, 15, 16, 17, 1000, 94348, 131048, (1 << 19) - 1):
+        assert 5 * metric / 16 - 2 < side_lobe_level(metric) <= 5 * metric / 16
+
+
+# A strong burst late in the slot leaves side lobes above THRESHOLD ahead of it
+@pytest.mark.parametrize("seed", range(6))
+def test_lone_strong_burst_seeds_one_engine(seed):
+    rng = rng_for(600 + seed)
+    burst = make_burst(rng, 64.0 + 2.25 * seed, 2 / 65536, 1500 * cmath.exp(0.5j * seed))
+    acquisition = acquire(make_slot(rng, [burst], generate_cases.NOISE_SIGMA), Settings().threshold, 4)
+    assert any(acquisition.metric[m] >= Settings().threshold for m in acquisition.side_lobes)
+    starts = seeded_starts(acquisition)
+    assert len(starts) == 1
+    assert abs(starts[0] - burst.start) <= 0.5
+
+
+def test_full_scale_unique_word_seeds_one_engine():
+    slots, _ = case_slots("acquisition")
+    assert seeded_starts(acquire(slots[5], Settings().threshold, 4)) == [40]
+
+
+# Within one UW length the weaker burst needs 5/16 of the stronger one's metric
+@pytest.mark.parametrize("magnitude, seeded", [(250, False), (560, True)])
+def test_weak_burst_near_a_strong_one(magnitude, seeded):
+    rng = rng_for(800)
+    strong = make_burst(rng, 30.0, 1 / 65536, 1400)
+    weak = make_burst(rng, 52.0, -1 / 65536, magnitude * cmath.exp(1j))
+    acquisition = acquire(make_slot(rng, [strong, weak], generate_cases.NOISE_SIGMA), Settings().threshold, 2)
+    starts = seeded_starts(acquisition)
+    assert any(abs(start - 30) <= 0.5 for start in starts)
+    assert any(abs(start - 52) <= 1 for start in starts) == seeded
+    assert (52 in acquisition.side_lobes) != seeded
+
+
+# Two side lobes of the late burst outrank the early one before the late burst
+# arrives, so the early burst is seeded only if the list's last place kept it
+@pytest.mark.parametrize("seed", [15, 16, 19, 20])
+def test_early_weak_burst_outlasts_side_lobes_of_a_late_strong_one(seed):
+    rng = rng_for(700 + seed)
+    strong = make_burst(rng, 70.0 + seed % 10, 3 / 65536, 1500 * cmath.exp(0.9j * seed))
+    weak = make_burst(rng, float(seed % 8), -2 / 65536, 240 * cmath.exp(-0.4j * seed))
+    acquisition = acquire(make_slot(rng, [strong, weak], generate_cases.NOISE_SIGMA), Settings().threshold, 2)
+    weak_metric = acquisition.metric[int(weak.start)]
+    lobes = [m for m in acquisition.side_lobes if weak.start < m < strong.start]
+    assert len([m for m in lobes if acquisition.metric[m] > weak_metric]) >= 2
+    assert seeded_starts(acquisition) == [strong.start, weak.start]
+
+
+# A later start lies in the payload of every earlier burst, so the level of an
+# earlier entry holds at any distance
+def test_start_below_the_level_of_a_distant_entry_is_dropped():
+    metric = [0] * 81
+    metric[2] = 60000
+    metric[70] = 18000
+    users, side_lobes = peak_list([2, 70], metric, 2)
+    assert users == [2]
+    assert side_lobes == [70]
+
+
+# Of two early starts pushed behind the engines' places the earlier keeps the
+# last place, since side lobes of a later burst lie after a real early burst
+def test_earliest_early_start_keeps_the_last_place():
+    metric = [0] * 81
+    for m, value in ((0, 5950), (10, 6964), (12, 6642), (18, 7000), (64, 79154)):
+        metric[m] = value
+    users, side_lobes = peak_list([0, 10, 12, 18, 64], metric, 2)
+    assert users == [64, 0]
+    assert side_lobes == [10, 18]
 
 
 # ----------------------------------------------------------------------------
