@@ -87,4 +87,28 @@ engine_counts:
 	done; \
 	[ $$failed -eq 0 ]
 
+# ============================================================================
+# Engine clock gates
+# ============================================================================
+
+# The bench counts the gated clock of each engine and fails where an engine
+# without a user sees an edge during a slot's passes. The monitor is bound
+# into the clock gate cells, which the sign-off bench may not reach, so it
+# runs here alone. Only users and workload have slots without users.
+GATE_RUNS ?= users workload
+
+.PHONY: clock_gates
+clock_gates:
+	@mkdir -p $(SIM_WORK)
+	@failed=0; \
+	for run in $(GATE_RUNS); do \
+	    log=$(SIM_WORK)/clock_gates.$$run.log; \
+	    ( $(SIM_RUN) +define+CONGER_CLOCK_GATE_CHECK $(TESTBENCH) --top conger_mpe_tb \
+	        +test=$$run +period_ns=$(SIM_PERIOD) ) > $$log 2>&1; \
+	    status=$$?; $(call sim_verdict,$$log); \
+	    grep -E '^engine clock gates:' $$log; \
+	    printf 'clock gates  %-10s %s\n' $$run "$$result"; \
+	done; \
+	[ $$failed -eq 0 ]
+
 .DEFAULT_GOAL := $(SIMULATION_DEFAULT_GOAL)
