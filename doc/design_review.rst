@@ -141,3 +141,95 @@ verification plan.
        acknowledge synchronizer running through its reset, and it raises no
        request until the synchronized acknowledge reads low.
      - ``bus_reset``
+
+3. Change after the RTL freeze
+==============================
+
+The side-lobe level of the peak list (specification, section 5.2) was added
+after the RTL freeze, because the acquisition seeded UW side lobes as users.
+The change was given one reading against the statement of work and the
+changed specification alone. The reading worked its cases from its own
+model of sections 5.1 and 5.2, written from the text, with a shaped UW,
+random QPSK payload and a noise of 40 in I and Q. Its findings are listed
+below with the outcome of each. The reading found the side lobes ahead of a
+burst removed in all of about 900 trials at two and five engines, and the
+arithmetic of the derivation, the boundaries at starts 0, 15, 16, 63, 64 and
+79, and the handling of equal metrics correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-8
+     - A single burst at start 1 with P of about 59,000 gave a second user
+       at 73 (P 19,870), from its payload, because starts 64 or more after
+       an entry were not compared with it. In random single-burst slots a
+       false second user came in 68 of 300 slots at P of about 60,000.
+     - high
+     - The drop test now holds against every entry at any distance, since a
+       later start lies in the payload of every earlier burst. Removal still
+       reaches one UW length. The reading found that this removes 62 of 90
+       false seeds at 64 samples or more. Payload peaks of 5/16 of P or
+       more, and peaks summed from several bursts, are still seeded. The
+       specification says so, and the ``users`` run at five engines stays a
+       listed miss for that cause.
+     - ``test_start_below_the_level_of_a_distant_entry_is_dropped``;
+       ``make engine_counts`` (listed miss)
+   * - DR-9
+     - "The first of them whose start is below 16" could be read by rank.
+       With ``THRESHOLD`` at 4,096, a burst at 0 (P 5,950) lost the last
+       place to a side lobe at 12 of a burst at 64 (P 79,154), which that
+       burst then removed.
+     - medium
+     - The start with the smallest m keeps the last place.
+     - ``test_earliest_early_start_keeps_the_last_place``
+   * - DR-10
+     - The loss of an early burst was bounded by a P of 170,000, which no
+       input reaches (P is at most 131,072), and the bound was not tied to
+       ``THRESHOLD``.
+     - medium
+     - The specification states that no early burst is lost while
+       ``THRESHOLD`` is 12,492 or more.
+     - specification only
+   * - DR-11
+     - For a burst between two samples the side lobes are larger than the
+       derivation's figures, and at two samples they can exceed 5/16 of P.
+       With noise, a burst at 68 + 7/16 made start 69 a ghost and gave users
+       at 68 and 70, one burst counted twice (1 to 2 in 60 bursts at delays
+       of 6/16 to 9/16).
+     - medium
+     - Not fixed. The specification states that the derivation holds on the
+       sample grid and that the ghost test and neighbour rule handle the
+       starts two samples out. A level of its own at two samples, or a
+       ghost test that holds under noise, would need another change.
+     - none; listed in the README
+   * - DR-12
+     - In the ghost rule, outside the change: equal bursts at 30 and 32
+       with a phase difference of -0.55 rad made the real peak at 30 the
+       ghost, and seeded 31 and 29, losing both bursts (2 of 12 random
+       phase pairs).
+     - medium
+     - Not fixed. Choosing as ghost the start of the run with the smallest
+       4 |C - G| / P picked the right start in both failing cases, and
+       needs its own review.
+     - none; listed in the README
+   * - DR-13
+     - The text did not say whether the list is trimmed after each
+       insertion or after start 79. With three engines the two readings
+       seed different users.
+     - low
+     - The list is trimmed after each insertion.
+     - specification only
+   * - DR-14
+     - "For one such entry" read as a single entry, "(5/16 of P)" is not
+       floor(5P/16) (3 against 4 at P = 15), and the level read as set by
+       every start in both directions.
+     - low
+     - The wording now says any entry, gives the rounding, and says that
+       only list entries, all earlier, set levels.
+     - specification only

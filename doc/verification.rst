@@ -13,9 +13,10 @@ The self-checking testbench ``conger_mpe_tb`` (``tb/conger_mpe_tb.sv``) drives
 Conger-MPE at its ports only, with ``ENGINE_COUNT`` at its default of 2, and
 compares every output with the expected-response cases that the reference
 model writes into ``tests/cases``. It was written from the specification and
-the interface document, not from the RTL. It reaches into no instance and
-writes no file, and it overrides no parameter unless the define
-``CONGER_ENGINE_COUNT`` is set (section 6.1).
+the interface document, not from the RTL. It writes no file. It overrides
+no parameter unless the define ``CONGER_ENGINE_COUNT`` is set (section 6.1),
+and it reaches into no instance unless the define ``CONGER_CLOCK_GATE_CHECK``
+is set (section 3.3).
 
 A run is selected by a plusarg and ends with the line ``BENCH PASS`` or
 ``BENCH FAIL``. A failing run prints its first mismatch with the slot, beat
@@ -181,11 +182,44 @@ The checks below run in every cycle of every run.
    * - AHB-Lite
      - no transfer waits 1,000 cycles
 
+3.3 Engine clock gates
+----------------------
+
+The specification, section 6, has the clock of an inactive engine gated off
+for the pass. No port shows this, so the check looks at the gated clock
+itself. With the define ``CONGER_CLOCK_GATE_CHECK`` a monitor is bound into
+every instance of the kit's clock gate cell ``sg13g2_slgcp_1`` and counts the
+rising edges of ``GCLK`` in the cells of ``gen_engine[k].u_engine.u_clock_gate``.
+
+The four passes of a slot take at least 4 x 1,024 ``clk`` cycles before the
+slot is published. For every published slot whose ``USERS`` mask in the case
+leaves engine k idle, the gated clock of engine k must therefore not rise
+between these two points:
+
+* 4,096 cycles before the end of the ``SLOT_COUNT`` read that saw the slot
+  published;
+* 128 cycles before the start of the last read that still saw the previous
+  count, which leaves room for the seeds of the next slot.
+
+A window shorter than 1,024 cycles, or one that begins before the last edge
+of ``rst_n``, is counted and not checked. A run fails if the number of engine
+gates found differs from ``ENGINE_COUNT``, or if it publishes slots with an
+idle engine and checks none of them. Every run prints the number of slots
+checked.
+
+Without the define nothing is bound and the bench stays at the ports, as the
+sign-off command requires: its design check reports a ``bind`` in the bench
+as a place where the bench reaches inside the design. The sign-off runs
+therefore leave the check out and print that it was not made. A flattened
+netlist holds no clock gate cell, so with the define it fails, and the check
+is meant for the RTL and for netlists that keep the cells.
+
 4. Runs
 =======
 
-The bench has twelve runs. The design review's findings DR-1 to DR-7 and the
-second reading's cases SR-1 to SR-6 are covered as the table shows.
+The bench has twelve runs, as many as the sign-off command takes. The design
+review's findings DR-1 to DR-8 and the second reading's cases SR-1 to SR-6
+are covered as the table shows.
 
 .. list-table::
    :header-rows: 1
@@ -215,9 +249,14 @@ second reading's cases SR-1 to SR-6 are covered as the table shows.
      - DR-2
    * - ``acquisition``
      - ``acquisition``: one burst at a half-sample start, two bursts two
-       samples apart, two bursts one sample apart
-     - one, two and one users seeded, the full published sets and all outputs
-     - DR-5, SR-2
+       samples apart, two bursts one sample apart, a strong burst ahead of a
+       weak one, two bursts with distant UW halves, a full-scale UW, and a
+       strong burst at start 78 whose UW side lobes outrank a weak burst at
+       start 0
+     - one, two, one, two, two, one and two users seeded; in the last slot
+       start addresses 39 and 0, the two bursts; the full published sets and
+       all outputs
+     - DR-5, SR-2, DR-8
    * - ``workload``
      - ``workload``, 10 slots with 0 to 4 users, one sample in five cycles
        back to back, both sinks always ready
@@ -333,7 +372,10 @@ exclusions for saturation that no input reaches, each with its bound in the
 sign-off configuration. The mutant check catches 29 of 30 and 20 of 20. The
 survivor, the engine's clock-gate enable stuck at 1, changes no output: every
 output of an engine is masked by its active bit on the ungated clock, so only
-power shows it.
+power shows it. The clock gate check of section 3.3 catches it in the runs
+built with ``CONGER_CLOCK_GATE_CHECK`` (``make clock_gates``, section 6.4).
+The sign-off command builds the bench without the define, so its mutant
+check still counts the survivor.
 
 5. Results
 ==========
@@ -454,7 +496,7 @@ command from this bench and are not reported here.
 6. Runs beside the sign-off bench
 =================================
 
-Three sets of runs use the simulators directly, outside the sign-off
+Four sets of runs use the simulators directly, outside the sign-off
 command. Their logs are kept in ``build/simulation`` and
 ``build/random_start``. The table lists them.
 
@@ -480,6 +522,11 @@ command. Their logs are kept in ``build/simulation`` and
      - ``tests/xcheck_tb.sv`` from X, and with the design in two states from
        a random start
      - no control output is unknown and the run ends in ``BENCH PASS``
+   * - ``make clock_gates``, the bench built with
+       ``CONGER_CLOCK_GATE_CHECK``
+     - four-state
+     - ``users`` and ``workload``, the runs with a slot without users
+     - every run ends in ``BENCH PASS``
 
 The four-state runs use the kit's Verilog models of the clock gate cell and
 of both SRAM masters. In Verilator the kit's model of ``sg13g2_slgcp_1`` gave
@@ -581,8 +628,36 @@ With that check left out, on a copy of the bench in ``build/``, every
 residual, soft-symbol and parameter check of the run passes, so the RTL
 follows the model here. The ``workload`` case seeds a fifth user in its two
 slots of four bursts in the same way, and its run passes because it does not
-check the seeded count. The run stays failing until the case or the
-acquisition is changed for five engines. The ``fec_stall`` run drops 0, 0,
+check the seeded count.
+
+The peak at 56 is not a side lobe of one burst. Without noise its
+correlation is the sum of the contributions of all four bursts, of
+magnitudes 5,430, 7,062, 3,493 and 3,427, each 0.15 to 0.32 of that burst's
+own peak, and most of it comes from their payload symbols. Three rules were
+tried against it, with the results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Rule
+     - Result
+   * - Side-lobe level of each stronger start within one UW length, 5/16 of
+       its P (specification, section 5.2, now in the design)
+     - the peak stays: the strongest start within 64 samples (6, P 35,974)
+       sets a level of 11,241 against 19,926
+   * - One level for the slot, a fraction of the strongest P
+     - removing the peak takes 0.554 of the strongest P, while real bursts
+       that the cases must seed lie at 0.355 (``acquisition``, slot 3) and
+       0.478 (``collision_4``, slot 2)
+   * - A level from the sum of the stronger starts' P within 64 samples
+     - the fraction would have to lie between 0.171 and 0.183, below the
+       0.188 of a clean UW side lobe; on random crowded slots it dropped
+       about as many real users as false ones
+
+The run therefore stays failing, and is listed as a miss with this cause. A
+rule that judges a user after the first pass, by its re-estimated amplitude,
+would need a change of the iteration controller and was not tried. The ``fec_stall`` run drops 0, 0,
 39 and 494 beats at both counts, as at two engines.
 
 The other eight runs, the random-start runs and the gate-level runs were not
@@ -718,6 +793,112 @@ and the last two lines of the failing run are these:
     BENCH FAIL
 
 The bench was not run at other engine counts, nor on a netlist.
+
+6.4 Side lobes, ranking and clock gates
+---------------------------------------
+
+The seventh slot of the ``acquisition`` case holds a burst of amplitude
+1,400 and phase 0.5 rad at start 78 and a burst of amplitude 200 at start 0.
+Starts run from 0 to 79, so two bursts more than one UW length apart must
+lie in 0 to 14 and in 65 to 79. With the later burst the strong one, its
+side lobes ahead of it come from the UW's own aperiodic correlation. The
+reference model before the side-lobe level of specification section 5.2
+kept the starts below, with ``THRESHOLD`` at its reset value of 16,384.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Start
+     - P[m]
+     - P[m] / P[78]
+     - Origin
+   * - 78
+     - 122,258
+     - 1
+     - strong burst
+   * - 66
+     - 20,366
+     - 0.167
+     - side lobe six UW symbols early, the UW's largest
+   * - 46
+     - 18,410
+     - 0.151
+     - side lobe sixteen UW symbols early
+   * - 0
+     - 18,328
+     - 0.150
+     - weak burst, 1.12 times ``THRESHOLD``
+   * - 64
+     - 17,544
+     - 0.143
+     - side lobe
+   * - 76
+     - 17,474
+     - 0.143
+     - side lobe
+
+That model seeded engine 1 from the side lobe at 66. Run as a case of its
+own against the RTL of that time, the bench failed at the case's own check,
+and ``test_side_lobes_of_a_strong_burst_seed_no_user`` in
+``tests/test_model.py`` failed with start addresses 33 and 39 against 0 and
+39:
+
+::
+
+    ERROR 218.217 ns, start: case sidelobe seeds 2 users at start addresses 39 and 33, not the bursts' 39 and 0
+    BENCH FAIL
+
+With the case check left out, every output of that RTL matched the case, so
+the RTL seeded the side lobe as the model did. With the side-lobe level the
+side lobes at 66 and 46 are removed, the weak burst keeps the list's last
+place, and both the run and the test pass. The sixth slot, a full-scale UW,
+now seeds one user instead of the two of before, its side lobe at 52
+(24,578) lying below the level of 40,952.
+
+The eighth slot holds bursts at starts 10 and 50 whose metrics (36,976 and
+35,282) differ by less than 4,096, with bit 12 of the later one clear. It
+was added for a mutant that the sign-off command's draw found surviving,
+bit 12 of the new start's metric inverted in the rank comparison of the
+peak list. A copy of the RTL with that bit inverted fails the
+``acquisition`` run at the first soft symbol that differs.
+
+The clock gate check gave the results below in Verilator, with the latch
+model of the cell. The ``users`` and ``workload`` runs gave the same results
+in the four-state simulator with the kit's model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Design
+     - Define
+     - Result
+   * - RTL
+     - set
+     - the twelve runs pass, with 22 slots checked and no short window
+   * - RTL copy with the gate enable of engine 0 tied to 1
+     - set
+     - ``users`` and ``workload`` fail, the only runs with a slot without
+       users; the other ten pass
+   * - the same copy
+     - not set
+     - the twelve runs pass, as in the sign-off command's mutant check
+   * - RTL copy with every engine's gate enable tied to 1
+     - set
+     - ten runs fail; ``collision`` and ``fec_stall``, which have no idle
+       engine, pass
+   * - RTL copy with ``clock_gate`` written as a latch, without the cell
+     - set
+     - ``basic`` and ``users`` fail, no clock gate cell found
+
+The first failure of the copy with engine 0's enable tied to 1 is this:
+
+::
+
+    ERROR 191558.217 ns, waiting for the expected outputs: engine 0 holds no user in slot 3, but its gated clock rose 3902 times in clk cycles 20676 to 24578
+
+The check was not run on a netlist.
 
 7. Checks of the routed netlist
 ===============================
