@@ -11,6 +11,9 @@ SYNTH_CMD     = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 OPENROAD_EXE ?= $(shell command -v laypnr)
 LAYOUT_CMD    = $(OPENROAD_EXE) -exit -no_init -no_splash -threads $(NUM_CORES)
 
+# laypnr's banner comment on every file that it writes
+LAYOUT_BANNER = generated-by:
+
 # Simulation and equivalence
 SIM_EXE      ?= poppy
 EQUIV_EXE    ?= eqcheck
