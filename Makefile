@@ -237,15 +237,39 @@ mode_timing:
 # Sign-off
 # ============================================================================
 
-# Every level from the committed files, then the sign-off command and the
-# project's own checks. A failing step stops the rest.
+# Every level from the committed files, the hand-off views, then the sign-off
+# command and the project's own checks. The views are built ahead of the
+# sign-off run, which holds the committed ones to them. A failing step stops
+# the rest, and a check that signoff/pending lists is reported as a miss.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff:
-	rm -rf $(PROJECT_DIR)/build/flow $(SYNTH_DIR)
+	rm -rf $(PROJECT_DIR)/build/flow $(SYNTH_DIR) $(HANDOFF_DIR)
 	$(MAKE) final
-	signoff run $(PROJECT_DIR)/signoff/conger_mpe.toml | tee $(PROJECT_DIR)/build/signoff.log
+	$(MAKE) handoff
+	signoff run $(SIGNOFF_FLAGS) $(PROJECT_DIR)/signoff/conger_mpe.toml | tee $(PROJECT_DIR)/build/signoff.log
 	grep -q '^SIGNOFF PASS' $(PROJECT_DIR)/build/signoff.log
-	$(MAKE) check_floorplan check_slices check_topmetal2 equivalence scan_shift xcheck random_start
+	$(MAKE) check_floorplan check_slices check_topmetal2 equivalence scan_shift xcheck random_start \
+	    clock_gates mode_timing clock_report
+	$(MAKE) engine_counts || { grep -q '^engine_counts ' $(PROJECT_DIR)/signoff/pending && \
+	    echo "engine_counts: a miss that signoff/pending lists"; }
+
+# The kit's extra DRC rules on the final GDS, which sign-off leaves out at
+# this size. They take over an hour on one core, so they run outside CI and
+# outside make signoff, from a copy of the configuration that turns them on.
+EXTRA_RULES_DIR = $(PROJECT_DIR)/build/extra_rules
+
+.PHONY: extra_rules
+extra_rules:
+	@test -s $(FINAL_GDS) || { echo "extra_rules: no $(FINAL_GDS), run make final"; exit 1; }
+	mkdir -p $(EXTRA_RULES_DIR)
+	sed 's/^extra_rules *= *false/extra_rules = true/' $(PROJECT_DIR)/signoff/conger_mpe.toml \
+	    > $(EXTRA_RULES_DIR)/conger_mpe.toml
+	grep -q '^extra_rules = true' $(EXTRA_RULES_DIR)/conger_mpe.toml
+	cd $(PROJECT_DIR) && signoff run $(EXTRA_RULES_DIR)/conger_mpe.toml --only drc \
+	    --out $(EXTRA_RULES_DIR)/signoff | tee $(EXTRA_RULES_DIR)/signoff.log
+	grep -q '^PASS  drc ' $(EXTRA_RULES_DIR)/signoff.log
 
 # ============================================================================
 # Hand-off views
@@ -259,6 +283,8 @@ HANDOFF_DIR     = $(PROJECT_DIR)/build/handoff
 HANDOFF_WORK    = $(HANDOFF_DIR)/work
 HANDOFF_SOURCE  = $(FLOW_RESULTS)/6_final
 HANDOFF_SPEF    = $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+HANDOFF_SPEF_slow = $(HANDOFF_DIR)/$(DESIGN_TOP)_$(CORNER_slow).spef
+HANDOFF_SPEF_fast = $(HANDOFF_DIR)/$(DESIGN_TOP)_$(CORNER_fast).spef
 HANDOFF_MODES   = func shift capture
 HANDOFF_CORNERS = slow fast
 
@@ -282,7 +308,7 @@ flow_value = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG))
 # $(5) corner
 define handoff_session
 	HANDOFF_VIEW=$(1) HANDOFF_OUTPUT=$(HANDOFF_DIR)/$(2) HANDOFF_LIBRARY=$(basename $(2)) \
-	HANDOFF_DB=$(HANDOFF_SOURCE).odb HANDOFF_SPEF=$(HANDOFF_SPEF) \
+	HANDOFF_DB=$(HANDOFF_SOURCE).odb HANDOFF_SPEF=$(HANDOFF_SPEF_$(5)) \
 	HANDOFF_TECH_LEF=$(firstword $(CELL_LEFS)) HANDOFF_RCX_RULES=$(RC_RULES) \
 	HANDOFF_MODE=$(3) HANDOFF_SDC=$(4) HANDOFF_LIBERTY="$(LIBERTY_$(5))" \
 	$(LAYOUT_CMD) $(PROJECT_DIR)/flow/handoff.tcl > $(HANDOFF_WORK)/$(2).log 2>&1 \
@@ -291,7 +317,7 @@ endef
 
 # $(1) corner
 define clock_session
-	CLOCK_DB=$(HANDOFF_SOURCE).odb CLOCK_SPEF=$(HANDOFF_SPEF) CLOCK_SDC=$(SDC) \
+	CLOCK_DB=$(HANDOFF_SOURCE).odb CLOCK_SPEF=$(HANDOFF_SPEF_$(1)) CLOCK_SDC=$(SDC) \
 	CLOCK_LIBERTY="$(LIBERTY_$(1))" CLOCK_CORNER=$(CORNER_$(1)) \
 	CLOCK_REPORT=$(HANDOFF_DIR)/clock_$(CORNER_$(1)).rpt \
 	WEST_LOGIC_WIDTH=$(call flow_value,WEST_LOGIC_WIDTH) \
@@ -303,11 +329,15 @@ endef
 
 .PHONY: handoff clock_report
 
-# One extraction of the routed database at the kit's rules serves both
-# corners, the views and the clock report.
+# One extraction of the routed database at the kit's rules. The corners take
+# its capacitance 12% high at the slow corner and 12% low at the fast one, as
+# sign-off times them, by the unit of capacitance alone.
 $(HANDOFF_SPEF): $(HANDOFF_SOURCE).odb $(PROJECT_DIR)/flow/handoff.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(call handoff_session,parasitics,$(DESIGN_TOP).spef)
+	grep -q '^\*C_UNIT 1 PF$$' $@ || { echo "handoff: $@ has another unit of capacitance"; rm -f $@; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $@ > $(HANDOFF_SPEF_slow)
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $@ > $(HANDOFF_SPEF_fast)
 
 handoff: $(HANDOFF_SPEF)
 	@for file in def gds v; do \
@@ -324,12 +354,43 @@ handoff: $(HANDOFF_SPEF)
 	sed '/^[[:space:]]*set_driving_cell/d' $(SDC) > $(HANDOFF_MODEL_SDC)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,model,$(DESIGN_TOP)_$(CORNER_$(corner)).lib,$(HANDOFF_MODEL_MODE),$(HANDOFF_MODEL_SDC),$(corner)) &&) true
 
+	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_stamp.py --banner '$(LAYOUT_BANNER)' $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES))
 	$(PYTHON) $(PROJECT_DIR)/scripts/handoff_check.py --top $(DESIGN_TOP) --def $(HANDOFF_SOURCE).def \
+	    --banner '$(LAYOUT_BANNER)' \
 	    --lef $(HANDOFF_DIR)/$(DESIGN_TOP).lef \
 	    --liberty $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(CORNER_$(corner)).lib) \
 	    --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v --spef $(HANDOFF_SPEF) \
 	    --sdc $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode).sdc) \
 	    --gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds $(HANDOFF_SOURCE).gds
+
+# The abstract, the models and the constraints are committed under views/,
+# and sign-off holds them to the ones just built. Copy only views built from
+# the current routed database.
+VIEWS_DIR  = $(PROJECT_DIR)/views
+VIEW_FILES = $(DESIGN_TOP).lef \
+             $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_TOP)_$(CORNER_$(corner)).lib) \
+             $(foreach mode,$(HANDOFF_MODES),$(DESIGN_TOP)_$(mode).sdc)
+
+.PHONY: views
+views:
+	@for file in $(VIEW_FILES); do \
+	    test $(HANDOFF_DIR)/$$file -nt $(HANDOFF_SOURCE).odb || \
+	    { echo "views: $(HANDOFF_DIR)/$$file is missing or older than the routed database, run make handoff"; exit 1; }; \
+	done
+	mkdir -p $(VIEWS_DIR)
+	cp $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES)) $(VIEWS_DIR)/
+
+# The models' port arcs against the last sign-off run, which is only read,
+# and against the flat block on the hand-off parasitics
+SIGNOFF_OUT = $(PROJECT_DIR)/build/signoff/$(DESIGN_TOP)
+
+.PHONY: model_compare
+model_compare:
+	$(PYTHON) $(PROJECT_DIR)/scripts/model_compare.py --signoff $(SIGNOFF_OUT) --def $(HANDOFF_SOURCE).def \
+	    --models $(HANDOFF_DIR) \
+	    $(foreach corner,$(HANDOFF_CORNERS),--corner $(CORNER_$(corner)) $(LIBERTY_$(corner))) \
+	    --netlist $(HANDOFF_DIR)/$(DESIGN_TOP).v --spef '$(HANDOFF_DIR)/$(DESIGN_TOP)_{corner}.spef' $(MODEL_COMPARE_OPTIONS) \
+	    > $(HANDOFF_WORK)/model_compare.txt; status=$$?; cat $(HANDOFF_WORK)/model_compare.txt; exit $$status
 
 # Latency and skew of the clocks by region and at the SRAMs, and the largest
 # slew on the trees, at each corner in the functional mode. Sign-off counts

@@ -12,9 +12,12 @@ foreach name {HANDOFF_VIEW HANDOFF_DB HANDOFF_OUTPUT} {
 }
 set view $::env(HANDOFF_VIEW)
 
+# The abstract takes the antenna figures of its pins from the routed nets
 if {$view eq "abstract"} {
     read_db $::env(HANDOFF_DB)
     write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_OUTPUT)
+    set ::env(PIN_ANTENNA_LEF) $::env(HANDOFF_OUTPUT)
+    source [file join [file dirname [info script]] pin_antenna.tcl]
     exit 0
 }
 

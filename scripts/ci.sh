@@ -67,7 +67,9 @@ step layout         signoff run "$CONFIG" --only lock,placement,macros,grid,rout
                         --out "$CI_DIR/signoff_layout"
 step equivalence    make equivalence EQUIV_WALL_S=900
 step scan_shift     make scan_shift
+step clock_gates    make clock_gates
 step handoff        make handoff
+step views          signoff run "$CONFIG" --only rebuilt --out "$CI_DIR/signoff_views"
 
 start=$SECONDS
 if wait "$function_job"; then

@@ -59,7 +59,22 @@ def def_view(path):
                 rectangles.add((layer, round(xs[0] / scale, 3), round(ys[0] / scale, 3),
                                 round(xs[1] / scale, 3), round(ys[1] / scale, 3)))
         pins[name] = (direction.group(1) if direction else "", rectangles)
-    return ((x1 - x0) / scale, (y1 - y0) / scale), pins
+    return ((x1 - x0) / scale, (y1 - y0) / scale), pins, port_sinks(text, path)
+
+
+def port_sinks(text, path):
+    """Number of cell pins on the net of each port, from the DEF's NETS."""
+    start = re.search(r"^NETS \d+ ;$", text, re.M)
+    end = text.find("\nEND NETS", start.end()) if start else -1
+    if end < 0:
+        raise Unreadable("no NETS section in %s" % path)
+    sinks = {}
+    for entry in re.split(r"\n\s*- ", text[start.end():end])[1:]:
+        connections = re.findall(r"\( (\S+) (\S+) \)", entry.split("+", 1)[0])
+        ports = [pin for inst, pin in connections if inst == "PIN"]
+        for port in ports:
+            sinks[port] = len(connections) - len(ports)
+    return sinks
 
 
 def lef_view(path, top):
@@ -68,12 +83,13 @@ def lef_view(path, top):
     if not macro:
         raise Unreadable("no MACRO in %s" % path)
     if macro.group(1) != top:
-        return None, None, "macro %s, not %s" % (macro.group(1), top)
+        return None, None, None, "macro %s, not %s" % (macro.group(1), top)
     body = macro.group(2)
     size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", body)
     if not size:
         raise Unreadable("no SIZE in %s" % path)
     pins = {}
+    uses = {}
     for name, pin in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", body, re.M | re.S):
         direction = re.search(r"DIRECTION (\w+) ;", pin)
         rectangles = set()
@@ -85,8 +101,13 @@ def lef_view(path, top):
                     layer = words[1]
                 elif words[:1] == ["RECT"]:
                     rectangles.add((layer,) + tuple(round(float(v), 3) for v in words[1:5]))
+        use = re.search(r"USE (\w+) ;", pin)
+        antenna = {}
+        for keyword, value in re.findall(r"^\s*(ANTENNA(?:GATE|DIFF)AREA) ([\d.eE+-]+)", pin, re.M):
+            antenna[keyword] = max(antenna.get(keyword, 0.0), float(value))
         pins[name] = (direction.group(1) if direction else "", rectangles)
-    return (float(size.group(1)), float(size.group(2))), pins, None
+        uses[name] = (use.group(1) if use else "", antenna)
+    return (float(size.group(1)), float(size.group(2))), pins, uses, None
 
 
 def netlist_ports(path, top):
@@ -106,6 +127,46 @@ def netlist_ports(path, top):
         else:
             ports[name] = direction
     return ports, None
+
+
+MARKER = "Generated from the routed layout by make handoff, copied to views/ by make views. Do not edit."
+MACHINE = re.compile(r"(^|[\s\"'{(=,])/[\w.+-]+/|\b(19|20)\d\d-\d\d-\d\d\b|\b\d\d:\d\d:\d\d\b"
+                     r"|^\s*date\s*:", re.M)
+
+
+def view_faults(path, banner):
+    """A view to be committed carries the marker and nothing of the machine or day."""
+    text = read_text(path)
+    faults = []
+    if MARKER not in text.split("\n", 1)[0]:
+        faults.append("%s: no generated-file marker on its first line" % os.path.basename(path))
+    for number, line in enumerate(text.splitlines(), 1):
+        if MACHINE.search(line) or banner in line:
+            faults.append("%s:%d: path, date or tool banner: %s" % (os.path.basename(path), number, line.strip()[:100]))
+    return faults
+
+
+def antenna_faults(lef_pins, uses, sinks):
+    """Every input carries its gate area and every output its driver's diffusion."""
+    faults = []
+    checked = 0
+    for name, (direction, _) in sorted(lef_pins.items()):
+        use, antenna = uses[name]
+        if use in ("POWER", "GROUND"):
+            continue
+        checked += 1
+        if direction in ("INPUT", "INOUT"):
+            if "ANTENNAGATEAREA" not in antenna:
+                faults.append("LEF: input %s has no ANTENNAGATEAREA" % name)
+            elif name not in sinks:
+                faults.append("LEF: input %s has no net in the DEF" % name)
+            elif (antenna["ANTENNAGATEAREA"] > 0) != (sinks[name] > 0):
+                faults.append("LEF: input %s has a gate area of %g um2 and %d cell pins in the DEF"
+                              % (name, antenna["ANTENNAGATEAREA"], sinks[name]))
+        if direction in ("OUTPUT", "INOUT"):
+            if antenna.get("ANTENNADIFFAREA", 0.0) <= 0:
+                faults.append("LEF: output %s has no ANTENNADIFFAREA" % name)
+    return faults, checked
 
 
 def liberty_pins(path, sta):
@@ -146,18 +207,22 @@ def main():
     parser.add_argument("--sdc", nargs="+", required=True)
     parser.add_argument("--gds", nargs=2, required=True, metavar=("COPY", "SOURCE"))
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--banner", required=True, help="text of the writers' banner comments")
     options = parser.parse_args()
 
     faults = []
     try:
-        die, def_pins = def_view(options.def_path)
+        die, def_pins, sinks = def_view(options.def_path)
         signal_pins = {name for name, (direction, _) in def_pins.items() if name not in ("VDD", "VSS")}
 
         # LEF abstract
-        size, lef_pins, fault = lef_view(options.lef, options.top)
+        size, lef_pins, uses, fault = lef_view(options.lef, options.top)
         if fault:
             faults.append("LEF: " + fault)
         else:
+            found, checked = antenna_faults(lef_pins, uses, sinks)
+            faults.extend(found)
+            print("handoff_check: LEF antenna figures on %d signal pins, %d faults" % (checked, len(found)))
             if any(abs(a - b) > 0.001 for a, b in zip(size, die)):
                 faults.append("LEF: size %.3f x %.3f um, DEF die %.3f x %.3f um" % (size + die))
             for name in sorted(set(def_pins) ^ set(lef_pins)):
@@ -206,6 +271,14 @@ def main():
                 if not re.search(r"^create_clock -name %s " % clock, text, re.M):
                     faults.append("SDC %s: no clock %s" % (os.path.basename(path), clock))
             print("handoff_check: SDC %s, %d constraints" % (os.path.basename(path), text.count("\n")))
+
+        # Views to be committed
+        for path in [options.lef] + options.liberty + options.sdc:
+            found = view_faults(path, options.banner)
+            faults.extend(found)
+            print("handoff_check: %s %s the generated-file line, %d machine-specific lines"
+                  % (os.path.basename(path), "lacks" if any("marker" in fault for fault in found) else "has",
+                     sum("path, date" in fault for fault in found)))
 
         # GDS
         if not filecmp.cmp(options.gds[0], options.gds[1], shallow=False):
