@@ -132,8 +132,9 @@ reason = "interrupt request from clk into hclk, through u_ahb_registers.u_irq_sy
 # Decks
 # ----------------------------------------------------------------------------
 
-# The kit's extra rules run on one core and take over an hour at this size;
-# the release run adds them.
+# The kit's extra rules run on one core and take over an hour at this size,
+# and a release run leaves them out above 10,000 cells. make extra_rules runs
+# them alone on the final GDS.
 [decks]
 extra_rules = false
 
@@ -1077,3 +1078,32 @@ reason = "A sums at most 472 terms q_j, each at most 2^16 in magnitude, so it st
 module = "seed_calculator"
 text   = ["amplitude_re <= (rounded_re > 14'sd2047)"]
 reason = "C.re is at most 64 * 2047 + 27 = 131035, as 27 of the 64 UW bits are ones, so rshift_round(C.re, 6) never exceeds 2047"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Written by make handoff and copied to views/ by make views
+[[rebuilt]]
+committed = "views/conger_mpe.lef"
+built     = "build/handoff/conger_mpe.lef"
+
+[[rebuilt]]
+committed = "views/conger_mpe_slow_1p08V_125C.lib"
+built     = "build/handoff/conger_mpe_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/conger_mpe_fast_1p32V_m40C.lib"
+built     = "build/handoff/conger_mpe_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/conger_mpe_func.sdc"
+built     = "build/handoff/conger_mpe_func.sdc"
+
+[[rebuilt]]
+committed = "views/conger_mpe_shift.sdc"
+built     = "build/handoff/conger_mpe_shift.sdc"
+
+[[rebuilt]]
+committed = "views/conger_mpe_capture.sdc"
+built     = "build/handoff/conger_mpe_capture.sdc"
