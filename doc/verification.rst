@@ -253,7 +253,7 @@ are covered as the table shows.
        weak one, two bursts with distant UW halves, a full-scale UW, and a
        strong burst at start 78 whose UW side lobes outrank a weak burst at
        start 0
-     - one, two, one, two, two, one and two users seeded; in the last slot
+     - one, two, one, two, two, one, two, two and two users seeded; in the seventh slot
        start addresses 39 and 0, the two bursts; the full published sets and
        all outputs
      - DR-5, SR-2, DR-8
@@ -858,10 +858,17 @@ now seeds one user instead of the two of before, its side lobe at 52
 
 The eighth slot holds bursts at starts 10 and 50 whose metrics (36,976 and
 35,282) differ by less than 4,096, with bit 12 of the later one clear. It
-was added for a mutant that the sign-off command's draw found surviving,
-bit 12 of the new start's metric inverted in the rank comparison of the
-peak list. A copy of the RTL with that bit inverted fails the
-``acquisition`` run at the first soft symbol that differs.
+and the ninth slot were added for a mutant that the sign-off command's draw
+found surviving, bit 12 of the new start's metric inverted in the rank
+comparison of the peak list. The draw inverts it in the comparison with the
+list's last place alone, which decides the rank only when a new start
+outranks every entry and lies within 4,096 of the early start that holds
+the last place. The ninth slot holds such a case: bursts at 4, 28, 48 and
+70, whose metrics before the last arrives are 33,412 (the early burst in
+the last place), 33,436 and 36,606, and 36,948 for the burst at 70. A copy
+of the RTL with that bit inverted in the last place's comparison fails the
+``acquisition`` run in the ninth slot (``sym_tuser`` 10 for 11 at its first
+beat), and the RTL passes.
 
 The clock gate check gave the results below in Verilator, with the latch
 model of the cell. The ``users`` and ``workload`` runs gave the same results

@@ -104,6 +104,13 @@ RANKING = [
     [(10.0, 3, 420, 0.7), (50.0, -2, 400, -1.2)],
 ]
 
+# Four bursts whose metrics lie within 4,096 when the last arrives: the early
+# burst at 4 holds the list's last place, and the burst at 70 outranks the
+# two entries ahead of it
+RANKING_SPARE = [
+    [(4.0, 2, 433, 0.3), (28.0, -3, 385, 1.9), (48.0, 1, 395, -2.0), (70.0, -1, 287, 0.8)],
+]
+
 # Start of the full-scale unique word, whose C.im reaches 131,043
 FULL_SCALE_START = 40
 
@@ -147,7 +154,7 @@ def full_scale_slot():
 
 
 def acquisition_case(seed):
-    return fixed_case(seed, ACQUISITION) + slot_stream(full_scale_slot()) + fixed_case(115, SIDELOBE) + fixed_case(116, RANKING)
+    return fixed_case(seed, ACQUISITION) + slot_stream(full_scale_slot()) + fixed_case(115, SIDELOBE) + fixed_case(116, RANKING) + fixed_case(117, RANKING_SPARE)
 
 
 def gains_case(seed):
@@ -208,7 +215,7 @@ EXPECTED_USERS = {
     "collision_4": [4, 4, 4],
     "collision_5": [5, 5, 5],
     "users": [2, 2, 1, 0],
-    "acquisition": [1, 2, 1, 2, 2, 1, 2, 2],
+    "acquisition": [1, 2, 1, 2, 2, 1, 2, 2, 2],
     "framing": [1, 1, 1],
     "gains": [2, 2, 1],
 }

@@ -1566,19 +1566,19 @@ module conger_mpe_tb;
   task automatic test_acquisition();
     logic [8:0] strong_start;
     logic [8:0] weak_start;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 90000;
     load_case("acquisition");
     initial_reset(0);
     // A strong burst two samples ahead of a weak one and a burst whose UW
     // halves are over a quarter turn apart seed two users each. The full-scale
     // UW seeds one, since its side lobes stay below the side-lobe level.
-    if (case_slots < 8 || slot_users(0) != 1 || slot_users(1) != 2 || slot_users(2) != 1
+    if (case_slots < 9 || slot_users(0) != 1 || slot_users(1) != 2 || slot_users(2) != 1
         || slot_users(3) != 2 || slot_users(4) != 2 || slot_users(5) != 1 || slot_users(6) != 2
-        || slot_users(7) != 2) begin
-      fail("case acquisition does not seed one, two, one, two, two, one, two and two users in its eight slots");
+        || slot_users(7) != 2 || slot_users(8) != 2) begin
+      fail("case acquisition does not seed one, two, one, two, two, one, two, two and two users in its nine slots");
     end
 
-    // In the last slot the burst at 78 seeds engine 0 and the weak burst at 0
+    // In the seventh slot the burst at 78 seeds engine 0 and the weak burst at 0
     // engine 1, ahead of the strong burst's UW side lobes at 66 and 46
     strong_start = user_words[6 * USER_WORDS + 1][8:0];
     weak_start   = user_words[6 * USER_WORDS + 5][8:0];
@@ -1587,12 +1587,21 @@ module conger_mpe_tb;
                      strong_start, weak_start));
     end
 
-    // In the last slot the burst at 10 is ranked first, since its P exceeds
+    // In the eighth slot the burst at 10 is ranked first, since its P exceeds
     // that of the burst at 50 by less than 4,096
     strong_start = user_words[7 * USER_WORDS + 1][8:0];
     weak_start   = user_words[7 * USER_WORDS + 5][8:0];
     if (strong_start != 9'd5 || weak_start != 9'd25) begin
       fail($sformatf("case acquisition seeds start addresses %0d and %0d in its ranking slot, not 5 and 25",
+                     strong_start, weak_start));
+    end
+
+    // In the last slot the burst at 70 outranks the bursts at 48 and 28 while
+    // the early burst at 4 holds the list's last place
+    strong_start = user_words[8 * USER_WORDS + 1][8:0];
+    weak_start   = user_words[8 * USER_WORDS + 5][8:0];
+    if (strong_start != 9'd35 || weak_start != 9'd24) begin
+      fail($sformatf("case acquisition seeds start addresses %0d and %0d in its last slot, not 35 and 24",
                      strong_start, weak_start));
     end
 
