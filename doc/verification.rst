@@ -252,10 +252,10 @@ are covered as the table shows.
        samples apart, two bursts one sample apart, a strong burst ahead of a
        weak one, two bursts with distant UW halves, a full-scale UW, and a
        strong burst at start 78 whose UW side lobes outrank a weak burst at
-       start 0
-     - one, two, one, two, two, one, two, two and two users seeded; in the seventh slot
-       start addresses 39 and 0, the two bursts; the full published sets and
-       all outputs
+       start 0, and two slots of close metrics for the peak list's ranking
+     - one, two, one, two, two, one, two, two and two users seeded; the
+       start addresses of the last three slots (39 and 0, the two bursts of
+       the side-lobe slot); the full published sets and all outputs
      - DR-5, SR-2, DR-8
    * - ``workload``
      - ``workload``, 10 slots with 0 to 4 users, one sample in five cycles
