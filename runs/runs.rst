@@ -81,7 +81,26 @@ figure does not apply. Each run has a short record in this folder.
      - 0
      - 0
      - 3.63
+   * - R7
+     - 5020d56
+     - detailed routing (flow only), LEF via resistance
+     - +0.460
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 3.63
+   * - R8
+     - f9bcaea
+     - make signoff from a clean checkout, SIGNOFF PASS
+     - +0.467
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 3.63
 
 Slacks of R1 and R3 are synthesis figures with ideal clocks and wire loads
 by fanout, before any repair, and R2's is the placed design with ideal
-clocks. R4 and R5 are sign-off figures on the extracted layout.
+clocks. R4 to R6 and R8 are sign-off figures on the extracted layout, and R7's are
+the flow's own after detailed routing.
