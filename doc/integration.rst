@@ -17,8 +17,10 @@ to the FEC decoder on its east edge. Its register slave, clocks, core reset
 and scan ports sit on the north edge. The block uses Metal1 to TopMetal1 and
 leaves TopMetal2 to the chip.
 
-The figures below were read from the routed layout of the final flow stage,
-with the views of section 9.
+The figures below come from run R8, a clean checkout of commit f9bcaea taken
+through ``make signoff`` to SIGNOFF PASS. They were read from its routed
+layout of the final flow stage, its views of section 9 and its sign-off
+reports.
 
 2. Outline and pins
 ===================
@@ -41,57 +43,58 @@ south-west corner of the block.
      - 27
      - west
      - Metal3
-     - y = 683.34 to 774.90
+     - y = 710.22 to 769.86
    * - ``res_*`` (residual out)
      - 35
      - west
      - Metal3
-     - y = 100.38 to 342.30
+     - y = 107.10 to 346.50
    * - ``sym_*`` (soft symbols out)
      - 37
      - east
      - Metal3
-     - y = 494.34 to 878.22
+     - y = 607.74 to 908.46
    * - ``ahb_*`` (AHB-Lite slave)
      - 87
      - north
      - Metal2
      - x = 2.40 to 980.64
-   * - ``hclk``, ``irq``
+   * - ``irq``, ``hclk``
      - 2
      - north
      - Metal2
-     - x = 461.28 and 521.76
+     - x = 405.60 and 427.68
    * - ``scan_en``
      - 1
      - north
      - Metal2
-     - x = 1,745.76
-   * - ``rst_n``, ``test_mode``
-     - 2
-     - north
-     - Metal2
-     - x = 1,853.28 and 1,858.08
+     - x = 1,757.28
    * - ``clk``
      - 1
      - north
      - Metal2
      - x = 1,891.20, the middle of the edge
+   * - ``rst_n``, ``test_mode``
+     - 2
+     - north
+     - Metal2
+     - x = 1,905.12 and 1,909.92
    * - ``scan_in``, ``scan_out``
      - 32
      - north
      - Metal2
-     - x = 15.84 to 3,763.68, each beside its chain
+     - x = 12.96 to 3,745.44, each beside its chain
 
-The south edge has no pins. The floorplan document, section 6, gives the rules
-that place them.
+Pin positions are the centres of the pin shapes. The south edge has no pins.
+The floorplan document, section 6, gives the rules that place them.
 
 3. Power
 ========
 
 The supply pins ``VDD`` and ``VSS`` are north-south straps on TopMetal1, which
-run over the full core height (y = 11.12 um to 949.00 um). The table gives
-them.
+run over the full core height. ``VDD`` straps span y = 11.12 um to 949.00 um,
+and ``VSS`` straps the same or up to 0.41 um more at either end (10.71 um to
+949.41 um). The table gives them.
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +125,9 @@ TopMetal2 (``make check_topmetal2``), so the kit's TM2.bR rule (5 um between
 TopMetal2 lines where one is wider than 5 um and they run side by side for over
 50 um) binds only the chip's own straps and rings.
 
-Sign-off estimates 103.4 mW for one instance on the workload run at the
-typical corner (1.20 V, 25 C).
+Sign-off estimates 104.6 mW for one instance on the workload run at the
+typical corner (1.20 V, 25 C), of which 21.9 mW is drawn by the clock trees
+and 8.0 mW by the six SRAMs. Leakage is 0.02 mW.
 
 4. IR-drop budget
 =================
@@ -142,21 +146,23 @@ table gives the shares.
      - Drop
    * - Block (sign-off)
      - feed points to the cells
-     - 0.14% on ``VSS`` (1.71 mV), 0.07% on ``VDD`` (0.86 mV), limit 3%
+     - 0.09% on ``VSS`` (1.08 mV), 0.07% on ``VDD`` (0.80 mV), limit 3%
    * - Chip
      - pads or bumps to the feed points
-     - the chip's own limit less the block's 0.14%
+     - the chip's own limit less the block's 0.09%
 
-A chip that holds the drop at the cells to 3% can therefore spend up to 2.86%
-on its own grid, measured at the feed points. The block's figure holds only
-for feed points at the positions of section 3. Another grid must be given to
-the block's sign-off as its new feed points and measured again.
+A chip that holds the drop at the cells to 3% can therefore spend up to 2.91%
+on its own grid, measured at the feed points. The drop is static, from each
+cell's average power on the workload run at the typical corner. The block's
+figure holds only for feed points at the positions of section 3. Another grid
+must be given to the block's sign-off as its new feed points and measured
+again.
 
 5. Clocks
 =========
 
 ``clk`` (130 MHz) enters at the middle of the north edge and drives a balanced
-tree over 12,721 flops and six SRAMs. ``hclk`` (100 MHz, asynchronous to
+tree over 12,820 flops and six SRAMs. ``hclk`` (100 MHz, asynchronous to
 ``clk``) enters above the west logic and drives a tree of two levels over the
 72 flops of the AHB-Lite slave. The port budgets of section 7 count from the
 mean arrival at the flops. The chip's tree should therefore reach the block's
@@ -165,9 +171,9 @@ arrival.
 
 The insertion delay below is the mean of the early and late arrival of the
 rising edge at each clock pin, from the clock pin of the block, in the
-functional mode. It comes from ``make clock_report`` on the handed-off netlist
-and parasitics (section 9). Regions are those of the floorplan document,
-section 3, by the location of each flop.
+functional mode. It comes from ``make clock_report`` on the routed database
+with the hand-off parasitics of each corner (section 9). Regions are those of
+the floorplan document, section 3, by the location of each flop.
 
 .. list-table::
    :header-rows: 1
@@ -180,64 +186,70 @@ section 3, by the location of each flop.
      - Fast min / mean / max (ns)
      - Fast skew (ns)
    * - ``clk``, west logic
-     - 5,515
-     - 1.406 / 1.467 / 1.632
-     - 0.226
-     - 0.675 / 0.696 / 0.759
-     - 0.084
+     - 5,438
+     - 1.523 / 1.579 / 1.761
+     - 0.238
+     - 0.655 / 0.684 / 0.754
+     - 0.099
    * - ``clk``, memory column channels
-     - 298
-     - 1.447 / 1.579 / 1.670
-     - 0.224
-     - 0.685 / 0.749 / 0.795
-     - 0.110
+     - 289
+     - 1.532 / 1.693 / 1.795
+     - 0.263
+     - 0.660 / 0.718 / 0.757
+     - 0.097
    * - ``clk``, engine slice 0
-     - 2,947
-     - 1.423 / 1.533 / 1.693
-     - 0.270
-     - 0.691 / 0.719 / 0.789
-     - 0.098
+     - 3,158
+     - 1.572 / 1.622 / 1.792
+     - 0.220
+     - 0.663 / 0.698 / 0.775
+     - 0.112
    * - ``clk``, engine slice 1
-     - 3,220
-     - 1.452 / 1.522 / 1.682
-     - 0.230
-     - 0.691 / 0.713 / 0.781
-     - 0.090
+     - 3,207
+     - 1.550 / 1.603 / 1.772
+     - 0.222
+     - 0.658 / 0.687 / 0.766
+     - 0.108
    * - ``clk``, output formatter
-     - 741
-     - 1.478 / 1.498 / 1.549
-     - 0.071
-     - 0.703 / 0.712 / 0.729
-     - 0.026
+     - 728
+     - 1.545 / 1.591 / 1.625
+     - 0.080
+     - 0.660 / 0.681 / 0.700
+     - 0.039
    * - ``clk``, all flops
-     - 12,721
-     - 1.406 / 1.501 / 1.693
-     - 0.287
-     - 0.675 / 0.708 / 0.795
-     - 0.119
+     - 12,820
+     - 1.523 / 1.599 / 1.795
+     - 0.272
+     - 0.655 / 0.688 / 0.775
+     - 0.120
    * - ``clk``, SRAM clock pins
      - 6
-     - 1.258 / 1.283 / 1.339
-     - 0.081
-     - 0.605 / 0.615 / 0.633
-     - 0.028
+     - 1.369 / 1.426 / 1.566
+     - 0.197
+     - 0.587 / 0.613 / 0.662
+     - 0.075
    * - ``hclk``, all flops
      - 72
-     - 0.282 / 0.302 / 0.319
-     - 0.037
-     - 0.124 / 0.133 / 0.141
-     - 0.018
+     - 0.297 / 0.319 / 0.339
+     - 0.042
+     - 0.125 / 0.133 / 0.142
+     - 0.017
 
-The SRAM clock pins lead the mean flop arrival by 0.16 to 0.24 ns at the slow
+Five SRAM clock pins lead the mean flop arrival by 0.17 to 0.23 ns at the slow
 corner, and the flops that capture read data take their clock one buffer
-later, as the floorplan document, section 10, explains. The largest slew at
-any pin of the trees is 0.156 ns for ``clk`` and 0.078 ns for ``hclk`` at the
-slow corner, and 0.113 ns and 0.038 ns at the fast corner.
+later, as the floorplan document, section 10, explains. The symbol memory of
+engine 1 leads by only 0.03 ns, which costs its read path 0.2 ns of setup
+against its twin in engine 0 but leaves it 0.55 ns. The largest slew at any
+pin of the trees is 0.169 ns for ``clk`` and 0.090 ns for ``hclk`` at the slow
+corner, and 0.098 ns and 0.041 ns at the fast corner.
 
-These figures rest on one extraction at the kit's nominal rules. Sign-off
-scales the wire capacitance by corner and reads a mean ``clk`` arrival of
-1.548 ns at the slow corner and 0.678 ns at the fast corner. The timing models
-carry the tree delays that the chip's clock tree builder reads.
+The hand-off parasitics are one extraction at the kit's nominal rules, with
+slow and fast copies whose capacitance is taken 1.12 and 0.88 times the
+nominal, as sign-off times its corners. Sign-off extracts the layout again
+with OpenRCX and reads a mean ``clk`` arrival of 1.591 ns at the slow corner
+and 0.685 ns at the fast corner, 8 ps and 3 ps below the mean over all flops
+in the table, because its extraction holds 4.3% less wire capacitance (section
+12). The timing models carry the tree delays that the chip's clock tree
+builder reads.
 
 6. Resets
 =========
@@ -263,7 +275,7 @@ are those of the specification, section 11.3.
      - 8 ``hclk`` cycles
      - the AHB-Lite slave and its half of the bridge
 
-``rst_n`` sits 38 um west of ``clk``, so that it can be routed beside it. In
+``rst_n`` sits 13.92 um east of ``clk``, so that it can be routed beside it. In
 test mode ``rst_n`` reaches every reset pin directly, so that the tester
 controls it.
 
@@ -334,11 +346,11 @@ the table gives. Shift runs at 25 MHz on both clocks.
      - 1
      - both 25 MHz
 
-Chains 0 to 13 hold 848 ``clk`` flops each and chain 14 holds 849, from west
-to east. Chain 15 holds the 72 ``hclk`` flops and shifts on ``hclk``. No chain
-mixes clocks, so the chip needs no lockup latch inside the block. Test mode
-bypasses the reset synchronizers, and every SRAM is kept from writing while
-``scan_en`` is high.
+Chains 0 to 14 hold the 12,820 ``clk`` flops from west to east, 854 in chains
+0, 3, 6, 9 and 12 and 855 in each of the others. Chain 15 holds the 72
+``hclk`` flops and shifts on ``hclk``. No chain mixes clocks, so the chip
+needs no lockup latch inside the block. Test mode bypasses the reset
+synchronizers, and every SRAM is kept from writing while ``scan_en`` is high.
 
 9. Hand-off views
 =================
@@ -366,7 +378,11 @@ final stage. The table lists them.
    * - ``conger_mpe.v``
      - routed netlist, without supply ports or fill cells
    * - ``conger_mpe.spef``
-     - parasitics of the routed layout, one extraction for both corners
+     - parasitics of the routed layout, one extraction at the kit's nominal
+       rules
+   * - ``conger_mpe_slow_1p08V_125C.spef``, ``_fast_1p32V_m40C.spef``
+     - the same extraction with its capacitance taken 1.12 and 0.88 times
+       the nominal, as sign-off times its slow and fast corners
    * - ``conger_mpe_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - the block's constraints in each mode, for flat timing with the
        netlist and parasitics
@@ -386,17 +402,19 @@ written without the constraints' input drivers, which the chip gives, and with
 mode. Their setup and hold checks include the block's 5% derates, but their
 clock-to-output delays are nominal. The chip should therefore derate the
 block's delays as those of any cell (``set_timing_derate -cell_delay``, early
-0.95 and late 1.05) and put no further derate on its checks. Both models rest
-on the one nominal extraction, whereas sign-off times the slow corner with
-maximum and the fast corner with minimum RC. Section 12 gives the resulting
-differences. The crossing exceptions between ``clk`` and ``hclk`` are left out
-of the models, which makes them slightly pessimistic.
+0.95 and late 1.05) and put no further derate on its checks. Each model is
+written from the parasitics of its own corner, which scale the capacitance as
+sign-off does and leave the resistance nominal, as sign-off's do. Section 12
+gives the differences that remain. The crossing exceptions between ``clk`` and
+``hclk`` are left out of the models, which makes them slightly pessimistic.
 
-The parasitics are extracted with the kit's rules and the via resistances of
-the technology LEF. The constraint files resolve each port budget to a
-register clock pin near the mean arrival, so they apply to the netlist and not
-to the timing model. For flat timing of both instances, each instance's
-parasitics are read with ``read_spef -path`` and its instance name.
+The parasitics are extracted by the layout tool with the kit's rules and the
+via resistances of the technology LEF. Sign-off extracts the same layout again
+with OpenRCX, from the same rules and via resistances. The constraint files
+resolve each port budget to a register clock pin near the mean arrival, so
+they apply to the netlist and not to the timing model. For flat timing of both
+instances, each instance's parasitics of the corner are read with
+``read_spef -path`` and its instance name.
 
 The commands below rebuild the views. The first runs the layout flow to the
 final stage. The second writes the views and checks them (LEF size, pins and
@@ -404,9 +422,9 @@ antenna figures against the routed DEF, each model read by OpenSTA with every
 port, the netlist's top and ports, the SPEF's design, the GDS against the
 routed one, and the generated-file line of each view to be committed), and
 exits non-zero on a fault. The third copies the views into ``views/``. The
-fourth writes the clock report and fails on a missing input or a figure it
-cannot read. The last compares the models with the last sign-off run
-(section 12).
+fourth writes the clock report from the corner parasitics and fails on a
+missing input or a figure it cannot read. The last compares the models with
+the last sign-off run (section 12).
 
 .. code-block:: sh
 
@@ -463,30 +481,34 @@ those of the abstract writer. The table groups the pins by their figure.
      - 78
      - gate 0.1807 um2
      - Metal2, Metal3 or Metal4
-   * - ``sym_tready`` (delay cell)
-     - 1
-     - gate 0.1092 um2
-     - Metal4
-   * - ``smp_tlast``, ``smp_tvalid``
-     - 2
+   * - ``smp_tlast``, ``smp_tvalid``, ``sym_tready`` (``sg13g2_buf_2``)
+     - 3
      - gate 0.2132 um2
      - Metal3
-   * - ``res_tready``, ``test_mode``
-     - 2
+   * - ``res_tready`` (``sg13g2_buf_4``)
+     - 1
+     - gate 0.3146 um2
+     - Metal3
+   * - ``test_mode`` (``sg13g2_buf_8``)
+     - 1
      - gate 0.7254 um2
-     - Metal2 or Metal3
+     - Metal2
    * - ``clk``, ``hclk``, ``scan_en``
      - 3
      - gate 1.4508 um2
-     - Metal3 or Metal5
+     - Metal5 (``scan_en`` Metal3)
    * - ``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[31:19]``
      - 16
      - gate 0 (no load inside the block)
      - none
-   * - outputs, each from its own buffer
-     - 122
-     - diffusion 0.7068 or 0.7086 um2
-     - Metal2 to Metal5
+   * - outputs, each from its own ``sg13g2_buf_1``
+     - 120
+     - diffusion 0.7086 um2
+     - Metal2, Metal3 or Metal5
+   * - ``res_tdata[2]``, ``res_tdata[17]`` (``sg13g2_buf_2``)
+     - 2
+     - diffusion 0.7068 um2
+     - Metal5
 
 The kit's rules bound the cumulative ratio of metal to gate area at 200 on
 every metal layer and the cut ratio at 20 on every via layer. A diffusion of
@@ -520,10 +542,14 @@ port and includes the port drivers of sign-off. The model's arc is read by
 OpenSTA with the model as the only cell, as written and with sign-off's
 derates applied to it. Sign-off's arc follows from its slack, budget and
 reference latency. The routed netlist is also timed flat, on the hand-off
-parasitics and on sign-off's own, to separate the causes. The comparison
-fails when the sign-off run timed another routed DEF than the one the models
-come from. A difference counts when it exceeds 1% of the arc or 5 ps,
-whichever is larger.
+parasitics of each corner, to separate the causes. The comparison fails when
+the sign-off run timed another routed DEF than the one the models come from.
+A difference counts when it exceeds 1% of the arc or 5 ps, whichever is
+larger.
+
+The figures below compare the models of R8 with R8's own sign-off. The
+comparison was run on R8's build folder and run a second time with sign-off's
+own parasitics in place of the hand-off ones for the flat netlist.
 
 The table gives the model, the model with the chip's derates and sign-off,
 in ns, at the port that binds in sign-off (the largest setup, hold and
@@ -545,220 +571,252 @@ explained below it.
      - Cause of the difference
    * - ``smp_*``
      - setup
-     - 1.186
-     - 1.189
-     - 1.179
-     - 0.414
-     - 0.415
-     - 0.416
-     - C, up to 246 ps at ``smp_tdata[14]``
+     - 1.793
+     - 1.796
+     - 1.780
+     - 0.606
+     - 0.607
+     - 0.608
+     - B, less D; C at 25 other ports, up to 1,004 ps at ``smp_tlast``
    * - ``smp_*``
      - hold
+     - 1.156
+     - 1.158
+     - 1.141
+     - 0.529
+     - 0.530
+     - 0.520
+     - B and D; C at ``smp_tvalid``, ``smp_tlast``
+   * - ``smp_*``
+     - clock to output, max
+     - 2.965
+     - 3.113
+     - 3.080
+     - 1.191
+     - 1.251
+     - 1.233
+     - A, B and D
+   * - ``smp_*``
+     - clock to output, min
+     - 2.857
+     - 2.715
+     - 2.685
+     - 1.151
+     - 1.093
+     - 1.079
+     - A, B and D
+   * - ``res_*``
+     - setup
+     - 1.978
+     - 1.980
+     - 1.970
+     - 0.660
+     - 0.661
+     - 0.661
+     - B and D, within 1%
+   * - ``res_*``
+     - hold
+     - 0.852
+     - 0.855
+     - 0.836
+     - 0.398
+     - 0.399
+     - 0.388
+     - B and D
+   * - ``res_*``
+     - clock to output, max
+     - 3.649
+     - 3.832
+     - 3.805
+     - 1.400
+     - 1.470
+     - 1.462
+     - A, B and D
+   * - ``res_*``
+     - clock to output, min
+     - 2.442
+     - 2.320
+     - 2.299
+     - 1.014
+     - 0.963
+     - 0.952
+     - A, B and D
+   * - ``sym_*``
+     - setup
+     - 1.730
+     - 1.733
+     - 1.702
+     - 0.619
+     - 0.620
+     - 0.614
+     - B, less D
+   * - ``sym_*``
+     - hold
+     - 0.951
+     - 0.954
+     - 0.943
+     - 0.425
+     - 0.425
+     - 0.418
+     - D
+   * - ``sym_*``
+     - clock to output, max
+     - 2.362
+     - 2.480
+     - 2.455
+     - 0.982
+     - 1.031
+     - 1.021
+     - A, B and D
+   * - ``sym_*``
+     - clock to output, min
+     - 2.256
+     - 2.143
+     - 2.126
      - 0.944
-     - 0.946
-     - 0.976
-     - 0.513
-     - 0.514
-     - 0.482
-     - B
-   * - ``smp_*``
-     - clock to output, max
-     - 2.526
-     - 2.652
-     - 2.738
-     - 1.128
-     - 1.184
-     - 1.119
-     - A and B
-   * - ``smp_*``
-     - clock to output, min
-     - 2.449
-     - 2.326
-     - 2.398
-     - 1.096
-     - 1.041
-     - 0.985
-     - A and B
-   * - ``res_*``
+     - 0.897
+     - 0.888
+     - A, B and D
+   * - ``ahb_*``, ``irq``
      - setup
-     - 1.601
-     - 1.603
-     - 1.633
-     - 0.577
-     - 0.578
+     - 1.416
+     - 1.418
+     - 1.397
+     - 0.559
      - 0.560
-     - B
-   * - ``res_*``
-     - hold
-     - 0.905
-     - 0.908
-     - 0.939
-     - 0.454
-     - 0.456
-     - 0.423
-     - B
-   * - ``res_*``
-     - clock to output, max
-     - 2.925
-     - 3.071
-     - 3.208
-     - 1.290
-     - 1.354
-     - 1.272
-     - A and B
-   * - ``res_*``
-     - clock to output, min
-     - 2.211
-     - 2.101
-     - 2.155
-     - 1.006
-     - 0.956
-     - 0.908
-     - A and B
-   * - ``sym_*``
-     - setup
-     - 1.915
-     - 1.918
-     - 1.927
-     - 0.698
-     - 0.699
-     - 0.690
-     - B and D, within 1% at slow
-   * - ``sym_*``
-     - hold
-     - 0.681
-     - 0.683
-     - 0.715
-     - 0.385
-     - 0.386
-     - 0.359
-     - B
-   * - ``sym_*``
-     - clock to output, max
-     - 2.225
-     - 2.336
-     - 2.388
-     - 1.016
-     - 1.066
-     - 1.020
-     - A and B, within 1% at fast
-   * - ``sym_*``
-     - clock to output, min
-     - 2.147
-     - 2.039
-     - 2.082
-     - 0.981
-     - 0.932
-     - 0.892
-     - A and B
-   * - ``ahb_*``, ``irq``
-     - setup
-     - 1.333
-     - 1.335
-     - 1.332
-     - 0.538
-     - 0.539
-     - 0.523
-     - B, up to 22 ps at other ports
+     - 0.552
+     - B; C at ``ahb_hwrite``
    * - ``ahb_*``, ``irq``
      - hold
-     - -0.125
-     - -0.124
-     - -0.122
-     - -0.045
-     - -0.044
-     - -0.049
-     - B, up to 12 ps at other ports
+     - -0.098
+     - -0.096
+     - -0.100
+     - -0.027
+     - -0.026
+     - -0.028
+     - D, up to 15 ps at other ports
    * - ``ahb_*``, ``irq``
      - clock to output, max
-     - 1.519
-     - 1.595
-     - 1.606
-     - 0.639
-     - 0.671
-     - 0.652
-     - A and B
+     - 1.357
+     - 1.425
+     - 1.402
+     - 0.549
+     - 0.577
+     - 0.568
+     - A, B and D
    * - ``ahb_*``, ``irq``
      - clock to output, min
-     - 0.892
-     - 0.847
-     - 0.848
-     - 0.378
-     - 0.359
-     - 0.352
-     - A and B
+     - 0.914
+     - 0.868
+     - 0.859
+     - 0.380
+     - 0.361
+     - 0.357
+     - A, B and D
    * - ``scan_*``
      - setup
-     - 0.275
-     - 0.277
-     - 0.281
+     - 0.259
+     - 0.261
+     - 0.266
+     - 0.095
+     - 0.096
      - 0.099
-     - 0.100
-     - 0.104
-     - B, up to 40 ps at other ports
+     - D, up to 21 ps at ``scan_in[2]``
    * - ``scan_*``
      - hold
-     - 0.977
-     - 0.979
-     - 1.007
-     - 0.488
-     - 0.489
-     - 0.454
-     - B
+     - 1.145
+     - 1.147
+     - 1.131
+     - 0.505
+     - 0.506
+     - 0.497
+     - B and D
    * - ``scan_*``
      - clock to output, max
-     - 2.335
-     - 2.452
-     - 2.522
-     - 1.049
-     - 1.101
-     - 1.058
-     - A and B
+     - 2.739
+     - 2.876
+     - 2.816
+     - 1.115
+     - 1.171
+     - 1.147
+     - A, B and D, up to 60 ps at ``scan_out[6]``
    * - ``scan_*``
      - clock to output, min
-     - 0.891
-     - 0.847
-     - 0.848
-     - 0.378
-     - 0.359
-     - 0.352
-     - A and B
+     - 0.914
+     - 0.868
+     - 0.859
+     - 0.380
+     - 0.361
+     - 0.357
+     - A, B and D, up to 47 ps at ``scan_out[6]``
 
 The causes are the following.
 
 * A. The clock-to-output delays of the models are nominal, while their setup
   and hold checks carry the 5% derates. The derated columns show the model
   once the chip derates it as section 9 asks.
-* B. The models rest on one extraction at nominal rules, whereas sign-off
-  times the slow corner with maximum and the fast corner with minimum RC. The
-  flat netlist timed on sign-off's own parasitics gives sign-off's figure
-  within 1 ps at every compared port but those of C, and on the hand-off
-  parasitics it lies within 12 ps of the model.
+* B. The hand-off parasitics and sign-off's come from two extractors with the
+  same rules, via resistances and corner scaling. The hand-off extraction
+  keeps more coupling capacitors and holds 690.5 pF of wire capacitance at
+  the nominal corner, against sign-off's 661.9 pF (4.3% less). The flat
+  netlist on the hand-off parasitics is therefore slower than on sign-off's,
+  by up to 45 ps on clock to output (``scan_out[6]``) and 40 ps on setup
+  (``sym_tready``) at the slow corner, and up to 16 ps at the fast corner. At
+  a few ports it is faster, by up to 14 ps (``ahb_hrdata[10]``).
 * C. Sign-off keeps one worst path for each endpoint. For the 24 ``smp_tdata``
-  inputs (setup) and for ``smp_tvalid`` (hold, 4 ps) the port's own worst
-  path ends where a register path is worse, so the listed path is a lesser
-  one and sign-off's figure is only a bound. There the flat netlist on
-  sign-off's parasitics lies within 26 ps of the model, which is B.
-* D. The model's own tables, within 12 ps of the flat block on the same
-  parasitics.
+  inputs, ``smp_tlast`` and ``ahb_hwrite`` (setup) and for ``smp_tvalid`` and
+  ``smp_tlast`` (hold), the port's own worst path ends where a register path
+  is worse, so the listed path is a lesser one and sign-off's figure is only
+  a bound, 9 ps to 1,004 ps under the flat netlist on sign-off's own
+  parasitics. At every other compared port that flat netlist gives sign-off's
+  figure within 1 ps, so A, B and D account for all the rest. No binding port
+  of the table is one of these.
+* D. The model's own tables, within 15 ps of the flat netlist on the same
+  parasitics at every port but ``smp_tvalid``, where the model asks 50 ps more
+  hold at the slow corner and 30 ps more at the fast corner.
 
-With the chip's derates applied, the models still differ from sign-off by B
-and D. At the slow corner they read up to 137 ps faster on clock to output
-(``res_tdata[23]``) and up to 46 ps lower on hold (``scan_in[10]``), at the
-fast corner up to 67 ps slower on the minimum clock to output, and at either
-corner up to 38 ps lower on setup. Until the models are written from
-parasitics at their own corner, the chip should therefore keep these margins
-on its paths to and from the block: 0.14 ns of setup from the block's outputs
-at the slow corner, 0.04 ns of setup into its inputs, 0.07 ns of hold from its
-outputs at the fast corner and 0.05 ns of hold into its inputs at the slow
-corner. Elsewhere the models are pessimistic.
+With the chip's derates applied, 35 of the 40 rows still have a port outside
+1% or 5 ps, all by B and D. The models are pessimistic at nearly every port,
+by up to 60 ps on the maximum clock to output (``scan_out[6]``, 33 ps at the
+functional ports) and up to 25 ps on hold. They are optimistic in two places.
+The minimum clock to output reads up to 47 ps late at the slow corner
+(``scan_out[6]``, 30 ps at ``smp_tready``) and 18 ps late at the fast corner,
+and the setup of ``scan_in`` reads up to 21 ps low at the slow corner and
+11 ps low at the fast corner. The chip should therefore keep 0.05 ns of hold
+on its paths from the block's outputs and 0.02 ns of setup into ``scan_in``.
+Elsewhere the models are pessimistic or lie within 1% of sign-off, at most
+8 ps optimistic on the AHB-Lite ports, and need no margin beyond the derates
+of section 9.
 
 Some ports have no figure on one side. The 16 inputs of section 11 that reach
 no gate have no arc in either. Sign-off lists no path from ``ahb_haddr[11:2]``,
-``ahb_hready``, ``ahb_hsel``, ``ahb_hsize``, ``ahb_hwrite`` and ``smp_tlast``
-for setup, nor from ``ahb_hsel``, ``ahb_hsize[1:0]`` and ``ahb_htrans[1]`` for
-hold, because each endpoint they reach has a worse path from elsewhere.
-``scan_en`` and ``test_mode`` are constant in every sign-off mode. Sign-off's
-tables give no per-port slack for inputs and no path report beyond the 20
-worst paths of each check, so the port figures above rest on its endpoint
-slacks.
+``ahb_hready``, ``ahb_hsel`` and ``ahb_hsize`` for setup, nor from
+``ahb_hsel``, ``ahb_hsize[1:0]`` and ``ahb_htrans[1]`` for hold, because each
+endpoint they reach has a worse path from elsewhere. ``scan_en`` and
+``test_mode`` are constant in every sign-off mode. Sign-off's tables give no
+per-port slack for inputs and no path report beyond the 20 worst paths of
+each check, so the port figures above rest on its endpoint slacks.
+
+13. What was not checked
+========================
+
+The hand-off was checked against the block's own sign-off alone. The
+following was not verified.
+
+* LVS, DRC and the antenna check of a chip top with two instances. The
+  block's own DRC and LVS treat the SRAMs as black boxes, and its DRC left out
+  the kit's extra rules and the density rules.
+* The antenna diodes of section 11 at the chip, and a chip antenna check with
+  this LEF. The LEF's antenna figures were checked only against the routed
+  DEF of the block.
+* Flat timing of two instances with ``read_spef -path``, and timing with the
+  chip's clock tree in place of the latencies of section 5.
+* The chip's derates on the models. The comparison of section 12 applies
+  sign-off's derates in OpenSTA, not in the chip's own timer.
+* The causes B and D of section 12 were measured port by port but not traced
+  net by net. B is put down to the two extractors from their total
+  capacitance, and D to the model's tables, without a finer cause.
+* Crosstalk. Coupling capacitance is timed as a load to ground, and no
+  crosstalk delay or noise analysis was run.
+* IR drop with the chip's real grid, and dynamic drop. The figure of
+  section 4 holds only for the feed points of section 3 and average power.
