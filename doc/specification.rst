@@ -939,7 +939,7 @@ then holds six SRAMs: four 512x64 and two 512x16. After the correlator line
 and the seed registers were put behind clock gates and the long paths were
 split, the block synthesized to 100,372 cells (sign-off run R6). The
 side-lobe rule of section 5.2 adds about 1,750 cells to the peak list, and
-the block now synthesizes to 102,127 cells.
+the block synthesizes to 102,267 cells (run R8).
 
 14.1 RTL freeze
 ---------------
