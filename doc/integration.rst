@@ -467,7 +467,11 @@ every layer above, since it loads or protects the chip's net only from that
 layer on. The partial metal and cut areas count the block's wire that is
 joined to the pin as each layer is made, without the pin shape. The side areas
 and the block's own cumulative ratios (``ANTENNAMAXAREACAR`` and the like) are
-those of the abstract writer. The table groups the pins by their figure.
+those of the abstract writer. The hand-off check fails a LEF in which an
+input lacks ``ANTENNAGATEAREA`` or an output lacks ``ANTENNADIFFAREA``. It was
+seen to fail on the abstract writer's own LEF (16 inputs without a figure,
+the unused ones below) and on the built LEF with every ``ANTENNA`` line
+removed (224 faults). The table groups the pins by their figure.
 
 .. list-table::
    :header-rows: 1
