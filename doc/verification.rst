@@ -367,9 +367,10 @@ before these additions where they differ.
        ``clk`` edges sooner after ``rst_n``
      - the reset synchronizer bypass
 
-With these, coverage is 100% of lines (1,848) and branches (753), with two
-exclusions for saturation that no input reaches, each with its bound in the
-sign-off configuration. The mutant check catches 29 of 30 and 20 of 20. The
+With these, coverage in run R8 is 100% of lines (1,876) and branches (760),
+with exclusions for saturation that no input reaches, each with its bound in
+the sign-off configuration. The mutant check of R8 catches 29 of 30 and 20
+of 20. The
 survivor, the engine's clock-gate enable stuck at 1, changes no output: every
 output of an engine is masked by its active bit on the ungated clock, so only
 power shows it. The clock gate check of section 3.3 catches it in the runs
