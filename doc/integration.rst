@@ -809,7 +809,8 @@ following was not verified.
 
 * LVS, DRC and the antenna check of a chip top with two instances. The
   block's own DRC and LVS treat the SRAMs as black boxes, and its DRC left out
-  the kit's extra rules and the density rules.
+  the density rules. The kit's extra rules were run once on the block alone
+  (run R9) and found nothing.
 * The antenna diodes of section 11 at the chip, and a chip antenna check with
   this LEF. The LEF's antenna figures were checked only against the routed
   DEF of the block.

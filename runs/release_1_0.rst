@@ -28,9 +28,9 @@ documents and run records. The runs below were made on that design.
      - f9bcaea
      - every view built and checked against the layout; the committed views
        equal those built (rebuilt, 6 of 6)
-   * - the kit's extra DRC rules (R9)
+   * - the kit's extra DRC rules (R9, ``make extra_rules``)
      - f9bcaea
-     - see R9
+     - DRC passed with the extra rules, 0 markers; 7,139 s
    * - CI, ``.ci/run`` in a fresh clone with an empty HOME
      - 5be11dd
      - 15 passed, 0 failed, no listed miss; 17 min 24 s (equivalence 45 s,

@@ -99,6 +99,15 @@ figure does not apply. Each run has a short record in this folder.
      - 0
      - 0
      - 3.63
+   * - R9
+     - f9bcaea
+     - the kit's extra DRC rules on the R8 layout, 0 markers
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 3.63
 
 Slacks of R1 and R3 are synthesis figures with ideal clocks and wire loads
 by fanout, before any repair, and R2's is the placed design with ideal

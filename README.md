@@ -36,7 +36,7 @@ own check passing (record in `runs/r8_clean_signoff.rst`).
 | Layers | Metal1 to TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5, no TopMetal2 shape | R8 (routing, TopMetal2 check), f9bcaea | closed |
 | Static IR drop | 3% per rail | 0.090% (VSS), 0.066% (VDD), fed at the chip's TopMetal2 crossings | R8 (ir), f9bcaea | closed |
 | R1 slice placement | every scripted register within 10 um | 1,260 registers, largest distance 0.00 um | R8 (slice check), f9bcaea | closed |
-| DRC and LVS | clean, no waiver | clean; the kit's extra rules in R9 | R8, R9, f9bcaea | see R9 |
+| DRC and LVS | clean, no waiver | clean, and the kit's extra rules clean (no marker) | R8, R9 (`make extra_rules`), f9bcaea | closed; density not checked |
 | Size | about 112,000 cells, eight SRAMs | 102,267 cells, six SRAMs | R1, R8 | deviation, see below |
 | Coverage | 90% lines and branches | 100% and 100% | R8 (coverage), f9bcaea | closed |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is caught by `make clock_gates` | R8 (mutants), f9bcaea | closed |
