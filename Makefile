@@ -180,6 +180,19 @@ picture: final
 	openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(PROJECT_DIR)/flow/save_image.tcl \
 	> $(FLOW_WORK)/picture.log 2>&1
 
+# Floorplan picture for the README: cells coloured by unit, the SRAMs and
+# the planned regions, without wiring. PICTURE_DEF selects another layout,
+# such as the ECO's.
+PICTURE_DEF ?= $(FLOW_WORK)/$(DESIGN_TOP)_final.def
+PICTURE_PNG ?= $(PROJECT_DIR)/doc/floorplan.png
+
+.PHONY: floorplan_picture
+floorplan_picture:
+	@test -f "$(PICTURE_DEF)" || { echo "floorplan_picture: no $(PICTURE_DEF)"; exit 1; }
+	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 \
+	$(KLAYOUT_PYTHON) $(PROJECT_DIR)/scripts/floorplan_picture.py --def $(PICTURE_DEF) \
+	    --lef $(CELL_LEFS) $(SRAM_LEFS) --settings $(FLOW_CONFIG) --png $(PICTURE_PNG)
+
 # Every scripted register against its planned site, in the DEF of the latest
 # stage that was built
 SLICE_DEF ?= $(lastword $(wildcard $(STAGE_DEFS)))
@@ -398,6 +411,34 @@ model_compare:
 clock_report: $(HANDOFF_SPEF)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call clock_session,$(corner)) &&) true
 	@cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/clock_$(CORNER_$(corner)).rpt)
+
+# ============================================================================
+# ECO 1
+# ============================================================================
+
+# Release 1.0's sources stay as they are. The ECO's changes of RTL, bench,
+# cases and model are patches in eco/, applied in name order to a copy of
+# the frozen tree, and its design file names the copy from the root.
+ECO1_DIR      = $(PROJECT_DIR)/build/eco1
+ECO1_TREE     = build/eco1/tree
+ECO1_DESIGN   = build/eco1/design.json
+ECO1_PATCHES  = $(sort $(wildcard $(PROJECT_DIR)/eco/*.patch))
+ECO1_SOURCES  = rtl tb model tests design.json
+
+.PHONY: eco1_tree
+eco1_tree:
+	@test -n "$(ECO1_PATCHES)" || { echo "eco1_tree: no patch in eco/"; exit 1; }
+	rm -rf $(PROJECT_DIR)/$(ECO1_TREE)
+	mkdir -p $(PROJECT_DIR)/$(ECO1_TREE)
+	cd $(PROJECT_DIR) && cp -r $(ECO1_SOURCES) $(ECO1_TREE)/
+	find $(PROJECT_DIR)/$(ECO1_TREE) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(ECO1_PATCHES); do \
+	    echo "eco1_tree: $$(basename $$patch)"; \
+	    patch -p1 -s -N --no-backup-if-mismatch -d $(PROJECT_DIR)/$(ECO1_TREE) < $$patch || \
+	        { echo "eco1_tree: $$(basename $$patch) does not apply"; exit 1; }; \
+	done
+	@! find $(PROJECT_DIR)/$(ECO1_TREE) -name '*.rej' | grep . || { echo "eco1_tree: rejected hunks"; exit 1; }
+	cd $(PROJECT_DIR) && $(PYTHON) scripts/eco_design.py --tree $(ECO1_TREE) --output $(ECO1_DESIGN)
 
 # ============================================================================
 # Continuous integration
