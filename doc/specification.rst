@@ -956,3 +956,155 @@ directed slot in which a strong burst's UW side lobes outranked a weak burst
 at two engines, showed that the peak list seeded side lobes. The side-lobe
 level of section 5.2 was added to the peak list, with no change of ports,
 registers or schedule, and the layout was built again on the same outline.
+
+15. ECO 1: acquisition start selection
+======================================
+
+ECO 1 replaces the choice of ghosts in the peak list of section 5.2. The
+correlation, the estimate G[m], ``THRESHOLD``, the neighbour rule, the
+side-lobe level and the ranking are unchanged, as are the ports, registers
+and schedule. Section 5.2 keeps the rule of release 1.0, in which the
+strongest start of a run that passes the ghost test is the ghost.
+
+15.1 Rule
+---------
+
+Each start m (0 to 79) gets a deviation E, the weaker of its neighbours N,
+a pass flag and a key:
+
+::
+
+    E[m]    = |C[m].re - G[m].re| + |C[m].im - G[m].im|
+    N[m]    = min(P[m-1], P[m+1])
+    pass[m] = (8 * E[m] < P[m])
+              or (4 * E[m] < P[m] and 2 * N[m] >= P[m])
+    K[m]    = (8 * N[m] >= 5 * P[m], P[m] - 4 * E[m])
+    ghost   = pass[m] and not (pass[m-1] and K[m-1] > K[m])
+                      and not (pass[m+1] and K[m+1] > K[m])
+
+P[-1] is 0, and pass[-1] and pass[80] are false. Keys are compared on their
+first field (1 above 0) and then on the second. Every product is exact, and
+no rounding is added to that of G. E fits in 20 bits. Keys are compared
+only between starts that both pass, where P - 4E is positive and below P,
+so its 19 bits suffice. Equal keys make both starts ghosts, as equal P did
+in release 1.0. A start m is a candidate when
+P[m] >= THRESHOLD and m is not a ghost.
+
+Per start the rule needs the minimum of two metrics, three comparisons with
+shifted and added operands, one subtraction and one 20-bit comparison with
+the key of the next start. No multiplier is needed.
+
+15.2 Derivation
+---------------
+
+Two bursts A and B at starts s and s + 2 give C[s+1] close to
+0.555 (A + B), which passes the ghost test for any A and B, while the real
+peaks pass it only for some amplitudes and phases. In release 1.0 the
+strongest of the run was taken as the ghost, but 0.555 times the magnitude
+of A + B falls below that of A when the phases differ, and P, which lies
+between 1 and 1.414 times the magnitude of C depending on its phase, moves
+the balance further. Equal bursts at 30 and
+32 with a phase difference of -0.55 rad then lost both bursts.
+
+The ghost lies between two real peaks, so both of its neighbours are strong.
+A real peak has its own half-sample copy on its outer side, which has its
+phase and 0.555 of its P. Without noise the weaker neighbour of the ghost of
+two equal bursts reaches 0.73 of its P or more, and the outer neighbours of
+the real peaks lie between 0.41 and 0.63 of theirs, mostly below 5/8. A
+weaker neighbour of 5/8 of P or more therefore puts a start first. Where it
+does not decide, as for unequal bursts, the larger margin P - 4E does. The
+ghost fits the estimate G up to side lobes and noise (E/P up to 0.08
+without noise), while a real peak A keeps a deviation of about
+0.376 A - 0.312 B.
+
+A burst between two samples at s + d gives two strong starts, s and s + 1.
+The other neighbour of each is a side lobe 1 + d or 2 - d samples away, at
+most 0.52 of its P (0.41 at d = 7/16 and 9/16) without noise, and with the
+weight of the pulse (0.874 at half a sample, 0.189 at one and a half) the
+deviation of a strong start is at least 0.21 of its P. Such a start could
+pass the test of release 1.0 by noise alone, as start 69 did for a burst at
+68 + 7/16, and the side lobe beyond it became a second user. In the rule
+above a start whose weaker neighbour lies below half its P must pass with
+8 E < P. In the trials of section 15.4, 104 starts a quarter to three
+quarters of a sample from a single burst passed the test of release 1.0,
+all with E/P of 0.202 or more, so none passes the rule above. Starts
+further from the burst are its weaker half-sample copies, and removing them
+as ghosts is harmless. The ghost of a stronger and a weaker burst (P of the
+weaker 0.35 to 0.5 of the stronger) can have its weaker neighbour below
+half its P, and it then still passes, with E/P of 0.095 at most in 13 such
+trials. Without noise, at each of the 16 delays and 16 phases, the stronger
+start of a single burst is never a ghost.
+
+15.3 Limits
+-----------
+
+The rule corrects the choice of ghost only. The following cases are still
+wrong:
+
+* A burst two samples after or before a stronger one is lost where its P
+  lies below 5/16 of the stronger one's or below ``THRESHOLD``, as section
+  5.2 states. Above that, up to about 0.45 of it, the weaker burst's own
+  start can fall below its half-sample copy, which is then seeded one
+  sample off, or a payload peak of section 5.2 can outrank it at two
+  engines.
+* Side lobes three samples from a burst between two samples can still
+  reach 5/16 of its P, which the side-lobe rule does not remove. A burst at
+  56 + 7/16 with P of 59,888 gave a side lobe at 59 with P of 19,260
+  (0.32), which was seeded.
+* Two bursts less than two samples apart are seeded as one, by the
+  neighbour rule. Release 1.0 seeded both of the bursts at 46.84 and 48.38
+  of the ``workload`` case's seventh slot, because its ghost rule removed
+  start 48. ECO 1 seeds start 48 alone.
+* Off-grid pairs, unequal pairs at other spacings and three or more bursts
+  within a few samples were not part of the trials.
+
+15.4 Measured figures
+---------------------
+
+The trials hold 640 single bursts, 40 at each of the 16 delays, and 240
+pairs of equal bursts and 240 pairs of unequal bursts (the weaker 0.35 to
+1.0 times the stronger in amplitude), two samples apart on the sample grid.
+Magnitudes are 470 to 1,100, which gives P of 29,386 to 96,410 for the
+single bursts, phases and starts are random over the slot, the frequency
+lies within 10 x 2^-16 turn per sample and the noise is 40 in I and Q.
+``ENGINE_COUNT`` is 2 and ``THRESHOLD`` keeps its reset value. A burst
+counts as seeded when a user lies less than one sample from it, and as
+counted twice when more than one user lies within three samples. The
+figures are those of the reference model:
+
+::
+
+    python3 scripts/acquisition_trials.py measure --model-root <tree of ECO 1>
+
+The table gives the figures of both rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trials
+     - Count
+     - Release 1.0
+     - ECO 1
+   * - Single bursts counted twice
+     - 640
+     - 2 (0.3%)
+     - 0
+   * - Single bursts lost
+     - 640
+     - 0
+     - 0
+   * - Equal pairs with a burst lost
+     - 240
+     - 12 (5.0%)
+     - 0
+   * - Unequal pairs with a burst lost
+     - 240
+     - 46 (19.2%)
+     - 14 (5.8%)
+   * - Bursts seeded by release 1.0 and lost by ECO 1
+     - 1,120
+     - not applicable
+     - 0
+
+Of the 14 unequal pairs that ECO 1 still loses, five have the weaker burst
+below ``THRESHOLD`` or below the side-lobe level of the stronger one.
