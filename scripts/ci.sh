@@ -52,8 +52,19 @@ signoff run "$CONFIG" --only lock,design,bench,mutants,coverage --out "$CI_DIR/s
     > "$CI_DIR/function.log" 2>&1 &
 function_job=$!
 
+# The same for ECO 1, on the frozen tree with the patches of eco/ applied
+ECO1_CONFIG=signoff/conger_mpe_eco1.toml
+eco1_job=
+step eco1_tree      make eco1_tree
+if [ -f build/eco1/design.json ]; then
+    signoff run "$ECO1_CONFIG" --only lock,design,bench,mutants,coverage --out "$CI_DIR/signoff_function_eco1" \
+        > "$CI_DIR/function_eco1.log" 2>&1 &
+    eco1_job=$!
+fi
+
 # Model and project simulations
 step model          python3 -m pytest -q tests
+step model_eco1     bash -c 'cd build/eco1/tree && python3 -m pytest -q -p no:cacheprovider tests'
 step random_start   scripts/random_start.sh
 step xcheck         make xcheck
 
@@ -80,6 +91,16 @@ else
     tail -15 "$CI_DIR/function.log" | sed 's/^/      /'
     failed=$((failed + 1))
     failures+=("function")
+fi
+
+if [ -n "$eco1_job" ] && wait "$eco1_job"; then
+    echo "PASS  function_eco1 (bench, mutants and coverage of ECO 1)"
+    passed=$((passed + 1))
+else
+    echo "FAIL  function_eco1 (bench, mutants and coverage of ECO 1), last lines of $CI_DIR/function_eco1.log:"
+    tail -15 "$CI_DIR/function_eco1.log" 2>/dev/null | sed 's/^/      /'
+    failed=$((failed + 1))
+    failures+=("function_eco1")
 fi
 
 echo
