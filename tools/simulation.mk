@@ -65,7 +65,7 @@ xcheck:
 # users and workload cases are written by the model for N engines.
 ENGINE_COUNTS ?= 4 5
 ENGINE_RUNS   ?= collision fec_stall users workload
-TESTBENCH      = tb/conger_mpe_tb.sv
+TESTBENCH     ?= tb/conger_mpe_tb.sv
 
 engine_counts:
 	@mkdir -p $(SIM_WORK)
@@ -96,6 +96,7 @@ engine_counts:
 # into the clock gate cells, which the sign-off bench may not reach, so it
 # runs here alone. Only users and workload have slots without users.
 GATE_RUNS ?= users workload
+GATE_CASES ?=
 
 .PHONY: clock_gates
 clock_gates:
@@ -104,7 +105,7 @@ clock_gates:
 	for run in $(GATE_RUNS); do \
 	    log=$(SIM_WORK)/clock_gates.$$run.log; \
 	    ( $(SIM_RUN) +define+CONGER_CLOCK_GATE_CHECK $(TESTBENCH) --top conger_mpe_tb \
-	        +test=$$run +period_ns=$(SIM_PERIOD) ) > $$log 2>&1; \
+	        +test=$$run $(if $(GATE_CASES),+cases=$(GATE_CASES)) +period_ns=$(SIM_PERIOD) ) > $$log 2>&1; \
 	    status=$$?; $(call sim_verdict,$$log); \
 	    grep -E '^engine clock gates:' $$log; \
 	    printf 'clock gates  %-10s %s\n' $$run "$$result"; \
