@@ -202,8 +202,11 @@ check_slices:
 	$(PYTHON) $(PROJECT_DIR)/scripts/slice_check.py --def $(SLICE_DEF) --sites $(SLICE_CSV)
 
 # The project's own check of the placed design against the floorplan
+FLOORPLAN_CHECK_DEF     ?= $(FLOW_WORK)/$(DESIGN_TOP)_place.def
+FLOORPLAN_CHECK_OPTIONS ?=
+
 check_floorplan:
-	$(PYTHON) $(PROJECT_DIR)/scripts/floorplan_check.py --def $(FLOW_WORK)/$(DESIGN_TOP)_place.def \
+	$(PYTHON) $(PROJECT_DIR)/scripts/floorplan_check.py --def $(FLOORPLAN_CHECK_DEF) $(FLOORPLAN_CHECK_OPTIONS) \
 	    --settings $(FLOW_CONFIG) --limits $(PROJECT_DIR)/signoff/conger_mpe.limits.toml \
 	    --lef $(CELL_LEFS) $(SRAM_LEFS)
 
@@ -226,7 +229,8 @@ random_start:
 
 # Worst setup and hold of the final database in each mode and corner, on the
 # flow's own extraction, to hold the flow's repairs against sign-off
-MODE_TIMING_DIR = $(PROJECT_DIR)/build/mode_timing
+MODE_TIMING_DIR    ?= $(PROJECT_DIR)/build/mode_timing
+MODE_TIMING_SOURCE ?= $(FLOW_RESULTS)/6_final
 
 .PHONY: mode_timing
 mode_timing:
@@ -235,7 +239,7 @@ mode_timing:
 	    for mode in func shift capture; do \
 	        report=$(MODE_TIMING_DIR)/$${mode}_$${corner}.rpt; \
 	        liberty="$(SLOW_LIBERTY)"; [ $$corner = fast ] && liberty="$(FAST_LIBERTY)"; \
-	        TIMING_DB=$(FLOW_RESULTS)/6_final.odb TIMING_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	        TIMING_DB=$(MODE_TIMING_SOURCE).odb TIMING_SPEF=$(MODE_TIMING_SOURCE).spef \
 	        TIMING_SDC=$(SDC) TIMING_LIBERTY="$$liberty" TIMING_MODE=$$mode TIMING_REPORT=$$report \
 	        $(LAYOUT_CMD) $(PROJECT_DIR)/flow/mode_timing.tcl > $$report.log 2>&1 \
 	            || { tail -20 $$report.log; exit 1; }; \
@@ -439,6 +443,42 @@ eco1_tree:
 	done
 	@! find $(PROJECT_DIR)/$(ECO1_TREE) -name '*.rej' | grep . || { echo "eco1_tree: rejected hunks"; exit 1; }
 	cd $(PROJECT_DIR) && $(PYTHON) scripts/eco_design.py --tree $(ECO1_TREE) --output $(ECO1_DESIGN)
+
+# The ECO's database, GDS, netlist, parasitics and scan chains, from its
+# layout stage
+ECO1_FINAL    = $(ECO1_DIR)/final/$(DESIGN_TOP)_eco1
+ECO1_CHAINS   = $(ECO1_DIR)/final/scan_chains.rpt
+ECO1_HANDOFF  = $(ECO1_DIR)/handoff
+ECO1_VIEWS    = $(PROJECT_DIR)/views/eco1
+
+.PHONY: eco1 eco1_handoff eco1_views eco1_checks
+
+eco1: eco1_tree
+	$(MAKE) eco1_layout
+
+eco1_handoff:
+	$(MAKE) handoff HANDOFF_SOURCE=$(ECO1_FINAL) HANDOFF_DIR=$(ECO1_HANDOFF)
+
+eco1_views:
+	$(MAKE) views HANDOFF_SOURCE=$(ECO1_FINAL) HANDOFF_DIR=$(ECO1_HANDOFF) VIEWS_DIR=$(ECO1_VIEWS)
+
+# The project's own checks on the ECO's layout, as on release 1.0's. The
+# floorplan check reads the routed database against the one the ECO started
+# from, and the simulations take the patched tree and its cases.
+eco1_checks:
+	$(MAKE) check_floorplan FLOORPLAN_CHECK_DEF=$(ECO1_FINAL).def \
+	    FLOORPLAN_CHECK_OPTIONS="--start $(FLOW_WORK)/$(DESIGN_TOP)_final.def"
+	$(MAKE) check_slices SLICE_DEF=$(ECO1_FINAL).def
+	$(MAKE) check_topmetal2 FINAL_GDS=$(ECO1_FINAL).gds
+	$(MAKE) equivalence DESIGN_JSON=$(ECO1_DESIGN) EQUIV_NETLIST=$(ECO1_FINAL).v \
+	    EQUIV_SYNTH=$(ECO1_DIR)/synth/$(DESIGN_TOP).v EQUIV_WORK=$(ECO1_DIR)/equivalence
+	$(MAKE) scan_shift SCAN_NETLIST=$(ECO1_FINAL).v SCAN_CHAINS=$(ECO1_CHAINS) SCAN_WORK=$(ECO1_DIR)/scan
+	$(MAKE) xcheck DESIGN_JSON=$(ECO1_DESIGN) SIM_WORK=$(ECO1_DIR)/simulation
+	DESIGN=$(ECO1_DESIGN) WORK=$(ECO1_DIR)/random_start $(PROJECT_DIR)/scripts/random_start.sh
+	$(MAKE) clock_gates DESIGN_JSON=$(ECO1_DESIGN) TESTBENCH=$(ECO1_TREE)/tb/conger_mpe_tb.sv \
+	    GATE_CASES=$(ECO1_TREE)/tests/cases SIM_WORK=$(ECO1_DIR)/simulation
+	$(MAKE) mode_timing MODE_TIMING_SOURCE=$(ECO1_FINAL) MODE_TIMING_DIR=$(ECO1_DIR)/mode_timing
+	$(MAKE) clock_report HANDOFF_SOURCE=$(ECO1_FINAL) HANDOFF_DIR=$(ECO1_HANDOFF)
 
 # ============================================================================
 # Continuous integration

@@ -391,7 +391,7 @@ class Checker:
                   f"{len(grown)} macros, {crowded} cells inside")
 
     # ------------------------------------------------------------------------
-    def utilization(self):
+    def utilization_table(self):
         limits = dict(item.split(":") for item in self.setting("UTILIZATION_LIMITS").split())
         cell_area = defaultdict(float)
         row_area = defaultdict(float)
@@ -421,9 +421,6 @@ class Checker:
         cells = sum(cell_area.values())
         rows = sum(row_area.values())
         whole = 100 * (cells + macro_area) / core_area
-        self.note("")
-        self.note(f"{'region':<20} {'x from um':>10} {'x to um':>10} {'rows um2':>12} {'cells um2':>12} "
-                  f"{'util %':>7} {'limit %':>8}")
         table = [("core", self.core[0], self.core[2], core_area, cells + macro_area, whole, limits.get("core"))]
         outside = ["west_logic", "output_formatter"] + [s[0] for s in self.spans if s[0].startswith("engine")]
         for region, x0, x1 in self.spans:
@@ -432,12 +429,32 @@ class Checker:
             table.append((region, x0, x1, row_area[region], cell_area[region], figure, limits.get(key)))
         outside_cells = sum(cell_area[r] for r in outside)
         outside_rows = sum(row_area[r] for r in outside)
+        return table, outside_cells, outside_rows, rows, cells
+
+    # With a start layout (an ECO's), a region may stay over its placement
+    # limit only where the start was already over it and the change adds no
+    # cell area there, since the tree and the repairs of the start count too.
+    def utilization(self, start=None):
+        table, outside_cells, outside_rows, rows, cells = self.utilization_table()
+        if start is not None:
+            self.note("")
+            self.note(f"{'region':<20} {'start util %':>13} {'util %':>7} {'change um2':>11}")
+            for region, x0, x1, area, used, figure, limit in table:
+                before = start[region]
+                self.note(f"{region:<20} {before[1]:>13.1f} {figure:>7.1f} {used - before[0]:>11.0f}")
+        self.note("")
+        self.note(f"{'region':<20} {'x from um':>10} {'x to um':>10} {'rows um2':>12} {'cells um2':>12} "
+                  f"{'util %':>7} {'limit %':>8}")
         for region, x0, x1, area, used, figure, limit in table:
             if limit is None:
                 self.fail(f"utilization: no limit for {region} in UTILIZATION_LIMITS")
                 limit = "-"
             elif figure > float(limit):
-                self.fail(f"utilization: {region} at {figure:.1f}% is over its limit of {limit}%")
+                if start is not None and used <= start[region][0]:
+                    self.note(f"utilization: {region} at {figure:.1f}% is over its placement limit of {limit}%, "
+                              f"as in the start layout ({start[region][1]:.1f}%), and the change adds no area there")
+                else:
+                    self.fail(f"utilization: {region} at {figure:.1f}% is over its limit of {limit}%")
             self.note(f"{region:<20} {self.um(x0):>10.2f} {self.um(x1):>10.2f} {area:>12.0f} {used:>12.0f} "
                       f"{figure:>7.1f} {limit:>8}")
         self.note(f"{'outside the column':<20} {'':>10} {'':>10} {outside_rows:>12.0f} {outside_cells:>12.0f} "
@@ -666,6 +683,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limits", default="signoff/conger_mpe.limits.toml")
+    parser.add_argument("--start", help="DEF of the layout that an ECO started from")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
@@ -685,7 +703,16 @@ def main():
         checker.macros()
         checker.regions()
         checker.halos()
-        checker.utilization()
+        start = None
+        if arguments.start:
+            before = Checker(read_def(arguments.start), settings, layers, grid, masters, limits)
+            before.masters_site_height = checker.masters_site_height
+            before.outline()
+            before.macros()
+            before.regions()
+            before.halos()
+            start = {row[0]: (row[4], row[5]) for row in before.utilization_table()[0]}
+        checker.utilization(start)
         checker.pins()
         checker.routing()
         checker.scan()

@@ -9,6 +9,7 @@ ROOT=$(cd "$(dirname "$0")/.." && pwd)
 cd "$ROOT"
 
 WORK=${WORK:-$ROOT/build/random_start}
+DESIGN=${DESIGN:-design.json}
 JOBS=${JOBS:-4}
 SEEDS=${SEEDS:-$(shuf -i 1-999999 -n 3 | tr '\n' ' ')}
 PERIOD_NS=${PERIOD_NS:-7.692}
@@ -17,9 +18,9 @@ KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$WORK"
 
 # Sources and runs, as design.json lists them for the bench
-BENCH_TOP=$(python3 - "$WORK" <<'PYTHON'
+BENCH_TOP=$(python3 - "$WORK" "$DESIGN" <<'PYTHON'
 import json, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 bench = design["bench"]
 with open(sys.argv[1] + "/sources.f", "w") as handle:
     handle.write("\n".join(design["files"] + bench["files"]) + "\n")
@@ -67,7 +68,7 @@ passed=0
 failed=0
 while read -r plusargs; do
     [ -n "$plusargs" ] || continue
-    name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
+    name=$(echo "$plusargs" | tr -d '+' | tr ' /' ',_')
     for seed in $SEEDS; do
         log="$WORK/run.$name.seed$seed.log"
         command="$WORK/obj/bench +verilator+rand+reset+2 +verilator+seed+$seed $plusargs +period_ns=$PERIOD_NS"
