@@ -203,21 +203,27 @@ arithmetic of the derivation, the boundaries at starts 0, 15, 16, 63, 64 and
        at 68 and 70, one burst counted twice (1 to 2 in 60 bursts at delays
        of 6/16 to 9/16).
      - medium
-     - Not fixed. The specification states that the derivation holds on the
-       sample grid and that the ghost test and neighbour rule handle the
-       starts two samples out. A level of its own at two samples, or a
-       ghost test that holds under noise, would need another change.
-     - none; listed in the README
+     - Fixed by ECO 1 (release 1.1, specification section 15). A start
+       whose weaker neighbour lies below half its P passes the ghost test
+       only with 8E < P, so the stronger start of a single burst is not a
+       ghost. In the trials of specification section 15.4, single bursts
+       counted twice fell from 2 of 640 to 0, and none was lost.
+     - ``test_burst_between_two_samples_seeds_one_engine``;
+       ``acquisition`` slot 10; acquisition trials
    * - DR-12
      - In the ghost rule, outside the change: equal bursts at 30 and 32
        with a phase difference of -0.55 rad made the real peak at 30 the
        ghost, and seeded 31 and 29, losing both bursts (2 of 12 random
        phase pairs).
      - medium
-     - Not fixed. Choosing as ghost the start of the run with the smallest
-       4 |C - G| / P picked the right start in both failing cases, and
-       needs its own review.
-     - none; listed in the README
+     - Fixed by ECO 1 (release 1.1). The ghost of a run is the start with
+       the largest key, which ranks first a start whose two neighbours
+       reach 5/8 of its P, and then the larger margin P - 4E. In the trials
+       of specification section 15.4, pairs on the grid with a burst lost
+       fell from 12 to 0 of 240 equal and from 46 to 14 of 240 unequal
+       ones.
+     - ``test_equal_bursts_two_samples_apart_keep_both_peaks``;
+       ``acquisition`` slot 11; acquisition trials
    * - DR-13
      - The text did not say whether the list is trimmed after each
        insertion or after start 79. With three engines the two readings
@@ -233,3 +239,132 @@ arithmetic of the derivation, the boundaries at starts 0, 15, 16, 63, 64 and
      - The wording now says any entry, gives the rounding, and says that
        only list entries, all earlier, set levels.
      - specification only
+
+4. ECO 1: acquisition start selection
+=====================================
+
+ECO 1 changes the choice of ghosts in the peak list (specification, section
+15) to fix DR-11 and DR-12. The change was given one reading against the
+statement of work and the changed specification alone. The reading wrote
+its own model of sections 5 and 15 from the text and assumed what the text
+leaves open: ``THRESHOLD`` at 16,384, as the 0.256 x 64,000 of section 5.2
+implies, Gaussian noise of 40 in I and Q with samples rounded and saturated
+to 12 bits, a root-raised-cosine pulse truncated at 40 samples each side, a
+random QPSK payload, frequencies within 10 x 2^-16 turn per sample and
+``ENGINE_COUNT`` at 2. A burst counted as seeded by the criterion of section
+15.4, and the two bursts of a pair needed two different users.
+
+The reading found the rest of the change correct. The pulse matched the 128
+coefficients of section 3.2. Of about 6,400 single bursts over all delays,
+none was lost or counted twice, and the stronger start was never a ghost.
+ECO 1 lost no burst in 200 trials of each of the DR-11 and DR-12 cases, nor
+at the edges of the start range on the grid. On the grid two samples apart
+it lost 2 of 600 equal and 36 of 600 unequal pairs, against 40 and 105 in
+release 1.0, and it did as well or better for three bursts 2 to 3 samples
+apart and for a weak burst beside a strong one. E stays below 2^19 and P at
+or below 131,072, so no exact product overflows.
+
+The table lists the findings in the same form as sections 2 and 3. Figures
+of the project's trials are those of the specification, section 15.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - Off-grid pairs 1 to 2 samples apart lose bursts that release 1.0
+       seeded. Bursts at 45.55 and 47.14 (amplitude 1,088 each): start 47
+       (E/P 0.14, weaker neighbour 0.41 of P) fails the test and stays a
+       candidate, so the neighbour rule drops start 48, which release 1.0
+       seeded once 47 was its ghost. Of 990 such pairs, ECO 1 lost 59
+       bursts that release 1.0 seeded and gained 5.
+     - medium
+     - Not fixed. Three stricter second branches (8N >= 5P or 16N >= 11P
+       in place of 2N >= P, 16E < 3P in place of 4E < P) were worse, in
+       the reading's model (44 to 76 such losses, against 20 to 22 for ECO
+       1 on the same pairs) and on the project's trials (68, 90 and 99,
+       against 25). Off-grid pairs were added to the trials, and the figure
+       (25 lost and 6 gained of 824 bursts) stands in sections 15.3 and
+       15.4. The README lists it as open.
+     - acquisition trials, off-grid pairs
+   * - DR-16
+     - A real peak that passes the test alone is a ghost where neither
+       neighbour passes. Equal bursts at 67.31 and 70.06: start 70, the
+       strongest of the slot (E/P 0.22, weaker neighbour 0.63 of P), is
+       the ghost and the burst at 70.06 is lost. Of 91 bursts that ECO 1
+       lost at spacings of 2 to 3 samples, 37 had their nearest start
+       removed this way. The never-a-ghost statement of section 15.2 held
+       for single bursts only.
+     - medium
+     - Not fixed. No change of the pass thresholds helped. The variants of
+       DR-15 lost 5 to 9 bursts of these pairs that release 1.0 seeded,
+       against 3 for ECO 1, and ECO 1 still loses fewer of them than
+       release 1.0 (27 against 35 in the trials). Section 15.3 gives the
+       case and its figure (6 of the 27 at a ghost, release 1.0: 9 of 35),
+       and section 15.2 limits the statement to single bursts. The README
+       lists it as open.
+     - acquisition trials, off-grid pairs
+   * - DR-17
+     - Section 15.3 said that bursts less than two samples apart are
+       seeded as one. ECO 1 seeded both bursts of 237 of 270 equal pairs
+       1.5 to 2 samples apart, and of 115 of 249 at 1 to 1.5.
+     - low
+     - Section 15.3 now says that bursts whose strongest starts are
+       adjacent are seeded as one, by the neighbour rule. In the trials
+       that held for 138 of 800 off-grid pairs, at spacings of 1.01 to
+       2.80 samples, and none of them was seeded at both bursts.
+     - acquisition trials, off-grid pairs
+   * - DR-18
+     - The figures of section 15.2 did not reproduce. Without noise the
+       ghost's weaker neighbour went down to 0.663 of its P (text: 0.73),
+       the real peaks' outer neighbours spanned 0.376 to 0.971 with 277 of
+       640 at 5/8 or more (text: 0.41 to 0.63, mostly below), the outer
+       neighbour of a burst between two samples reached 0.63 at d = 1/16
+       (text: 0.52), and the weaker strong start had E/P down to 0.110
+       (text: 0.21).
+     - low
+     - The rule is unchanged. Section 15.2 restates the bounds from the
+       reference model without noise, by range of d and with the phase
+       dependence of P (ghost's weaker neighbour 0.69 or more, outer
+       neighbours 0.38 to 0.89, a table by d), and gives the margins that
+       keep the stronger start of a single burst from passing (0.02 of P
+       on E and 0.08 on N at mid-sample). The count of starts that passed
+       the test of release 1.0 in the single-burst trials is now 184 (E/P
+       0.137 or more), and none passes ECO 1.
+     - reference model without noise; single-burst trials
+   * - DR-19
+     - "P - 4E is positive and below P" fails at E = 0, and "one
+       subtraction" suggested taking 4E < P from the sign of the 19-bit
+       key, which wraps. A constructed full-scale slot (start 40, P
+       131,048, E 236,998) gives P - 4E = -816,944, read as +231,632, and
+       start 40 would become a ghost. Realistic slots reach 4E - P of
+       163,970 only.
+     - low
+     - Section 15.1 now says that every comparison is exact, that P - 4E
+       is negative only for starts that fail, and that keys are compared
+       only between starts that both pass, where P - 4E lies between 1 and
+       P. The cost is given as the peak filter forms it: 8E and 4E against
+       P at full width, and each neighbour compared with P separately, so
+       no minimum is formed.
+     - ``acquisition`` case, bit-exact against the model (it holds no
+       wrapping slot)
+   * - DR-20
+     - The trial input was not fully specified. Magnitudes up to 1,100
+       exceed 12-bit full scale where two bursts add (an equal pair at
+       1,033 peaks at 3,373), and neither the rounding and saturation of
+       the trial samples nor ``THRESHOLD`` was stated. A grid pair at 26
+       and 28 (amplitude 1,033) lost the burst at 28 with noise, and not
+       without.
+     - low
+     - Section 15.4 states the generator's rounding (to nearest, ties to
+       even), the saturation to -2,048 to 2,047 and ``THRESHOLD`` at
+       16,384, and how many trial slots reach full scale (144 of 240 equal
+       pairs on the grid). Magnitudes are not capped, because the block
+       sees saturated input too. The trials file records the threshold and
+       the sample format.
+     - acquisition trials (saturation reported per group)

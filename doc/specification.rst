@@ -983,16 +983,20 @@ a pass flag and a key:
                       and not (pass[m+1] and K[m+1] > K[m])
 
 P[-1] is 0, and pass[-1] and pass[80] are false. Keys are compared on their
-first field (1 above 0) and then on the second. Every product is exact, and
-no rounding is added to that of G. E fits in 20 bits. Keys are compared
-only between starts that both pass, where P - 4E is positive and below P,
-so its 19 bits suffice. Equal keys make both starts ghosts, as equal P did
-in release 1.0. A start m is a candidate when
-P[m] >= THRESHOLD and m is not a ghost.
+first field (1 above 0) and then on the second. Every comparison is made on
+exact values, with no rounding beyond that of G. E fits in 20 bits. P - 4E
+is negative for some starts that fail the test, but keys are compared only
+between two starts that both pass, and there 4E < P, so P - 4E lies between
+1 and P and fits in 19 bits. Equal keys make both starts ghosts, as equal P
+did in release 1.0. A start m is a candidate when P[m] >= THRESHOLD and m is
+not a ghost.
 
-Per start the rule needs the minimum of two metrics, three comparisons with
-shifted and added operands, one subtraction and one 20-bit comparison with
-the key of the next start. No multiplier is needed.
+Per start the hardware compares each neighbour with P[m] separately
+(2 P[m-1] >= P[m] and 2 P[m+1] >= P[m] for the pass flag, 8 P[m-1] >= 5 P[m]
+and 8 P[m+1] >= 5 P[m] for the key), so no minimum is formed. It compares
+8E and 4E with P at full width, forms P - 4E in 19 bits, and compares the
+20-bit key with that of the next start. Every product is a shift or a shift
+and an add, so no multiplier is needed.
 
 15.2 Derivation
 ---------------
@@ -1003,43 +1007,87 @@ peaks pass it only for some amplitudes and phases. In release 1.0 the
 strongest of the run was taken as the ghost, but 0.555 times the magnitude
 of A + B falls below that of A when the phases differ, and P, which lies
 between 1 and 1.414 times the magnitude of C depending on its phase, moves
-the balance further. Equal bursts at 30 and
-32 with a phase difference of -0.55 rad then lost both bursts.
+the balance further. Equal bursts at 30 and 32 with a phase difference of
+-0.55 rad then lost both bursts.
 
 The ghost lies between two real peaks, so both of its neighbours are strong.
-A real peak has its own half-sample copy on its outer side, which has its
-phase and 0.555 of its P. Without noise the weaker neighbour of the ghost of
-two equal bursts reaches 0.73 of its P or more, and the outer neighbours of
-the real peaks lie between 0.41 and 0.63 of theirs, mostly below 5/8. A
-weaker neighbour of 5/8 of P or more therefore puts a start first. Where it
-does not decide, as for unequal bursts, the larger margin P - 4E does. The
-ghost fits the estimate G up to side lobes and noise (E/P up to 0.08
-without noise), while a real peak A keeps a deviation of about
-0.376 A - 0.312 B.
+A real peak has its own half-sample copy on its outer side, with its phase
+and 0.555 of its magnitude, but the phase dependence of P spreads the ratio
+of two metrics around the ratio of magnitudes. The reference model was run
+without noise on 320 pairs of equal bursts on the sample grid (32 phase
+differences, 10 random phases and payloads each). The weaker neighbour of
+the ghost was 0.69 of its P or more, and the outer neighbours of the real
+peaks lay between 0.38 and 0.89 of theirs, 299 of 640 at or above 5/8. The
+first field of the key therefore does not separate the two by itself. It
+decides only between starts that pass, and 529 of the 640 real peaks failed
+the test. One real peak passed with its weaker neighbour at 5/8 of its P or
+more, and the larger margin P - 4E of the ghost put the ghost first. Where
+the first field does not decide, as for unequal bursts, the margin does. The
+ghost
+fits G up to side lobes and payload, with E/P of 0.08 for bursts in phase,
+0.13 at a quarter turn and 0.17 at 13/32 of a turn, while a real peak A
+keeps a deviation of about 0.376 A - 0.312 B. Nearer to opposite phases the
+middle start is 0.35 of the peaks' P or less, and the 20 middle starts that
+failed the test there all lay below ``THRESHOLD``. Both bursts of all 320
+pairs were seeded.
 
-A burst between two samples at s + d gives two strong starts, s and s + 1.
-The other neighbour of each is a side lobe 1 + d or 2 - d samples away, at
-most 0.52 of its P (0.41 at d = 7/16 and 9/16) without noise, and with the
-weight of the pulse (0.874 at half a sample, 0.189 at one and a half) the
-deviation of a strong start is at least 0.21 of its P. Such a start could
-pass the test of release 1.0 by noise alone, as start 69 did for a burst at
-68 + 7/16, and the side lobe beyond it became a second user. In the rule
-above a start whose weaker neighbour lies below half its P must pass with
-8 E < P. In the trials of section 15.4, 104 starts a quarter to three
-quarters of a sample from a single burst passed the test of release 1.0,
-all with E/P of 0.202 or more, so none passes the rule above. Starts
-further from the burst are its weaker half-sample copies, and removing them
-as ghosts is harmless. The ghost of a stronger and a weaker burst (P of the
-weaker 0.35 to 0.5 of the stronger) can have its weaker neighbour below
-half its P, and it then still passes, with E/P of 0.095 at most in 13 such
-trials. Without noise, at each of the 16 delays and 16 phases, the stronger
-start of a single burst is never a ghost.
+A burst between two samples at s + d gives two strong starts, s and s + 1,
+and the outer neighbour of each is a side lobe 1 + d or 2 - d samples from
+the burst. The table gives the bounds without noise over 16 phases at each
+delay d, in sixteenths of a sample. The figures are symmetric in d and
+1 - d within a few hundredths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - Outer neighbour / P
+     - E/P, weaker of the two
+     - E/P, stronger start
+     - N/P, stronger start
+   * - 1/16 and 15/16
+     - 0.64 at most
+     - 0.110 or more
+     - 0.326 or more
+     - 0.49 to 0.64
+   * - 2/16 to 3/16, 12/16 to 14/16
+     - 0.62 at most
+     - 0.146 or more
+     - 0.315 or more
+     - 0.35 to 0.62
+   * - 4/16 to 11/16
+     - 0.52 at most
+     - 0.202 or more
+     - 0.269 or more
+     - 0.26 to 0.52
+
+The stronger start therefore fails both branches of the test without noise.
+Its smallest E/P, 0.269 at d = 8/16 and 9/16, clears the limit of 0.25 of
+the second branch by 0.02 of P only, but there its weaker neighbour is at
+most 0.42 of its P, 0.08 below the 0.5 that the branch also needs. Where its
+weaker neighbour reaches half its P (d up to 4/16 and from 11/16), its E/P
+is 0.30 or more. The weaker of the two strong starts can pass with 8E < P
+near d = 0 and d = 1 and be a ghost, which removes only a start that the
+neighbour rule drops anyway.
+In release 1.0 a start of the pair could pass by noise alone, as start 69
+did for a burst at 68 + 7/16, and the side lobe beyond it became a second
+user. In the rule above a start whose weaker neighbour lies below half its P
+must pass with 8E < P. In the single-burst trials of section 15.4, 184 starts
+a quarter to three quarters of a sample from the burst passed the test of
+release 1.0, with E/P of 0.137 or more, and none of them passes the rule
+above. Starts further from the burst are its weaker half-sample copies, and
+removing them as ghosts is harmless. The ghost of a stronger and a weaker
+burst on the grid (P of the weaker 0.23 to 0.42 of the stronger) can have
+its weaker neighbour below half its P, and it then still passes, with E/P
+of 0.095 at most in 13 such trials. Without noise, at each of the 16 delays
+and 16 phases, the stronger start of a single burst is never a ghost. This
+holds for single bursts only, as section 15.3 states for pairs.
 
 15.3 Limits
 -----------
 
-The rule corrects the choice of ghost only. The following cases are still
-wrong:
+The rule corrects the choice of ghost on the sample grid. The following
+cases are still wrong:
 
 * A burst two samples after or before a stronger one is lost where its P
   lies below 5/16 of the stronger one's or below ``THRESHOLD``, as section
@@ -1051,32 +1099,69 @@ wrong:
   reach 5/16 of its P, which the side-lobe rule does not remove. A burst at
   56 + 7/16 with P of 59,888 gave a side lobe at 59 with P of 19,260
   (0.32), which was seeded.
-* Two bursts less than two samples apart are seeded as one, by the
-  neighbour rule. Release 1.0 seeded both of the bursts at 46.84 and 48.38
-  of the ``workload`` case's seventh slot, because its ghost rule removed
-  start 48. ECO 1 seeds start 48 alone.
-* Off-grid pairs, unequal pairs at other spacings and three or more bursts
-  within a few samples were not part of the trials.
+* Bursts whose strongest starts are adjacent are seeded as one, because the
+  neighbour rule keeps only the stronger of two adjacent candidates. Here a
+  burst's strongest start is the one of largest P less than one sample from
+  it that is not a ghost. In the off-grid trials of section 15.4 the
+  strongest starts of 138 of the 800 pairs were the same or adjacent, at
+  spacings of 1.01 to 2.80 samples, and none of these pairs had both bursts
+  seeded. Release 1.0 seeded both of the bursts at 46.84 and 48.38 of the
+  ``workload`` case's seventh slot, because its ghost rule removed start
+  48. ECO 1 seeds start 48 alone.
+* Off-grid pairs 1 to 2 samples apart lose bursts that release 1.0 seeded.
+  The start between the two bursts can fail the test, because its weaker
+  neighbour lies below half its P and 8E is not below P. It then stays a
+  candidate, and the neighbour rule drops the weaker start beside it, which
+  release 1.0 seeded once the middle start was its ghost. In the trials
+  ECO 1 lost 25 bursts of such pairs that release 1.0 seeded and seeded 6
+  that release 1.0 lost, of 824. Stricter second branches (8N >= 5P or
+  16N >= 11P in place of 2N >= P, or 16E < 3P in place of 4E < P) lost 68
+  to 99 of them on the same trials, so the rule is kept.
+* A real peak that passes the test on its own is a ghost where neither
+  neighbour passes, because a run of one start is its own largest key. This
+  removes the nearest start of a burst 2 to 3 samples from another where
+  the start between them is weak. Of the 27 bursts of such pairs that ECO 1
+  lost in the trials, 6 had their nearest start removed as a ghost (release
+  1.0: 9 of 35). ECO 1 lost 3 bursts of these pairs that release 1.0
+  seeded and seeded 11 that it lost, of 776.
+* Unequal pairs on the grid at spacings other than two samples, and three
+  or more bursts within a few samples, were not part of the trials.
 
 15.4 Measured figures
 ---------------------
 
-The trials hold 640 single bursts, 40 at each of the 16 delays, and 240
-pairs of equal bursts and 240 pairs of unequal bursts (the weaker 0.35 to
-1.0 times the stronger in amplitude), two samples apart on the sample grid.
-Magnitudes are 470 to 1,100, which gives P of 29,386 to 96,410 for the
-single bursts, phases and starts are random over the slot, the frequency
-lies within 10 x 2^-16 turn per sample and the noise is 40 in I and Q.
-``ENGINE_COUNT`` is 2 and ``THRESHOLD`` keeps its reset value. A burst
-counts as seeded when a user lies less than one sample from it, and as
-counted twice when more than one user lies within three samples. The
+The trials hold 640 single bursts, 40 at each of the 16 delays, 240 pairs
+of equal bursts and 240 pairs of unequal bursts two samples apart on the
+sample grid, and 800 pairs off the grid. An off-grid pair has a spacing
+drawn evenly from 1 to 3 samples and a random fractional start, and half of
+these pairs are equal. In an unequal pair the weaker burst has 0.35 to 1.0
+times the amplitude of the stronger, and in an off-grid pair either burst
+can be the weaker. Magnitudes are 470 to 1,100 (the gain on QPSK symbols of
+1 + j and its rotations), which gives P of 29,386 to 96,410 for the single
+bursts and 13,120 to 117,708 for the off-grid pairs. Phases and starts are
+random over the slot, and the frequency lies within 10 x 2^-16 turn per
+sample. ``ENGINE_COUNT`` is 2 and ``THRESHOLD`` is 16,384, its reset value.
+
+The slots are made by the reference model's signal generator. It shapes
+each burst with the root-raised-cosine pulse truncated at 40 samples each
+side, adds Gaussian noise of 40 in I and Q, rounds each sample to the
+nearest integer (ties to even) and saturates it to -2,048 to 2,047. No
+magnitude is capped, so two bursts that add can reach full scale. Samples 0
+to 142, which C[0] to C[80] read, reach full scale in 2 of the 640
+single-burst slots, 144 of the 240 equal pairs, 94 of the 240 unequal pairs
+and 405 of the 800 off-grid pairs.
+
+A burst counts as seeded when a user lies less than one sample from it, and
+the two bursts of a pair need two different users. A single burst is
+counted twice when more than one user lies within three samples of it. The
 figures are those of the reference model:
 
 ::
 
     python3 scripts/acquisition_trials.py measure --model-root <tree of ECO 1>
 
-The table gives the figures of both rules.
+The table gives the trials with a burst lost, or counted twice, under both
+rules.
 
 .. list-table::
    :header-rows: 1
@@ -1093,18 +1178,61 @@ The table gives the figures of both rules.
      - 640
      - 0
      - 0
-   * - Equal pairs with a burst lost
+   * - Equal pairs on the grid with a burst lost
      - 240
      - 12 (5.0%)
      - 0
-   * - Unequal pairs with a burst lost
+   * - Unequal pairs on the grid with a burst lost
      - 240
      - 46 (19.2%)
      - 14 (5.8%)
-   * - Bursts seeded by release 1.0 and lost by ECO 1
-     - 1,120
-     - not applicable
-     - 0
+   * - Equal off-grid pairs 1 to 2 samples apart with a burst lost
+     - 204
+     - 60 (29.4%)
+     - 65 (31.9%)
+   * - Unequal off-grid pairs 1 to 2 samples apart with a burst lost
+     - 208
+     - 67 (32.2%)
+     - 81 (38.9%)
+   * - Equal off-grid pairs 2 to 3 samples apart with a burst lost
+     - 196
+     - 9 (4.6%)
+     - 3 (1.5%)
+   * - Unequal off-grid pairs 2 to 3 samples apart with a burst lost
+     - 192
+     - 26 (13.5%)
+     - 24 (12.5%)
 
-Of the 14 unequal pairs that ECO 1 still loses, five have the weaker burst
-below ``THRESHOLD`` or below the side-lobe level of the stronger one.
+Of the 14 unequal pairs on the grid that ECO 1 still loses, five have the
+weaker burst below ``THRESHOLD`` or below the side-lobe level of the
+stronger one.
+
+The next table counts the bursts that one rule seeds and the other loses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trials
+     - Bursts
+     - Seeded by release 1.0 and lost by ECO 1
+     - Seeded by ECO 1 and lost by release 1.0
+   * - Single bursts
+     - 640
+     - 0
+     - 0
+   * - Equal pairs on the grid
+     - 480
+     - 0
+     - 23
+   * - Unequal pairs on the grid
+     - 480
+     - 0
+     - 64
+   * - Off-grid pairs 1 to 2 samples apart
+     - 824
+     - 25
+     - 6
+   * - Off-grid pairs 2 to 3 samples apart
+     - 776
+     - 3
+     - 11
