@@ -255,14 +255,15 @@ mode_timing:
 # ============================================================================
 
 # Every level from the committed files, the hand-off views, then the sign-off
-# command and the project's own checks. The views are built ahead of the
+# command and the project's own checks, for release 1.0 and then for ECO 1
+# on its routed database. The views are built ahead of the
 # sign-off run, which holds the committed ones to them. A failing step stops
 # the rest, and a check that signoff/pending lists is reported as a miss.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
-	rm -rf $(PROJECT_DIR)/build/flow $(SYNTH_DIR) $(HANDOFF_DIR)
+	rm -rf $(PROJECT_DIR)/build/flow $(SYNTH_DIR) $(HANDOFF_DIR) $(ECO1_DIR)
 	$(MAKE) final
 	$(MAKE) handoff
 	signoff run $(SIGNOFF_FLAGS) $(PROJECT_DIR)/signoff/conger_mpe.toml | tee $(PROJECT_DIR)/build/signoff.log
@@ -271,6 +272,11 @@ signoff:
 	    clock_gates mode_timing clock_report
 	$(MAKE) engine_counts || { grep -q '^engine_counts ' $(PROJECT_DIR)/signoff/pending && \
 	    echo "engine_counts: a miss that signoff/pending lists"; }
+	$(MAKE) eco1
+	$(MAKE) eco1_handoff
+	signoff run $(SIGNOFF_FLAGS) $(PROJECT_DIR)/signoff/conger_mpe_eco1.toml | tee $(PROJECT_DIR)/build/signoff_eco1.log
+	grep -q '^SIGNOFF PASS' $(PROJECT_DIR)/build/signoff_eco1.log
+	$(MAKE) eco1_checks
 
 # The kit's extra DRC rules on the final GDS, which sign-off leaves out at
 # this size. They take over an hour on one core, so they run outside CI and
@@ -446,15 +452,35 @@ eco1_tree:
 
 # The ECO's database, GDS, netlist, parasitics and scan chains, from its
 # layout stage
-ECO1_FINAL    = $(ECO1_DIR)/final/$(DESIGN_TOP)_eco1
-ECO1_CHAINS   = $(ECO1_DIR)/final/scan_chains.rpt
+ECO1_FINAL    = $(ECO1_DIR)/$(DESIGN_TOP)_eco1
+ECO1_CHAINS   = $(ECO1_DIR)/scan_chains.rpt
 ECO1_HANDOFF  = $(ECO1_DIR)/handoff
 ECO1_VIEWS    = $(PROJECT_DIR)/views/eco1
+
+include $(PROJECT_DIR)/eco/eco.mk
 
 .PHONY: eco1 eco1_handoff eco1_views eco1_checks
 
 eco1: eco1_tree
 	$(MAKE) eco1_layout
+	$(MAKE) eco1_figures
+
+# Cells added, removed, resized and moved, nets rerouted and slack by mode
+# and corner against the start. The sign-off configuration's list of start
+# cells that the ECO may remove must be the one written here.
+ECO1_CONFIG = $(PROJECT_DIR)/signoff/conger_mpe_eco1.toml
+
+.PHONY: eco1_figures
+eco1_figures:
+	$(MAKE) mode_timing MODE_TIMING_DIR=$(ECO1_DIR)/mode_timing_start
+	$(MAKE) mode_timing MODE_TIMING_SOURCE=$(ECO1_FINAL) MODE_TIMING_DIR=$(ECO1_DIR)/mode_timing
+	$(PYTHON) $(PROJECT_DIR)/scripts/eco_figures.py --start $(FLOW_WORK)/$(DESIGN_TOP)_final.def \
+	    --final $(ECO1_FINAL).def --timing-start $(ECO1_DIR)/mode_timing_start \
+	    --timing-final $(ECO1_DIR)/mode_timing --report $(ECO1_DIR)/eco_figures.rpt \
+	    --toml $(ECO1_DIR)/frozen_except.toml
+	sed -n '/^# BEGIN frozen exceptions/,/^# END frozen exceptions/p' $(ECO1_CONFIG) | sed '1d;$$d' \
+	    | diff - $(ECO1_DIR)/frozen_except.toml > $(ECO1_DIR)/frozen_except.diff \
+	    || { echo "eco1_figures: the exceptions in $(ECO1_CONFIG) differ from $(ECO1_DIR)/frozen_except.toml"; exit 1; }
 
 eco1_handoff:
 	$(MAKE) handoff HANDOFF_SOURCE=$(ECO1_FINAL) HANDOFF_DIR=$(ECO1_HANDOFF)
@@ -464,15 +490,19 @@ eco1_views:
 
 # The project's own checks on the ECO's layout, as on release 1.0's. The
 # floorplan check reads the routed database against the one the ECO started
-# from, and the simulations take the patched tree and its cases.
-eco1_checks:
+# from, and the simulations take the patched tree and its cases. The first
+# five need the layout alone, and CI runs them.
+.PHONY: eco1_layout_checks
+eco1_layout_checks:
 	$(MAKE) check_floorplan FLOORPLAN_CHECK_DEF=$(ECO1_FINAL).def \
-	    FLOORPLAN_CHECK_OPTIONS="--start $(FLOW_WORK)/$(DESIGN_TOP)_final.def"
+	    FLOORPLAN_CHECK_OPTIONS="--start $(FLOW_WORK)/$(DESIGN_TOP)_final.def --placed $(FLOW_WORK)/$(DESIGN_TOP)_place.def"
 	$(MAKE) check_slices SLICE_DEF=$(ECO1_FINAL).def
 	$(MAKE) check_topmetal2 FINAL_GDS=$(ECO1_FINAL).gds
 	$(MAKE) equivalence DESIGN_JSON=$(ECO1_DESIGN) EQUIV_NETLIST=$(ECO1_FINAL).v \
 	    EQUIV_SYNTH=$(ECO1_DIR)/synth/$(DESIGN_TOP).v EQUIV_WORK=$(ECO1_DIR)/equivalence
 	$(MAKE) scan_shift SCAN_NETLIST=$(ECO1_FINAL).v SCAN_CHAINS=$(ECO1_CHAINS) SCAN_WORK=$(ECO1_DIR)/scan
+
+eco1_checks: eco1_layout_checks
 	$(MAKE) xcheck DESIGN_JSON=$(ECO1_DESIGN) SIM_WORK=$(ECO1_DIR)/simulation
 	DESIGN=$(ECO1_DESIGN) WORK=$(ECO1_DIR)/random_start $(PROJECT_DIR)/scripts/random_start.sh
 	$(MAKE) clock_gates DESIGN_JSON=$(ECO1_DESIGN) TESTBENCH=$(ECO1_TREE)/tb/conger_mpe_tb.sv \

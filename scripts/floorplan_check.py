@@ -431,30 +431,29 @@ class Checker:
         outside_rows = sum(row_area[r] for r in outside)
         return table, outside_cells, outside_rows, rows, cells
 
-    # With a start layout (an ECO's), a region may stay over its placement
-    # limit only where the start was already over it and the change adds no
-    # cell area there, since the tree and the repairs of the start count too.
-    def utilization(self, start=None):
+    # With a start layout (an ECO's), the limits, which hold at placement,
+    # are judged on the placed start plus the cell area that the change adds
+    # or removes in each region. The routed start carries the tree and the
+    # repairs of its own flow, which the limits do not count.
+    def utilization(self, start=None, placed=None):
         table, outside_cells, outside_rows, rows, cells = self.utilization_table()
+        judged = {}
         if start is not None:
             self.note("")
-            self.note(f"{'region':<20} {'start util %':>13} {'util %':>7} {'change um2':>11}")
+            self.note(f"{'region':<20} {'placed start %':>15} {'change um2':>11} {'judged %':>9}")
             for region, x0, x1, area, used, figure, limit in table:
-                before = start[region]
-                self.note(f"{region:<20} {before[1]:>13.1f} {figure:>7.1f} {used - before[0]:>11.0f}")
-        self.note("")
-        self.note(f"{'region':<20} {'x from um':>10} {'x to um':>10} {'rows um2':>12} {'cells um2':>12} "
-                  f"{'util %':>7} {'limit %':>8}")
+                change = used - start[region][0]
+                judged[region] = 100 * (placed[region][0] + change) / area if area else 0.0
+                self.note(f"{region:<20} {placed[region][1]:>15.1f} {change:>11.0f} {judged[region]:>9.1f}")
         for region, x0, x1, area, used, figure, limit in table:
             if limit is None:
                 self.fail(f"utilization: no limit for {region} in UTILIZATION_LIMITS")
                 limit = "-"
-            elif figure > float(limit):
-                if start is not None and used <= start[region][0]:
-                    self.note(f"utilization: {region} at {figure:.1f}% is over its placement limit of {limit}%, "
-                              f"as in the start layout ({start[region][1]:.1f}%), and the change adds no area there")
-                else:
-                    self.fail(f"utilization: {region} at {figure:.1f}% is over its limit of {limit}%")
+            elif start is None and figure > float(limit):
+                self.fail(f"utilization: {region} at {figure:.1f}% is over its limit of {limit}%")
+            elif start is not None and judged[region] > float(limit):
+                self.fail(f"utilization: {region} at {judged[region]:.1f}% (placed start and change) "
+                          f"is over its limit of {limit}%")
             self.note(f"{region:<20} {self.um(x0):>10.2f} {self.um(x1):>10.2f} {area:>12.0f} {used:>12.0f} "
                       f"{figure:>7.1f} {limit:>8}")
         self.note(f"{'outside the column':<20} {'':>10} {'':>10} {outside_rows:>12.0f} {outside_cells:>12.0f} "
@@ -683,7 +682,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limits", default="signoff/conger_mpe.limits.toml")
-    parser.add_argument("--start", help="DEF of the layout that an ECO started from")
+    parser.add_argument("--start", help="routed DEF of the layout that an ECO started from")
+    parser.add_argument("--placed", help="placed DEF of that layout, needed with --start")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
@@ -703,16 +703,21 @@ def main():
         checker.macros()
         checker.regions()
         checker.halos()
-        start = None
+        start = placed = None
         if arguments.start:
-            before = Checker(read_def(arguments.start), settings, layers, grid, masters, limits)
-            before.masters_site_height = checker.masters_site_height
-            before.outline()
-            before.macros()
-            before.regions()
-            before.halos()
-            start = {row[0]: (row[4], row[5]) for row in before.utilization_table()[0]}
-        checker.utilization(start)
+            if not arguments.placed:
+                raise InputError("--start needs --placed")
+            figures = []
+            for path in (arguments.start, arguments.placed):
+                before = Checker(read_def(path), settings, layers, grid, masters, limits)
+                before.masters_site_height = checker.masters_site_height
+                before.outline()
+                before.macros()
+                before.regions()
+                before.halos()
+                figures.append({row[0]: (row[4], row[5]) for row in before.utilization_table()[0]})
+            start, placed = figures
+        checker.utilization(start, placed)
         checker.pins()
         checker.routing()
         checker.scan()
