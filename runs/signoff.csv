@@ -13,3 +13,17 @@ conger_mpe,setup_slack_ns,0.467011
 conger_mpe,synth_cells,102267
 conger_mpe,timed_endpoints,116046
 conger_mpe,wire_length_um,4.69489e+06
+conger_mpe_eco1,bench_slot_cycles,4399
+conger_mpe_eco1,cell_area_um2,1.77621e+06
+conger_mpe_eco1,core_area_um2,3.52642e+06
+conger_mpe_eco1,die_area_um2,3.6311e+06
+conger_mpe_eco1,excepted_endpoints,50630
+conger_mpe_eco1,exceptions,12
+conger_mpe_eco1,hold_slack_ns,0.03886
+conger_mpe_eco1,max_delays_ns,47.692
+conger_mpe_eco1,period_ns,7.692
+conger_mpe_eco1,power_mw,101.681
+conger_mpe_eco1,setup_slack_ns,0.36459
+conger_mpe_eco1,synth_cells,103012
+conger_mpe_eco1,timed_endpoints,116262
+conger_mpe_eco1,wire_length_um,4.75333e+06
