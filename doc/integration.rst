@@ -825,3 +825,60 @@ following was not verified.
   crosstalk delay or noise analysis was run.
 * IR drop with the chip's real grid, and dynamic drop. The figure of
   section 4 holds only for the feed points of section 3 and average power.
+
+14. Changes from release 1.0 to 1.1
+===================================
+
+Release 1.1 is release 1.0 with ECO 1, which changes the acquisition's
+ghost choice (specification, section 15) on the routed 1.0 database. The
+views of release 1.1 are in ``views/eco1`` and those of release 1.0 stay in
+``views``. The outline, the pins and their order, the power grid and the
+supply pins are unchanged, and the figures below compare the committed
+views of the two releases and the sign-off runs of R12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Change from 1.0 to 1.1
+   * - Pins and LEF geometry
+     - none: every pin keeps its shape, layer and place
+   * - Antenna figures in the LEF
+     - one pin, ``clk``: its partial metal areas on Metal3 to Metal5 and its
+       largest area ratio on Metal5 change (21.1 to 7.4), because the ECO
+       rerouted clock leaves; every other pin is unchanged
+   * - Clock insertion (``max_clock_tree_path`` of ``clk``)
+     - about +0.10 ns at the slow corner; the median flop sees +7 ps, the
+       residual buffers' read-data registers up to +0.167 ns
+   * - Clock to output, ``res_tdata``
+     - up to +0.175 ns at the slow corner on the bits fed by the residual
+       buffers' read data (``res_tdata[30]``, ``[15]``, ``[31]``), +8 ps on
+       the other outputs
+   * - ``rst_n`` recovery to ``clk`` and ``hclk``
+     - up to +0.30 ns at the slow corner
+   * - ``test_mode`` setup and hold to ``clk``
+     - setup +0.30 ns; hold from -0.23 to +0.39 ns at the slow corner, so
+       ``test_mode`` must now be held 0.39 ns after a ``clk`` edge when it
+       changes
+   * - SDC by mode
+     - the reference register of the port budgets, the one at the mean
+       clock arrival, is now
+       ``u_iteration_controller.u_parameter_update.power[8]``; the budgets
+       are unchanged
+   * - Power at the workload
+     - 104.6 to 101.7 mW (sign-off, typical corner)
+   * - Setup and hold inside the block
+     - setup +0.365 ns (from +0.467), hold +0.039 ns (unchanged)
+
+The outputs' and inputs' budgets of section 7 hold in both releases, since
+sign-off times the ports in every mode. The changes of the clock, reset and
+``test_mode`` arcs come from two choices of the ECO's layout stage, which
+the chip top must allow for when it moves from 1.0 to 1.1. The reset and
+scan enable pins of the new flops were joined to the nearest net of their
+buffer tree with room under the fanout limit, which for some lies nearer
+the root than their neighbours' nets, so their reset path is shorter than
+the others'. Four new flops share clock leaves (``clknet_leaf_107_clk`` and
+``clknet_leaf_375_clk``) with the delayed read clocks of the residual
+buffers, and the added load delays that branch. A chip top that reused the
+1.0 timing models would miss these arcs, so it must take the views of 1.1.

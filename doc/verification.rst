@@ -1096,3 +1096,82 @@ bench was run on two bad inputs to see it fail, with the results below.
 The simulation checks shift alone. Capture, the reset bypass of test mode
 with a reset asserted, and shift timing at 25 MHz are not simulated, and
 no test patterns are generated.
+
+8. ECO 1
+========
+
+ECO 1 (release 1.1) changes the ghost choice of the acquisition
+(specification, section 15). Its RTL, model, bench and case changes are the
+patches in ``eco/``, which ``make eco1_tree`` applies to a copy of the
+release 1.0 sources in ``build/eco1/tree``. The committed ``rtl/``, ``tb/``,
+``model/`` and ``tests/`` stay those of release 1.0.
+
+8.1 Bench and cases
+-------------------
+
+The acquisition case gains two directed slots, written by the model of the
+patched tree. Both fail on the release 1.0 RTL and pass on the patched RTL.
+The table gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 28 28
+
+   * - Slot
+     - Bursts
+     - Release 1.0 (model and RTL)
+     - ECO 1 (model and RTL)
+   * - 10 (DR-11)
+     - one burst at 68 + 7/16, amplitude 900, phase -0.1 rad, noise 40 in
+       I and Q (seed 229)
+     - start 69 is a ghost, users at 68 and 70 (two users)
+     - one user at 69, start address 34, delay 7
+   * - 11 (DR-12)
+     - equal bursts at 30 and 32, amplitude 400, phases -1.2 and -1.75 rad
+       (seed 119)
+     - start 30 is a ghost, users at 31 and 29 (both bursts lost)
+     - users at 30 and 32, start addresses 15 and 16
+
+The bench checks that slot 10 seeds one user at start address 34 and slot
+11 start addresses 15 and 16, besides every output against the case files.
+On the release 1.0 RTL the acquisition run fails at slot 10 (``sym_tuser``
+of beat 0 expected 01, seen 11), and with the slots swapped at the DR-12
+slot. With case files written by the release 1.0 model, every new check
+fails at once. The new rule also changes the users of two earlier cases,
+whose files the patch writes again: in ``collision`` slot 0 the burst at
+41.5 is seeded at 41 instead of 42, and in slot 2 the burst at 25.5, which
+release 1.0 removed as a ghost, takes the second engine. In ``workload``
+slot 6 two bursts 1.54 samples apart give one user instead of two (DR-17
+in the design review).
+
+The model's unit tests gain one test for each finding, which fails on the
+release 1.0 model and passes on the patched one
+(``test_burst_between_two_samples_seeds_one_engine``,
+``test_equal_bursts_two_samples_apart_keep_both_peaks``). The trials of
+specification section 15.4 measure the rule over 2,320 slots.
+
+8.2 Results on the patched tree
+-------------------------------
+
+The sign-off command's run of the ECO configuration in R12 passed the bench
+(16 of 16 items), coverage (100% of lines and branches), mutants (29 of 30
+and 20 of 20, the survivor the engine clock-gate enable stuck at 1 as in
+release 1.0, which ``make clock_gates`` catches) and gate simulation of the
+resynthesized and the routed netlist (24 of 24). The model's tests pass in
+the patched tree (36). Beside the sign-off bench, on the patched tree, the
+four-state run passes from X and from a random start, the 36 random-start
+runs pass, and the clock-gate runs ``users`` and ``workload`` pass. The
+workload slot takes 4,399 cycles, as in release 1.0.
+
+8.3 Checks of the ECO's routed netlist
+--------------------------------------
+
+``make eco1_layout_checks`` runs the checks of section 7 on the ECO's
+layout. Equivalence is proved in two steps against the patched RTL: the
+RTL against the resynthesized netlist (31 s) and that netlist against the
+routed ECO netlist, register by register (2 s). The sign-off command's own
+equivalence check of the routed netlist against the resynthesized one
+passed too. Of the endpoints that the ECO's cone script left in place, 297
+rest on simulation there and are proved by these checks. The scan shift
+simulation passes through all 16 chains, which hold 12,916 flops after the
+29 new flops were stitched in and the 5 removed ones bypassed.

@@ -108,8 +108,36 @@ figure does not apply. Each run has a short record in this folder.
      - -
      - 0
      - 3.63
+   * - R10
+     - before d7f4b48
+     - ECO 1, whole cones of the peak list, detailed routing
+     - -3.039
+     - -
+     - +0.035
+     - 0
+     - 2,792
+     - 3.63
+   * - R11
+     - before d7f4b48
+     - ECO 1, ghost gate rewired, sign-off (stopped)
+     - +0.364
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 3.63
+   * - R12
+     - 0d9f2ff
+     - make signoff of 1.0 and ECO 1 from a clean checkout, SIGNOFF PASS for both
+     - +0.365
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 3.63
 
 Slacks of R1 and R3 are synthesis figures with ideal clocks and wire loads
 by fanout, before any repair, and R2's is the placed design with ideal
-clocks. R4 to R6 and R8 are sign-off figures on the extracted layout, and R7's are
-the flow's own after detailed routing.
+clocks. R4 to R6, R8 and R12 are sign-off figures on the extracted layout, and R7's,
+R10's and R11's are the flow's own after detailed routing. R12's figures are
+those of ECO 1; its release 1.0 figures equal R8's.

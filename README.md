@@ -10,48 +10,67 @@ final residual goes back to the channelizer. The block is a flat hard macro in
 IHP SG13G2 at 130 MHz with two estimator engines (`ENGINE_COUNT` = 2, set from
 the trial synthesis), about 102,000 cells and six SRAMs.
 
-This is release 1.0. Its design is commit `f9bcaea`, which run R8 signed off
-from a clean checkout; later commits change only documents and run records.
+This is release 1.1: release 1.0 (design commit `f9bcaea`) with ECO 1,
+which changes the acquisition's ghost choice to fix design review findings
+DR-11 and DR-12 (specification, section 15). ECO 1 is a patch in `eco/`,
+applied to a copy of the frozen sources, and a scripted stage on the routed
+1.0 database (`make eco1`). Release 1.1 is commit `0d9f2ff`, which run R12
+signed off from a clean checkout, together with release 1.0. Later commits
+change only documents and run records.
 
-![Routed layout: west logic, memory column, two engine slices, formatter](doc/layout.png)
+![Floorplan of release 1.1: regions, SRAMs and standard cells by unit](doc/floorplan.png)
+
+The routed 1.1 layout without wiring and supply rails (`make
+floorplan_picture`), with the six SRAMs and the planned regions marked and
+the standard cells coloured by unit. Registers take their unit from the
+instance name, and every other cell takes the unit held by most of the
+cells on its nets (nets of up to 40 pins), so no cell is left grey. The
+registers that the slice script places are drawn darker. The routed 1.0
+layout with its wiring is in [doc/layout.png](doc/layout.png).
 
 ## Targets and measured results
 
-Unless another run is named, the figures come from run R8, `make signoff` from
-a clean checkout of commit `f9bcaea`, which ended in SIGNOFF PASS with every
-own check passing (record in `runs/r8_clean_signoff.rst`).
+The figures of release 1.1 come from run R12, `make signoff` from a clean
+checkout of commit `0d9f2ff`, which gave SIGNOFF PASS for release 1.0 and for
+ECO 1 with every own check passing on both layouts
+(`runs/r12_eco1_clean_signoff.rst`). Release 1.0's figures come from R8 on
+`f9bcaea` (`runs/release_1_0.rst`), and R12 reproduced them.
 
-| Item | Target | Measured | Run, commit | Status |
+| Item | Target | Release 1.1 (R12, 0d9f2ff) | Release 1.0 (R8, f9bcaea) | Status |
 |---|---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), every mode | >= 0 ns | +0.467 ns (func), +28.505 ns (shift, capture) | R8, f9bcaea | closed |
-| Hold, fast corner, every mode | >= 0 ns | +0.039 ns (func, capture), +0.081 ns (shift) | R8, f9bcaea | closed |
-| Core clock `clk` | 130 MHz, 230 / 50 ps | 7.692 ns, as specified | R8 (sdc), f9bcaea | closed |
-| Fabric clock `hclk` | 100 MHz asynchronous, 300 / 50 ps | as specified, crossings bounded | R8 (sdc, crossings), f9bcaea | closed |
-| Modes | func, shift (25 MHz), capture | all three timed at three corners | R8 (slack), f9bcaea | closed |
-| West I/O, east output, AHB-Lite | 3.1, 3.5, 5.0 ns | as specified; port registers within 71 ps of the mean clock arrival | R8 (sdc, clocks), f9bcaea | closed |
-| Throughput | one slot per 5,120 cycles | 4,399 cycles, last sample to last beat | R8 (bench), f9bcaea | closed |
-| Latency, sample read to soft-symbol write | 96 cycles | 27 cycles at two engines | R4, 209b80b (engine unchanged since) | closed |
-| Utilization outside the memory column | 62% starting figure | 64.3% placed: 63.5% west, 64.6 / 65.0% slices, 63.3% formatter (limit 66%) | R8 (floorplan check), f9bcaea | closed |
-| Outline | 4:1, fixed at RTL freeze | 3,781.92 x 960.12 um (3.94:1), 3.631 mm2, at the goal of 3,631,100 um2 | R8 (goals), f9bcaea | closed |
-| Layers | Metal1 to TopMetal1, nothing on TopMetal2 | signals on Metal2 to Metal5, no TopMetal2 shape | R8 (routing, TopMetal2 check), f9bcaea | closed |
-| Static IR drop | 3% per rail | 0.090% (VSS), 0.066% (VDD), fed at the chip's TopMetal2 crossings | R8 (ir), f9bcaea | closed |
-| R1 slice placement | every scripted register within 10 um | 1,260 registers, largest distance 0.00 um | R8 (slice check), f9bcaea | closed |
-| DRC and LVS | clean, no waiver | clean, and the kit's extra rules clean (no marker) | R8, R9 (`make extra_rules`), f9bcaea | closed; density not checked |
-| Size | about 112,000 cells, eight SRAMs | 102,267 cells, six SRAMs | R1, R8 | deviation, see below |
-| Coverage | 90% lines and branches | 100% and 100% | R8 (coverage), f9bcaea | closed |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20; the survivor is caught by `make clock_gates` | R8 (mutants), f9bcaea | closed |
-| Equivalence, routed netlist against the RTL | proof | two steps, both proved, 45 s | R8 (`make equivalence`), f9bcaea | closed |
-| Scan | every chain shifts | 16 chains, 12,892 flops, every bit through | R8 (`make scan_shift`), f9bcaea | closed |
-| Engine counts 2 to 5 | every run passes | `users` fails at five engines | R8 (`make engine_counts`), f9bcaea | open, listed |
-| Release | `signoff run --release` passes | SIGNOFF PASS, 31 checks, on R8's build | release record, f9bcaea | closed |
-| CI | passes, about 30 minutes | 15 passed, 0 failed, 17 min 24 s | CI dry run, 5be11dd | closed |
+| Setup, slow corner (1.08 V, 125 C), every mode | >= 0 ns | +0.365 ns (func), +28.503 ns (shift, capture) | +0.467 ns, +28.505 ns | closed |
+| Hold, fast corner, every mode | >= 0 ns | +0.039 ns (func, capture), +0.046 ns (shift) | +0.039 ns, +0.081 ns | closed |
+| Core clock `clk`, fabric clock `hclk` | 130 MHz, 100 MHz asynchronous | as specified, crossings bounded | as specified | closed |
+| Modes | func, shift (25 MHz), capture | all three timed at three corners | same | closed |
+| Throughput | one slot per 5,120 cycles | 4,399 cycles | 4,399 cycles | closed |
+| Latency, sample read to soft-symbol write | 96 cycles | 27 cycles (engine unchanged) | 27 cycles (R4) | closed |
+| Utilization outside the memory column | 62% starting figure | west logic 64.4% judged (placed 1.0 plus the ECO's cells), limit 66% | 64.3% placed | closed |
+| Outline, pins | 4:1, fixed at RTL freeze | 3,781.92 x 960.12 um, 3.631 mm2, pins unchanged | same | closed |
+| Layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, no TopMetal2 shape | same | closed |
+| Static IR drop | 3% per rail | 0.09% | 0.09% | closed |
+| R1 slice placement | every scripted register within 10 um | 1,260 registers, 0.00 um | same | closed |
+| DRC and LVS | clean, no waiver | clean (extra rules run on 1.0 only, R9) | clean, extra rules clean | closed; density not checked |
+| Size | about 112,000 cells, eight SRAMs | 103,012 synthesized cells, six SRAMs | 102,267, six SRAMs | deviation, see below |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | closed |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | same | closed |
+| Equivalence, routed netlist against the RTL | proof | two steps against the patched RTL, 31 s and 2 s | two steps, 45 s | closed |
+| Scan | every chain shifts | 16 chains, 12,916 flops | 16 chains, 12,892 flops | closed |
+| ECO: start cells | kept, except what the change needs | 778 added, 39 removed, 0 resized, 0 moved, 1,241 nets rerouted | - | closed |
+| DR-11, burst between samples counted twice | fixed | 0 of 640 singles (2 in 1.0) | open | closed |
+| DR-12, equal bursts two samples apart | fixed | 0 of 240 pairs lose a burst (12 in 1.0) | open | closed |
+| Power at the workload | no target | 101.7 mW | 104.6 mW | recorded |
+| Engine counts 2 to 5 | every run passes | `users` fails at five engines | same | open, listed |
+| Release | `signoff run --release` passes | SIGNOFF PASS, 32 checks, on R12's build (`runs/release_1_1.rst`) | SIGNOFF PASS, 31 checks | closed |
+| CI | passes, about 30 minutes | see `runs/release_1_1.rst` | 15 passed, 17 min 24 s | see record |
 
 ## Status
 
-Closed: every sign-off check of the command, R1's check and every own script
-on the R8 layout, from a clean checkout, and `signoff run --release` on that
-build (`runs/release_1_0.rst`). The committed hand-off views in `views/` equal
-those that R8 built.
+Closed: every sign-off check of the command on both configurations, R1's
+check and every own script on both layouts, from one clean checkout (R12).
+The committed views of release 1.0 (`views/`) and of release 1.1
+(`views/eco1/`) equal those that R12 built. CI builds the ECO and runs its
+layout checks, its frozen and goal checks, and the patched tree's bench,
+coverage and mutants.
 
 Open items and known weaknesses:
 
@@ -62,21 +81,24 @@ Open items and known weaknesses:
   slot of four bursts the acquisition seeds a fifth user from a peak that the
   four bursts' payload correlations sum to. Three rules were tried against it
   (verification document, section 6.1).
-- False users from payload correlation: a strong burst's payload can still
-  reach 5/16 of its metric at a later start, and such a start is seeded when
-  it reaches `THRESHOLD` (specification, section 5.2; design review DR-8).
-- Design review DR-11 and DR-12 are not fixed: a burst between two samples can
-  be counted twice under noise, and two equal bursts two samples apart can
-  lose the ghost test.
-- Collisions of three or more users of equal power diverge over the passes in
-  the reference model (and so in the RTL), because the frequency seed is off
-  beyond the loop's pull-in.
-- About half of the soft symbols of a clean user saturate at +-127.
+- Design review DR-15 (open): with ECO 1, pairs of bursts 1 to 2 samples
+  apart off the sample grid lose 25 bursts of 824 that release 1.0 seeded,
+  and gain 6. Three stricter rules lost 68 to 99. DR-16 (open, not a
+  regression): a real peak 2 to 3 samples from another can be taken for a
+  ghost (specification, section 15.3).
+- ECO 1 joined some new flops to reset-tree nets nearer the root and four to
+  clock leaves that feed the residual buffers' delayed read clock. The 1.1
+  models therefore differ from 1.0's in the `rst_n` and `test_mode` arcs
+  (test_mode hold +0.39 ns) and in clock-to-output of three `res_tdata` bits
+  (up to +0.175 ns). Sign-off passes, and the integration notes, section 14,
+  give the figures.
+- False users from payload correlation of strong bursts (design review
+  DR-8), collisions of three or more equal-power users diverging over the
+  passes, and soft symbols of a clean user saturating at +-127, as in 1.0.
 - Hold at the fast corner leaves 39 ps, on the write data into a residual
   SRAM.
 - The sign-off command does not check density; the block has no metal fill.
-- The timing models' clock-to-output delays carry no derate; the integration
-  notes give the chip's derates and the remaining differences.
+  The kit's extra DRC rules were run on the 1.0 layout only.
 
 ## Building
 
@@ -90,7 +112,10 @@ pytest.
 |---|---|
 | `make ci` | the checks of every landing (the test command; `.ci/run` calls it) |
 | `make final` | synthesis, floorplan, slice placement, placement, clock tree, routing, GDS |
-| `make signoff` | everything from a clean checkout, then the sign-off command and the project's own checks |
+| `make signoff` | both releases from a clean checkout: 1.0, then ECO 1 on its routed database, each with the sign-off command and the project's own checks |
+| `make eco1`, `make eco1_checks` | the ECO: patched tree, synthesis, cone plan, layout stage and figures; the own checks on its layout |
+| `make eco1_handoff`, `make eco1_views` | the views of release 1.1, copied into `views/eco1/` |
+| `make floorplan_picture` | the floorplan picture (`PICTURE_DEF` selects the layout) |
 | `make check_floorplan`, `make check_slices` | the project's floorplan and R1 checks |
 | `make handoff`, `make views` | GDS, LEF, Liberty at both corners, netlist, SPEF and SDC by mode, checked against the layout; copies into `views/` |
 | `make equivalence`, `make scan_shift`, `make clock_gates` | equivalence of the routed netlist, the scan shift run, the engine clock-gate runs |
@@ -108,4 +133,4 @@ committed files.
 - [doc/design_review.rst](doc/design_review.rst): review findings and their fixes
 - [doc/integration.rst](doc/integration.rst): what the chip top needs to place two instances
 - [doc/verification.rst](doc/verification.rst): test plan and results
-- [runs/runs.rst](runs/runs.rst): the runs and their records
+- [runs/runs.rst](runs/runs.rst): the runs and their records, with the release records of 1.0 and 1.1
