@@ -83,10 +83,12 @@ step handoff        make handoff
 step views          signoff run "$CONFIG" --only rebuilt --out "$CI_DIR/signoff_views"
 
 # ECO 1 on the routed database just built, its own layout checks, and the
-# sign-off command's comparison with the start
+# sign-off command's comparison with the start. The goals on the cells
+# that the ECO adds and removes need every locked figure too, so make
+# signoff judges them.
 step eco1_layout    make eco1 NUM_CORES=8
 step eco1_checks    make eco1_layout_checks EQUIV_WALL_S=900
-step eco1_frozen    signoff run "$ECO1_CONFIG" --only lock,frozen,goals --out "$CI_DIR/signoff_eco1_frozen"
+step eco1_frozen    signoff run "$ECO1_CONFIG" --only lock,frozen --out "$CI_DIR/signoff_eco1_frozen"
 
 start=$SECONDS
 if wait "$function_job"; then
