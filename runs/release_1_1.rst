@@ -38,7 +38,13 @@ Release 1.0 stays buildable from the same checkout and is signed off by
        each run)
    * - CI, ``.ci/run`` in a fresh clone with an empty HOME
      - 703e2d8
-     - CI_RESULT
+     - 20 passed, 1 failed (the ECO frozen step asked for the goals, whose
+       locked figures that step does not measure); 31 min 40 s beside the
+       release run
+   * - CI again after the fix of that step
+     - e99ca60
+     - 21 passed, 0 failed, no listed miss; 27 min 31 s (ECO layout 223 s,
+       its layout checks 84 s, frozen check 161 s)
 
 The release run's verdicts are these.
 

@@ -61,7 +61,7 @@ ECO 1 with every own check passing on both layouts
 | Power at the workload | no target | 101.7 mW | 104.6 mW | recorded |
 | Engine counts 2 to 5 | every run passes | `users` fails at five engines | same | open, listed |
 | Release | `signoff run --release` passes | SIGNOFF PASS, 32 checks, on R12's build (`runs/release_1_1.rst`) | SIGNOFF PASS, 31 checks | closed |
-| CI | passes, about 30 minutes | see `runs/release_1_1.rst` | 15 passed, 17 min 24 s | see record |
+| CI | passes, about 30 minutes | 21 passed, 0 failed, 27 min 31 s (CI dry run, e99ca60) | 15 passed, 17 min 24 s | closed |
 
 ## Status
 
