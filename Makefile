@@ -228,9 +228,12 @@ random_start:
 	$(PROJECT_DIR)/scripts/random_start.sh
 
 # Worst setup and hold of the final database in each mode and corner, on the
-# flow's own extraction, to hold the flow's repairs against sign-off
+# flow's own extraction unless a corner's parasitics are given, to hold the
+# flow's repairs against sign-off
 MODE_TIMING_DIR    ?= $(PROJECT_DIR)/build/mode_timing
 MODE_TIMING_SOURCE ?= $(FLOW_RESULTS)/6_final
+MODE_TIMING_SPEF_slow ?=
+MODE_TIMING_SPEF_fast ?=
 
 .PHONY: mode_timing
 mode_timing:
@@ -239,7 +242,10 @@ mode_timing:
 	    for mode in func shift capture; do \
 	        report=$(MODE_TIMING_DIR)/$${mode}_$${corner}.rpt; \
 	        liberty="$(SLOW_LIBERTY)"; [ $$corner = fast ] && liberty="$(FAST_LIBERTY)"; \
-	        TIMING_DB=$(MODE_TIMING_SOURCE).odb TIMING_SPEF=$(MODE_TIMING_SOURCE).spef \
+	        spef=$(MODE_TIMING_SOURCE).spef; \
+	        [ $$corner = slow ] && [ -n "$(MODE_TIMING_SPEF_slow)" ] && spef=$(MODE_TIMING_SPEF_slow); \
+	        [ $$corner = fast ] && [ -n "$(MODE_TIMING_SPEF_fast)" ] && spef=$(MODE_TIMING_SPEF_fast); \
+	        TIMING_DB=$(MODE_TIMING_SOURCE).odb TIMING_SPEF=$$spef \
 	        TIMING_SDC=$(SDC) TIMING_LIBERTY="$$liberty" TIMING_MODE=$$mode TIMING_REPORT=$$report \
 	        $(LAYOUT_CMD) $(PROJECT_DIR)/flow/mode_timing.tcl > $$report.log 2>&1 \
 	            || { tail -20 $$report.log; exit 1; }; \
@@ -255,15 +261,16 @@ mode_timing:
 # ============================================================================
 
 # Every level from the committed files, the hand-off views, then the sign-off
-# command and the project's own checks, for release 1.0 and then for ECO 1
-# on its routed database. The views are built ahead of the
+# command and the project's own checks, for release 1.0, then for ECO 1 on
+# its routed database and for ECO 2 on ECO 1's, whose port arcs must stay
+# within 20 ps of release 1.0's. The views are built ahead of the
 # sign-off run, which holds the committed ones to them. A failing step stops
 # the rest, and a check that signoff/pending lists is reported as a miss.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
-	rm -rf $(PROJECT_DIR)/build/flow $(SYNTH_DIR) $(HANDOFF_DIR) $(ECO1_DIR)
+	rm -rf $(PROJECT_DIR)/build/flow $(SYNTH_DIR) $(HANDOFF_DIR) $(ECO1_DIR) $(ECO2_DIR)
 	$(MAKE) final
 	$(MAKE) handoff
 	signoff run $(SIGNOFF_FLAGS) $(PROJECT_DIR)/signoff/conger_mpe.toml | tee $(PROJECT_DIR)/build/signoff.log
@@ -277,22 +284,33 @@ signoff:
 	signoff run $(SIGNOFF_FLAGS) $(PROJECT_DIR)/signoff/conger_mpe_eco1.toml | tee $(PROJECT_DIR)/build/signoff_eco1.log
 	grep -q '^SIGNOFF PASS' $(PROJECT_DIR)/build/signoff_eco1.log
 	$(MAKE) eco1_checks
+	$(MAKE) eco2
+	$(MAKE) eco2_handoff
+	signoff run $(SIGNOFF_FLAGS) $(PROJECT_DIR)/signoff/conger_mpe_eco2.toml | tee $(PROJECT_DIR)/build/signoff_eco2.log
+	grep -q '^SIGNOFF PASS' $(PROJECT_DIR)/build/signoff_eco2.log
+	$(MAKE) eco2_checks
 
 # The kit's extra DRC rules on the final GDS, which sign-off leaves out at
 # this size. They take over an hour on one core, so they run outside CI and
 # outside make signoff, from a copy of the configuration that turns them on.
-EXTRA_RULES_DIR = $(PROJECT_DIR)/build/extra_rules
+EXTRA_RULES_DIR    = $(PROJECT_DIR)/build/extra_rules
+EXTRA_RULES_CONFIG = $(PROJECT_DIR)/signoff/conger_mpe.toml
 
 .PHONY: extra_rules
 extra_rules:
 	@test -s $(FINAL_GDS) || { echo "extra_rules: no $(FINAL_GDS), run make final"; exit 1; }
 	mkdir -p $(EXTRA_RULES_DIR)
-	sed 's/^extra_rules *= *false/extra_rules = true/' $(PROJECT_DIR)/signoff/conger_mpe.toml \
-	    > $(EXTRA_RULES_DIR)/conger_mpe.toml
-	grep -q '^extra_rules = true' $(EXTRA_RULES_DIR)/conger_mpe.toml
-	cd $(PROJECT_DIR) && signoff run $(EXTRA_RULES_DIR)/conger_mpe.toml --only drc \
+	sed 's/^extra_rules *= *false/extra_rules = true/' $(EXTRA_RULES_CONFIG) \
+	    > $(EXTRA_RULES_DIR)/$(notdir $(EXTRA_RULES_CONFIG))
+	grep -q '^extra_rules = true' $(EXTRA_RULES_DIR)/$(notdir $(EXTRA_RULES_CONFIG))
+	cd $(PROJECT_DIR) && signoff run $(EXTRA_RULES_DIR)/$(notdir $(EXTRA_RULES_CONFIG)) --only drc \
 	    --out $(EXTRA_RULES_DIR)/signoff | tee $(EXTRA_RULES_DIR)/signoff.log
 	grep -q '^PASS  drc ' $(EXTRA_RULES_DIR)/signoff.log
+
+# The same on release 1.2's GDS
+extra_rules_eco2:
+	$(MAKE) extra_rules FINAL_GDS=$(PROJECT_DIR)/build/eco2/$(DESIGN_TOP)_eco2.gds \
+	    EXTRA_RULES_CONFIG=$(PROJECT_DIR)/signoff/conger_mpe_eco2.toml EXTRA_RULES_DIR=$(PROJECT_DIR)/build/extra_rules_eco2
 
 # ============================================================================
 # Hand-off views
@@ -422,6 +440,23 @@ clock_report: $(HANDOFF_SPEF)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call clock_session,$(corner)) &&) true
 	@cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/clock_$(CORNER_$(corner)).rpt)
 
+# Clock, reset and scan-enable nets of the flops that an ECO added, their
+# depth in buffers against their neighbours', and the sinks of given nets
+ATTACH_SOURCE  ?= $(PROJECT_DIR)/build/eco1/$(DESIGN_TOP)_eco1
+ATTACH_HANDOFF ?= $(PROJECT_DIR)/build/eco1/handoff
+ATTACH_FLOPS   ?= $(PROJECT_DIR)/build/eco1/changes.txt
+ATTACH_NETS    ?= clknet_leaf_107_clk clknet_leaf_375_clk
+ATTACH_REPORT  ?= $(PROJECT_DIR)/build/eco1/attachment.rpt
+
+.PHONY: attachment_report
+attachment_report:
+	ATTACH_DB=$(ATTACH_SOURCE).odb ATTACH_SPEF=$(ATTACH_HANDOFF)/$(DESIGN_TOP)_$(CORNER_slow).spef \
+	ATTACH_SDC=$(SDC) ATTACH_LIBERTY="$(LIBERTY_slow)" ATTACH_FLOPS=$(ATTACH_FLOPS) \
+	ATTACH_NETS="$(ATTACH_NETS)" ATTACH_REPORT=$(ATTACH_REPORT) \
+	$(LAYOUT_CMD) $(PROJECT_DIR)/flow/attachment_report.tcl > $(ATTACH_REPORT).log 2>&1 \
+	|| { tail -20 $(ATTACH_REPORT).log; exit 1; }
+	@cat $(ATTACH_REPORT)
+
 # ============================================================================
 # ECO 1
 # ============================================================================
@@ -458,6 +493,7 @@ ECO1_HANDOFF  = $(ECO1_DIR)/handoff
 ECO1_VIEWS    = $(PROJECT_DIR)/views/eco1
 
 include $(PROJECT_DIR)/eco/eco.mk
+include $(PROJECT_DIR)/eco/eco2.mk
 
 .PHONY: eco1 eco1_handoff eco1_views eco1_checks
 
@@ -509,6 +545,95 @@ eco1_checks: eco1_layout_checks
 	    GATE_CASES=$(ECO1_TREE)/tests/cases SIM_WORK=$(ECO1_DIR)/simulation
 	$(MAKE) mode_timing MODE_TIMING_SOURCE=$(ECO1_FINAL) MODE_TIMING_DIR=$(ECO1_DIR)/mode_timing
 	$(MAKE) clock_report HANDOFF_SOURCE=$(ECO1_FINAL) HANDOFF_DIR=$(ECO1_HANDOFF)
+
+# ============================================================================
+# ECO 2
+# ============================================================================
+
+# ECO 2 moves the clock, reset and scan-enable pins of ECO 1's flops onto
+# the trees as the trees were built, on ECO 1's routed database. It changes
+# no RTL, so the design, the patched tree and the netlist are ECO 1's.
+ECO2_DIR     = $(PROJECT_DIR)/build/eco2
+ECO2_CHAINS  = $(ECO2_DIR)/scan_chains.rpt
+ECO2_HANDOFF = $(ECO2_DIR)/handoff
+ECO2_VIEWS   = $(PROJECT_DIR)/views/eco2
+ECO2_CONFIG  = $(PROJECT_DIR)/signoff/conger_mpe_eco2.toml
+
+.PHONY: eco2 eco2_figures eco2_attachment eco2_handoff eco2_views eco2_timing eco2_layout_checks eco2_checks arc_compare extra_rules_eco2
+
+eco2:
+	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
+	$(MAKE) eco2_layout
+	test -f $(ECO1_DIR)/mode_timing/func_slow.rpt || \
+	    $(MAKE) mode_timing MODE_TIMING_SOURCE=$(ECO1_FINAL) MODE_TIMING_DIR=$(ECO1_DIR)/mode_timing
+	$(MAKE) eco2_figures
+
+# Cells added, removed, resized and moved and nets rerouted against ECO 1's
+# layout, and the nets of ECO 1's flops before and after
+eco2_figures:
+	$(MAKE) mode_timing MODE_TIMING_SOURCE=$(ECO2_FINAL) MODE_TIMING_DIR=$(ECO2_DIR)/mode_timing_flow
+	$(PYTHON) $(PROJECT_DIR)/scripts/eco_figures.py --start $(ECO1_FINAL).def \
+	    --final $(ECO2_FINAL).def --timing-start $(ECO1_DIR)/mode_timing \
+	    --timing-final $(ECO2_DIR)/mode_timing_flow --report $(ECO2_DIR)/eco_figures.rpt \
+	    --toml $(ECO2_DIR)/eco_figures_except.toml
+	$(PYTHON) $(PROJECT_DIR)/scripts/eco2_exceptions.py --changes $(ECO2_DIR)/changes.txt \
+	    --output $(ECO2_DIR)/frozen_except.toml
+	sed -n '/^# BEGIN frozen exceptions/,/^# END frozen exceptions/p' $(ECO2_CONFIG) | sed '1d;$$d' \
+	    | diff - $(ECO2_DIR)/frozen_except.toml > $(ECO2_DIR)/frozen_except.diff \
+	    || { echo "eco2_figures: the exceptions in $(ECO2_CONFIG) differ from $(ECO2_DIR)/frozen_except.toml"; exit 1; }
+
+# Clock, reset and scan-enable nets of ECO 1's flops in 1.1 and in 1.2
+eco2_attachment:
+	$(MAKE) attachment_report ATTACH_SOURCE=$(ECO1_FINAL) ATTACH_HANDOFF=$(ECO1_HANDOFF) \
+	    ATTACH_REPORT=$(ECO2_DIR)/attachment_eco1.rpt
+	$(MAKE) attachment_report ATTACH_SOURCE=$(ECO2_FINAL) ATTACH_HANDOFF=$(ECO2_HANDOFF) \
+	    ATTACH_REPORT=$(ECO2_DIR)/attachment_eco2.rpt ATTACH_NETS="clknet_leaf_107_clk clknet_leaf_375_clk $(addsuffix _out,$(addprefix eco2_clock_,1 2 3 4 5))"
+
+eco2_handoff:
+	$(MAKE) handoff HANDOFF_SOURCE=$(ECO2_FINAL) HANDOFF_DIR=$(ECO2_HANDOFF)
+
+eco2_views:
+	$(MAKE) views HANDOFF_SOURCE=$(ECO2_FINAL) HANDOFF_DIR=$(ECO2_HANDOFF) VIEWS_DIR=$(ECO2_VIEWS)
+
+# The stage's last timing report, on parasitics extracted as sign-off
+# extracts them: the cut resistances of the technology LEF, and the
+# capacitance 12% high at the slow corner and 12% low at the fast one
+eco2_timing:
+	$(MAKE) mode_timing MODE_TIMING_SOURCE=$(ECO2_FINAL) MODE_TIMING_DIR=$(ECO2_DIR)/mode_timing \
+	    MODE_TIMING_SPEF_slow=$(ECO2_HANDOFF)/$(DESIGN_TOP)_$(CORNER_slow).spef \
+	    MODE_TIMING_SPEF_fast=$(ECO2_HANDOFF)/$(DESIGN_TOP)_$(CORNER_fast).spef
+
+# The project's own checks on ECO 2's layout, as on ECO 1's. Equivalence
+# takes ECO 1's patched RTL and netlist, since ECO 2 changes no logic.
+eco2_layout_checks:
+	$(MAKE) check_floorplan FLOORPLAN_CHECK_DEF=$(ECO2_FINAL).def \
+	    FLOORPLAN_CHECK_OPTIONS="--start $(FLOW_WORK)/$(DESIGN_TOP)_final.def --placed $(FLOW_WORK)/$(DESIGN_TOP)_place.def"
+	$(MAKE) check_slices SLICE_DEF=$(ECO2_FINAL).def
+	$(MAKE) check_topmetal2 FINAL_GDS=$(ECO2_FINAL).gds
+	$(MAKE) equivalence DESIGN_JSON=$(ECO1_DESIGN) EQUIV_NETLIST=$(ECO2_FINAL).v \
+	    EQUIV_SYNTH=$(ECO1_DIR)/synth/$(DESIGN_TOP).v EQUIV_WORK=$(ECO2_DIR)/equivalence
+	$(MAKE) scan_shift SCAN_NETLIST=$(ECO2_FINAL).v SCAN_CHAINS=$(ECO2_CHAINS) SCAN_WORK=$(ECO2_DIR)/scan
+
+eco2_checks: eco2_layout_checks
+	$(MAKE) xcheck DESIGN_JSON=$(ECO1_DESIGN) SIM_WORK=$(ECO2_DIR)/simulation
+	DESIGN=$(ECO1_DESIGN) WORK=$(ECO2_DIR)/random_start $(PROJECT_DIR)/scripts/random_start.sh
+	$(MAKE) clock_gates DESIGN_JSON=$(ECO1_DESIGN) TESTBENCH=$(ECO1_TREE)/tb/conger_mpe_tb.sv \
+	    GATE_CASES=$(ECO1_TREE)/tests/cases SIM_WORK=$(ECO2_DIR)/simulation
+	$(MAKE) eco2_timing
+	$(MAKE) clock_report HANDOFF_SOURCE=$(ECO2_FINAL) HANDOFF_DIR=$(ECO2_HANDOFF)
+	$(MAKE) eco2_attachment
+	$(MAKE) arc_compare
+
+# Every port arc of release 1.2's timing models against release 1.0's, at
+# both corners, within 20 ps
+ARC_BASE ?= $(VIEWS_DIR)
+ARC_NEW  ?= $(ECO2_HANDOFF)
+ARC_REPORT ?= $(ECO2_DIR)/arc_compare.rpt
+arc_compare:
+	$(PYTHON) $(PROJECT_DIR)/scripts/arc_compare.py \
+	    --base $(foreach corner,$(HANDOFF_CORNERS),$(ARC_BASE)/$(DESIGN_TOP)_$(CORNER_$(corner)).lib) \
+	    --new $(foreach corner,$(HANDOFF_CORNERS),$(ARC_NEW)/$(DESIGN_TOP)_$(CORNER_$(corner)).lib) \
+	    --report $(ARC_REPORT)
 
 # ============================================================================
 # Continuous integration
