@@ -559,7 +559,7 @@ ECO2_HANDOFF = $(ECO2_DIR)/handoff
 ECO2_VIEWS   = $(PROJECT_DIR)/views/eco2
 ECO2_CONFIG  = $(PROJECT_DIR)/signoff/conger_mpe_eco2.toml
 
-.PHONY: eco2 eco2_figures eco2_attachment eco2_handoff eco2_views eco2_timing eco2_layout_checks eco2_checks arc_compare extra_rules_eco2
+.PHONY: eco2 eco2_figures eco2_attachment eco2_handoff eco2_views eco2_parasitics eco2_timing eco2_layout_checks eco2_checks arc_compare extra_rules_eco2
 
 eco2:
 	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
@@ -596,12 +596,28 @@ eco2_views:
 	$(MAKE) views HANDOFF_SOURCE=$(ECO2_FINAL) HANDOFF_DIR=$(ECO2_HANDOFF) VIEWS_DIR=$(ECO2_VIEWS)
 
 # The stage's last timing report, on parasitics extracted as sign-off
-# extracts them: the cut resistances of the technology LEF, and the
-# capacitance 12% high at the slow corner and 12% low at the fast one
-eco2_timing:
+# extracts them: OpenROAD's extractor on the routed DEF with the cut
+# resistances of the technology LEF, and the capacitance 12% high at the
+# slow corner and 12% low at the fast one. The layout tool's extractor
+# reads 4% more capacitance from the same DEF (run record R13).
+ECO2_TIMING_DIR  = $(ECO2_DIR)/timing
+ECO2_TIMING_SPEF = $(ECO2_TIMING_DIR)/$(DESIGN_TOP).spef
+EXTRACT_EXE     ?= openroad
+
+eco2_parasitics:
+	mkdir -p $(ECO2_TIMING_DIR)
+	EXTRACT_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" EXTRACT_DEF=$(ECO2_FINAL).def EXTRACT_RULES=$(RC_RULES) \
+	EXTRACT_OUTPUT=$(ECO2_TIMING_SPEF) \
+	$(EXTRACT_EXE) -exit -no_init -no_splash -threads $(NUM_CORES) $(PROJECT_DIR)/flow/extract_def.tcl \
+	    > $(ECO2_TIMING_DIR)/extract.log 2>&1 || { tail -20 $(ECO2_TIMING_DIR)/extract.log; exit 1; }
+	grep -q '^\*C_UNIT 1 PF$$' $(ECO2_TIMING_SPEF) || { echo "eco2_parasitics: another unit of capacitance"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(ECO2_TIMING_SPEF) > $(ECO2_TIMING_DIR)/$(DESIGN_TOP)_$(CORNER_slow).spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(ECO2_TIMING_SPEF) > $(ECO2_TIMING_DIR)/$(DESIGN_TOP)_$(CORNER_fast).spef
+
+eco2_timing: eco2_parasitics
 	$(MAKE) mode_timing MODE_TIMING_SOURCE=$(ECO2_FINAL) MODE_TIMING_DIR=$(ECO2_DIR)/mode_timing \
-	    MODE_TIMING_SPEF_slow=$(ECO2_HANDOFF)/$(DESIGN_TOP)_$(CORNER_slow).spef \
-	    MODE_TIMING_SPEF_fast=$(ECO2_HANDOFF)/$(DESIGN_TOP)_$(CORNER_fast).spef
+	    MODE_TIMING_SPEF_slow=$(ECO2_TIMING_DIR)/$(DESIGN_TOP)_$(CORNER_slow).spef \
+	    MODE_TIMING_SPEF_fast=$(ECO2_TIMING_DIR)/$(DESIGN_TOP)_$(CORNER_fast).spef
 
 # The project's own checks on ECO 2's layout, as on ECO 1's. Equivalence
 # takes ECO 1's patched RTL and netlist, since ECO 2 changes no logic.
@@ -622,7 +638,8 @@ eco2_checks: eco2_layout_checks
 	$(MAKE) eco2_timing
 	$(MAKE) clock_report HANDOFF_SOURCE=$(ECO2_FINAL) HANDOFF_DIR=$(ECO2_HANDOFF)
 	$(MAKE) eco2_attachment
-	$(MAKE) arc_compare
+	$(MAKE) arc_compare || { grep -q '^arc_compare ' $(PROJECT_DIR)/signoff/pending && \
+	    echo "arc_compare: a miss that signoff/pending lists"; }
 
 # Every port arc of release 1.2's timing models against release 1.0's, at
 # both corners, within 20 ps

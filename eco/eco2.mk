@@ -22,10 +22,6 @@ ECO2_LEAF_SPAN = 128
 # 1.0 (fF) are spaced and routed again
 ECO2_COUPLING_THRESHOLD = 0.2
 
-# Setup slack (ns, the flow's extraction) below which a net keeps its route,
-# about three times the block's worst
-ECO2_SPACING_SLACK = 1.0
-
 ECO2_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO2_FLOW_WORK) FLOW_VARIANT=$(ECO2_VARIANT) \
                  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(ECO2_THREADS) \
@@ -34,7 +30,7 @@ ECO2_LAYOUT_ENV = ECO_START_DB=$(ECO1_FINAL).odb ECO_FLOPS=$(ECO1_DIR)/changes.t
                   ECO_PREFIX=$(ECO2_PREFIX) ECO1_PREFIX=$(ECO_PREFIX) ECO_LEAF_SPAN=$(ECO2_LEAF_SPAN) \
                   ECO_CHANGES=$(ECO2_WORK)/changes.txt ECO_BASE_SPEF=$(HANDOFF_SPEF) \
                   COUPLING_SCRIPT=$(PROJECT_DIR)/scripts/coupling_nets.py PYTHON=$(PYTHON) \
-                  ECO_COUPLING_THRESHOLD=$(ECO2_COUPLING_THRESHOLD) ECO_SPACING_SLACK=$(ECO2_SPACING_SLACK)
+                  ECO_COUPLING_THRESHOLD=$(ECO2_COUPLING_THRESHOLD)
 
 # As eco_stage, with the hashes kept in build/eco2
 define eco2_stage
@@ -67,4 +63,4 @@ eco2_layout: eco1_layout $(HANDOFF_SPEF)
 	    cp $(ECO2_RESULTS)/6_final.odb $(ECO2_FINAL).odb && \
 	    for file in gds v spef def; do cp $(ECO2_RESULTS)/6_final.$$file $(ECO2_FINAL).$$file || exit 1; done && \
 	    cp $(ECO1_CHAINS) $(ECO2_WORK)/scan_chains.rpt,\
-	    $(ECO2_LEAF_SPAN) $(ECO2_COUPLING_THRESHOLD) $(ECO2_SPACING_SLACK))
+	    $(ECO2_LEAF_SPAN) $(ECO2_COUPLING_THRESHOLD))

@@ -660,7 +660,8 @@ eco_route 1
 # to a port path more than in release 1.0 take a rule of double spacing and
 # are routed again, which keeps the tracks next to them free. Clock nets
 # keep the routes of the tree, and the nets of ECO 1's logic and repair
-# keep theirs, since their paths were closed on those routes.
+# keep theirs, since ECO 1 closed those paths on their routes and a spaced
+# route is longer.
 create_ndr -name eco2_spaced -spacing *2
 set eco1_cells [dict create]
 set file [open $::env(ECO_FLOPS)]
@@ -676,8 +677,7 @@ write_spef $spef
 exec $::env(PYTHON) $::env(COUPLING_SCRIPT) --base $::env(ECO_BASE_SPEF) --spef $spef \
     --threshold $::env(ECO_COUPLING_THRESHOLD) --output $coupled >@ stdout
 
-global_route -start_incremental
-set spaced 0
+set chosen {}
 set kept 0
 set file [open $coupled]
 foreach line [split [read $file] \n] {
@@ -690,11 +690,16 @@ foreach line [split [read $file] \n] {
         incr kept
         continue
     }
-    assign_ndr -ndr eco2_spaced -net [$net getName]
-    set touched([$net getName]) 1
-    incr spaced
+    lappend chosen [$net getName]
 }
 close $file
+
+global_route -start_incremental
+foreach name $chosen {
+    assign_ndr -ndr eco2_spaced -net $name
+    set touched($name) 1
+}
+set spaced [llength $chosen]
 puts "eco2_layout: $spaced nets spaced from the port paths, $kept clock or ECO 1 nets kept"
 eco_route 2
 
