@@ -422,6 +422,91 @@ slave, whose leaf buffers share two root buffers at the port.
      - 0.012
      - 2
 
+10.1 Flops added by an ECO
+--------------------------
+
+A flop that an ECO adds joins the clock, reset and scan-enable trees as the
+tree builders would have placed it, so that the change stays invisible at
+the pins. The rule is applied by the layout stage of ECO 2
+(``flow/eco2_layout.tcl``) to the flops of ECO 1, and by any later ECO. Its
+figures come from the trees of release 1.0 in the peak filter, whose flops
+are the new flops' neighbours.
+
+- The neighbours of a flop are the eight nearest flops of its unit (its
+  instance prefix) whose pin lies in the same tree and behind the same clock
+  gates.
+- A clock pin joins a leaf whose sinks are all clock pins of ordinary flops
+  of the unit. A leaf that also serves an SRAM's clock, the delayed read
+  clock of a memory's data flops, another buffer or a port register is never
+  used, since a new load would move the arrival of those sinks. The leaf
+  lies at a depth that the neighbours' leaves have, and the flop must lie
+  within the box of the leaf's other cells (5 um margin), because a longer
+  leaf wire raises the slew at every clock pin on it.
+- A reset or scan-enable pin joins a leaf net of its tree, one that drives
+  only such pins, at the median depth of the neighbours' nets.
+- A net takes a new load only while it drives fewer than eight pins, the
+  cell library's fanout limit.
+- Where no such net has room, the flops form groups of at most eight, as
+  few as their count needs, each halved again while it spans more than
+  128 um (half perimeter), the widest leaf of the unit in release 1.0. Each
+  group gets a new buffer at its centre, of the master that drives the
+  nearest neighbour's net at that depth, fed from the nearest net one level
+  up that has room. Where no net of that level has room, a buffer is first
+  added one level up in the same way, and placed at the centre of its
+  loads.
+- Buffers that an earlier repair added on a tree and that serve only the
+  moved pins are removed, and a repair buffer left in series with a single
+  buffer is taken out of the tree.
+
+The table gives the figures of release 1.0's leaves in the peak filter, read
+from the routed database, that the rule rests on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Tree
+     - Leaves
+     - Loads a leaf
+     - Span, median (um)
+     - Span, largest (um)
+     - Leaf to parent, median (um)
+     - Parents with room
+   * - ``clk``
+     - 105
+     - 8
+     - 56
+     - 128.5
+     - 48 (largest 100)
+     - 21 of 21 (6 or 7 loads)
+   * - core reset
+     - 109
+     - 7 or 8
+     - 52
+     - 103
+     - 45 (largest 92)
+     - 0 of 20
+   * - ``scan_en``
+     - 122
+     - 7 or 8
+     - 51
+     - 92
+     - 41 (largest 85)
+     - 0 of 22
+
+Every clock leaf of the unit drives eight flops, so a new clock pin nearly
+always needs a new leaf, which its parent has room for. No parent of the
+unit's reset leaves has room, so new reset leaves hang from one new buffer
+a level higher.
+
+The nets that an ECO routes again can run beside the long nets between the
+port registers and the ports, and their coupling then moves the port arcs.
+After the first route, every net whose coupling capacitance to such a net
+has grown by more than 0.2 fF against release 1.0 takes a rule of double
+spacing and is routed again, which keeps the tracks next to it free. Clock
+nets and the nets of the ECO's own logic keep their routes, since the tree
+and the timing of the new paths were closed on them.
+
 11. Floorplan check
 ===================
 

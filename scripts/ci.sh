@@ -90,6 +90,11 @@ step eco1_layout    make eco1 NUM_CORES=8
 step eco1_checks    make eco1_layout_checks EQUIV_WALL_S=900
 step eco1_frozen    signoff run "$ECO1_CONFIG" --only lock,frozen --out "$CI_DIR/signoff_eco1_frozen"
 
+# The port arcs of release 1.2's committed views against release 1.0's.
+# ECO 2's layout stays out of CI, which would then pass 30 minutes; make
+# signoff builds and judges it.
+step arc_compare    make arc_compare ARC_NEW=views/eco2 ARC_REPORT=$CI_DIR/arc_compare.rpt
+
 start=$SECONDS
 if wait "$function_job"; then
     echo "PASS  function (bench, mutants and coverage)"
