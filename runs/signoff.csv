@@ -27,3 +27,17 @@ conger_mpe_eco1,setup_slack_ns,0.36459
 conger_mpe_eco1,synth_cells,103012
 conger_mpe_eco1,timed_endpoints,116262
 conger_mpe_eco1,wire_length_um,4.75333e+06
+conger_mpe_eco2,bench_slot_cycles,4399
+conger_mpe_eco2,cell_area_um2,1.77613e+06
+conger_mpe_eco2,core_area_um2,3.52642e+06
+conger_mpe_eco2,die_area_um2,3.6311e+06
+conger_mpe_eco2,excepted_endpoints,50630
+conger_mpe_eco2,exceptions,12
+conger_mpe_eco2,hold_slack_ns,0.03886
+conger_mpe_eco2,max_delays_ns,47.692
+conger_mpe_eco2,period_ns,7.692
+conger_mpe_eco2,power_mw,101.598
+conger_mpe_eco2,setup_slack_ns,0.390375
+conger_mpe_eco2,synth_cells,103012
+conger_mpe_eco2,timed_endpoints,116262
+conger_mpe_eco2,wire_length_um,4.74378e+06
