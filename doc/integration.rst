@@ -882,3 +882,142 @@ the others'. Four new flops share clock leaves (``clknet_leaf_107_clk`` and
 ``clknet_leaf_375_clk``) with the delayed read clocks of the residual
 buffers, and the added load delays that branch. A chip top that reused the
 1.0 timing models would miss these arcs, so it must take the views of 1.1.
+
+15. Changes from release 1.0 to 1.2
+===================================
+
+Release 1.2 is release 1.1 with ECO 2, which moves the clock and reset pins
+of ECO 1's flops onto leaves of their own unit at their neighbours' depth
+(floorplan document, section 10.1) and changes no logic. Its views are in
+``views/eco2``. The outline, the pins and their order, the power grid and
+the supply pins are those of releases 1.0 and 1.1. The chip top that timed
+against the views of 1.0 can take those of 1.2 without re-timing, apart
+from the one arc that the last row names.
+
+The table gives, for each pin group, the range of change of its arcs at the
+slow and fast corners, over every point of the timing models' tables, from
+``make arc_compare`` on the committed views (``scripts/arc_compare.py``).
+A dash means a change of under 1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Arc
+     - 1.0 to 1.1, slow (ps)
+     - 1.0 to 1.2, slow (ps)
+     - 1.1 to 1.2, slow (ps)
+     - 1.0 to 1.2, fast (ps)
+   * - ``clk`` insertion, largest
+     - +105
+     - +6
+     - -99
+     - +5
+   * - ``clk`` insertion, smallest
+     - +7
+     - +6
+     - -1
+     - +5
+   * - ``clk`` pulse width
+     - +118
+     - +3
+     - -115
+     - +1
+   * - ``res_*`` clock to output
+     - up to +178
+     - -2 to +40
+     - -168 to +1
+     - up to +16
+   * - ``res_*`` setup and hold
+     - -5 to +10
+     - -5 to +6
+     - -4 to 0
+     - -4 to +5
+   * - ``smp_*`` setup and hold
+     - -14 to +15
+     - -13 to +15
+     - -19 to +19
+     - -7 to +8
+   * - ``sym_*`` clock to output
+     - up to +9
+     - up to +7
+     - -3 to 0
+     - up to +5
+   * - ``sym_*`` setup and hold
+     - -7 to +8
+     - -6 to +7
+     - -1 to +1
+     - -5 to +5
+   * - ``ahb_*``, ``irq`` (``hclk``)
+     - -5 to +6
+     - -
+     - -6 to +5
+     - -
+   * - ``rst_n`` recovery to ``clk``
+     - +172
+     - -5
+     - -174
+     - -5
+   * - ``rst_n`` recovery to ``hclk``
+     - +303
+     - +15
+     - -288
+     - +9
+   * - ``test_mode`` setup to ``clk`` / ``hclk``
+     - +170 / +301
+     - -6 / +14
+     - -173 / -287
+     - -5 / +9
+   * - ``test_mode`` hold to ``clk`` / ``hclk``
+     - +619 / -262
+     - +3 / -12
+     - -616 / +250
+     - -8 / -8
+   * - ``scan_en`` setup and hold to ``clk``
+     - -1 to +116
+     - -4 to +7
+     - -111 to 0
+     - -4 to +5
+   * - ``scan_in`` / ``scan_out``
+     - -14 to +16
+     - -13 to +15
+     - -1 to +1
+     - -7 to +8
+   * - ``clk`` minimum period
+     - -1
+     - -1
+     - -
+     - -
+
+The other items of the hand-off compare as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.2
+   * - Pins and LEF geometry
+     - as in 1.0 and 1.1
+   * - Antenna figures in the LEF
+     - as in 1.1: ``clk`` alone differs from 1.0 (largest area ratio on
+       Metal5 7.4 against 21.1)
+   * - SDC by mode
+     - the reference register of the port budgets, the one at the mean
+       clock arrival, is ``gen_engine[1].u_engine.regenerated[19]``; the
+       budgets are unchanged
+   * - Power at the workload
+     - 101.6 mW (1.1: 101.7 mW, 1.0: 104.6 mW)
+   * - Setup and hold inside the block
+     - setup +0.390 ns (1.1: +0.365 ns), hold +0.039 ns (unchanged)
+
+Every arc of 1.2 lies within 20 ps of 1.0's but the clock to output of
+``res_tdata[4]``, which is up to +39.9 ps at the slow corner (within 20 ps
+at the fast one) and stands in signoff/pending. Its output net, 798 um long from
+the residual output to the west edge, runs over the peak filter, where
+ECO 1's new logic and repair nets were routed beside it and raised its
+coupling capacitance by 6.2 fF. ECO 2 keeps those nets' routes because the
+new comparator paths were closed on them (run record R13). The remaining
+shift of about +6 ps on every clock arc comes from the ``clk`` port net,
+which ECO 1's router took on another route between the pin and the root
+buffer.

@@ -1175,3 +1175,25 @@ passed too. Of the endpoints that the ECO's cone script left in place, 297
 rest on simulation there and are proved by these checks. The scan shift
 simulation passes through all 16 chains, which hold 12,916 flops after the
 29 new flops were stitched in and the 5 removed ones bypassed.
+
+9. ECO 2
+========
+
+ECO 2 (release 1.2) changes no logic, so its bench, cases, coverage and
+mutants are those of ECO 1, and its sign-off configuration names ECO 1's
+design and resynthesized netlist. ``make eco2_layout_checks`` runs the
+checks of section 7 on ECO 2's layout: equivalence in two steps against
+ECO 1's patched RTL (the RTL against the resynthesized netlist, 29 s, and
+that netlist against the routed ECO 2 netlist, 2 s), the scan shift of all
+16 chains, whose 12,916 flops ECO 2 leaves in place, the floorplan and R1
+checks and the TopMetal2 check. ``make eco2_checks`` adds the four-state
+and random-start runs, the clock-gate runs, the timing by mode on
+sign-off's extraction, the clock report, the attachment report of ECO 1's
+flops and the comparison of the port arcs with release 1.0's.
+
+``scripts/arc_compare.py`` takes every timing arc of two releases' models
+at both corners and fails on a change over 20 ps at any point of a table,
+interpolating where the two tables' indices differ. It fails on the views
+of release 1.1 against 1.0 (102 tables over) and passes on 1.0 against
+itself. On release 1.2 it fails on ``res_tdata[4]`` alone (+39.9 ps), which
+signoff/pending lists.

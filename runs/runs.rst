@@ -136,8 +136,39 @@ figure does not apply. Each run has a short record in this folder.
      - 0
      - 3.63
 
+   * - R13
+     - 5140ff9 to 3657677
+     - ECO 2, attachment rule and five attempts on the port arcs, sign-off
+       of attempt 4 (record failed alone)
+     - +0.390
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 3.63
+   * - R14
+     - 3657677
+     - make signoff of 1.0, ECO 1 and ECO 2 from a clean checkout, SIGNOFF
+       PASS for all three
+     - +0.390
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 3.63
+   * - R15
+     - 5140ff9
+     - the kit's extra DRC rules on the ECO 2 layout, 0 markers
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 3.63
+
 Slacks of R1 and R3 are synthesis figures with ideal clocks and wire loads
 by fanout, before any repair, and R2's is the placed design with ideal
-clocks. R4 to R6, R8 and R12 are sign-off figures on the extracted layout, and R7's,
-R10's and R11's are the flow's own after detailed routing. R12's figures are
-those of ECO 1; its release 1.0 figures equal R8's.
+clocks. R4 to R6, R8 and R12 to R14 are sign-off figures on the extracted
+layout, and R7's, R10's and R11's are the flow's own after detailed routing.
+R12's figures are those of ECO 1 and R14's those of ECO 2; the release 1.0
+figures of both equal R8's, and R14's ECO 1 figures equal R12's.

@@ -10,17 +10,24 @@ final residual goes back to the channelizer. The block is a flat hard macro in
 IHP SG13G2 at 130 MHz with two estimator engines (`ENGINE_COUNT` = 2, set from
 the trial synthesis), about 102,000 cells and six SRAMs.
 
-This is release 1.1: release 1.0 (design commit `f9bcaea`) with ECO 1,
-which changes the acquisition's ghost choice to fix design review findings
-DR-11 and DR-12 (specification, section 15). ECO 1 is a patch in `eco/`,
-applied to a copy of the frozen sources, and a scripted stage on the routed
-1.0 database (`make eco1`). Release 1.1 is commit `0d9f2ff`, which run R12
-signed off from a clean checkout, together with release 1.0. Later commits
-change only documents and run records.
+This is release 1.2: release 1.1 with ECO 2, which moves the clock and
+reset pins of ECO 1's flops onto the trees as the trees were built, so that
+the block's pin timing returns to release 1.0's (floorplan document,
+section 10.1; integration notes, section 15). ECO 2 changes no logic: it is
+a scripted stage on the routed 1.1 database (`make eco2`). Release 1.2 is
+commit `3657677`, which run R14 signed off from a clean checkout together
+with releases 1.0 and 1.1. Later commits change only documents and run
+records.
 
-![Floorplan of release 1.1: regions, SRAMs and standard cells by unit](doc/floorplan.png)
+Release 1.1 is release 1.0 (design commit `f9bcaea`) with ECO 1, which
+changes the acquisition's ghost choice to fix design review findings DR-11
+and DR-12 (specification, section 15). ECO 1 is a patch in `eco/`, applied
+to a copy of the frozen sources, and a scripted stage on the routed 1.0
+database (`make eco1`); its design commit is `0d9f2ff` (run R12).
 
-The routed 1.1 layout without wiring and supply rails (`make
+![Floorplan of release 1.2: regions, SRAMs and standard cells by unit](doc/floorplan.png)
+
+The routed 1.2 layout without wiring and supply rails (`make
 floorplan_picture`), with the six SRAMs and the planned regions marked and
 the standard cells coloured by unit. Registers take their unit from the
 instance name, and every other cell takes the unit held by most of the
@@ -30,50 +37,60 @@ layout with its wiring is in [doc/layout.png](doc/layout.png).
 
 ## Targets and measured results
 
-The figures of release 1.1 come from run R12, `make signoff` from a clean
-checkout of commit `0d9f2ff`, which gave SIGNOFF PASS for release 1.0 and for
-ECO 1 with every own check passing on both layouts
-(`runs/r12_eco1_clean_signoff.rst`). Release 1.0's figures come from R8 on
-`f9bcaea` (`runs/release_1_0.rst`), and R12 reproduced them.
+The figures of release 1.2 come from run R14, `make signoff` from a clean
+checkout of commit `3657677`, which gave SIGNOFF PASS for releases 1.0, 1.1
+and 1.2 with every own check passing on all three layouts
+(`runs/r14_eco2_clean_signoff.rst`). Release 1.1's figures come from R12 on
+`0d9f2ff` (`runs/release_1_1.rst`) and release 1.0's from R8 on `f9bcaea`
+(`runs/release_1_0.rst`); R14 reproduced both.
 
-| Item | Target | Release 1.1 (R12, 0d9f2ff) | Release 1.0 (R8, f9bcaea) | Status |
-|---|---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), every mode | >= 0 ns | +0.365 ns (func), +28.503 ns (shift, capture) | +0.467 ns, +28.505 ns | closed |
-| Hold, fast corner, every mode | >= 0 ns | +0.039 ns (func, capture), +0.046 ns (shift) | +0.039 ns, +0.081 ns | closed |
-| Core clock `clk`, fabric clock `hclk` | 130 MHz, 100 MHz asynchronous | as specified, crossings bounded | as specified | closed |
-| Modes | func, shift (25 MHz), capture | all three timed at three corners | same | closed |
-| Throughput | one slot per 5,120 cycles | 4,399 cycles | 4,399 cycles | closed |
-| Latency, sample read to soft-symbol write | 96 cycles | 27 cycles (engine unchanged) | 27 cycles (R4) | closed |
-| Utilization outside the memory column | 62% starting figure | west logic 64.4% judged (placed 1.0 plus the ECO's cells), limit 66% | 64.3% placed | closed |
-| Outline, pins | 4:1, fixed at RTL freeze | 3,781.92 x 960.12 um, 3.631 mm2, pins unchanged | same | closed |
-| Layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, no TopMetal2 shape | same | closed |
-| Static IR drop | 3% per rail | 0.09% | 0.09% | closed |
-| R1 slice placement | every scripted register within 10 um | 1,260 registers, 0.00 um | same | closed |
-| DRC and LVS | clean, no waiver | clean (extra rules run on 1.0 only, R9) | clean, extra rules clean | closed; density not checked |
-| Size | about 112,000 cells, eight SRAMs | 103,012 synthesized cells, six SRAMs | 102,267, six SRAMs | deviation, see below |
-| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | closed |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | same | closed |
-| Equivalence, routed netlist against the RTL | proof | two steps against the patched RTL, 31 s and 2 s | two steps, 45 s | closed |
-| Scan | every chain shifts | 16 chains, 12,916 flops | 16 chains, 12,892 flops | closed |
-| ECO: start cells | kept, except what the change needs | 778 added, 39 removed, 0 resized, 0 moved, 1,241 nets rerouted | - | closed |
-| DR-11, burst between samples counted twice | fixed | 0 of 640 singles (2 in 1.0) | open | closed |
-| DR-12, equal bursts two samples apart | fixed | 0 of 240 pairs lose a burst (12 in 1.0) | open | closed |
-| Power at the workload | no target | 101.7 mW | 104.6 mW | recorded |
-| Engine counts 2 to 5 | every run passes | `users` fails at five engines | same | open, listed |
-| Release | `signoff run --release` passes | SIGNOFF PASS, 32 checks, on R12's build (`runs/release_1_1.rst`) | SIGNOFF PASS, 31 checks | closed |
-| CI | passes, about 30 minutes | 21 passed, 0 failed, 27 min 31 s (CI dry run, e99ca60) | 15 passed, 17 min 24 s | closed |
+| Item | Target | Release 1.2 (R14, 3657677) | Release 1.1 (R12, 0d9f2ff) | Release 1.0 (R8, f9bcaea) | Status |
+|---|---|---|---|---|---|
+| Setup, slow corner (1.08 V, 125 C), every mode | >= 0 ns | +0.390 ns (func), +28.503 ns (shift, capture) | +0.365 ns, +28.503 ns | +0.467 ns, +28.505 ns | closed |
+| Hold, fast corner, every mode | >= 0 ns | +0.039 ns (func, capture), +0.078 ns (shift) | +0.039 ns, +0.046 ns | +0.039 ns, +0.081 ns | closed |
+| Port arcs of the timing models against 1.0 | within 20 ps (ECO 2) | every arc but `res_tdata[4]` clock to output, +39.9 ps (slow) | up to +619 ps | - | open, listed |
+| Core clock `clk`, fabric clock `hclk` | 130 MHz, 100 MHz asynchronous | as specified, crossings bounded | same | same | closed |
+| Modes | func, shift (25 MHz), capture | all three timed at three corners | same | same | closed |
+| Throughput | one slot per 5,120 cycles | 4,399 cycles | 4,399 cycles | 4,399 cycles | closed |
+| Latency, sample read to soft-symbol write | 96 cycles | 27 cycles | 27 cycles | 27 cycles (R4) | closed |
+| Utilization outside the memory column | 62% starting figure | west logic 64.4% judged, limit 66% | 64.4% | 64.3% placed | closed |
+| Outline, pins | 4:1, fixed at RTL freeze | 3,781.92 x 960.12 um, 3.631 mm2, pins unchanged | same | same | closed |
+| Layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, no TopMetal2 shape | same | same | closed |
+| Static IR drop | 3% per rail | 0.09% | 0.09% | 0.09% | closed |
+| R1 slice placement | every scripted register within 10 um | 1,260 registers, 0.00 um | same | same | closed |
+| DRC and LVS | clean, no waiver | clean; extra rules see R15 | clean | clean, extra rules clean (R9) | closed; density not checked |
+| Size | about 112,000 cells, eight SRAMs | 103,012 synthesized cells (ECO 1's netlist), six SRAMs | 103,012 | 102,267 | deviation, see below |
+| Coverage | 90% lines and branches | 100% and 100% | same | same | closed |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | same | same | closed |
+| Equivalence, routed netlist against the RTL | proof | two steps against ECO 1's patched RTL, 29 s and 2 s | 31 s and 2 s | 45 s | closed |
+| Scan | every chain shifts | 16 chains, 12,916 flops | same | 12,892 flops | closed |
+| ECO: start cells | kept, except what the change needs | 13 added, 15 removed, 0 resized, 0 moved, 165 nets rerouted | 778, 39, 0, 0, 1,241 | - | closed |
+| ECO stage's timing against sign-off | within 25 ps, worst setup and hold of each mode | within 14 ps | 116 ps optimistic | 14 ps | closed |
+| DR-11, DR-12 | fixed | as 1.1 | fixed | open | closed |
+| Power at the workload | no target | 101.6 mW | 101.7 mW | 104.6 mW | recorded |
+| Engine counts 2 to 5 | every run passes | `users` fails at five engines | same | same | open, listed |
+| Release | `signoff run --release` passes | see `runs/release_1_2.rst` | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | see record |
+| CI | passes, about 30 minutes | see `runs/release_1_2.rst` | 21 passed, 27 min 31 s | 15 passed, 17 min 24 s | see record |
 
 ## Status
 
-Closed: every sign-off check of the command on both configurations, R1's
-check and every own script on both layouts, from one clean checkout (R12).
-The committed views of release 1.0 (`views/`) and of release 1.1
-(`views/eco1/`) equal those that R12 built. CI builds the ECO and runs its
-layout checks, its frozen and goal checks, and the patched tree's bench,
-coverage and mutants.
+Closed: every sign-off check of the command on the three configurations,
+R1's check and every own script on the three layouts, from one clean
+checkout (R14). The committed views of release 1.0 (`views/`), 1.1
+(`views/eco1/`) and 1.2 (`views/eco2/`) equal those that R14 built. CI
+builds ECO 1 and runs its layout checks, its frozen check and the patched
+tree's bench, coverage and mutants, and compares the committed views of 1.2
+with 1.0's. The ECO 2 layout is not built in CI, which would then run past
+30 minutes; `make signoff` builds and judges it.
 
 Open items and known weaknesses:
 
+- One port arc of release 1.2 differs from 1.0's by more than 20 ps:
+  `res_tdata[4]` clock to output, +39.9 ps at the slow corner (listed in
+  `signoff/pending`). Its long output net crosses the peak filter beside
+  nets of ECO 1's new logic, whose coupling ECO 2 leaves in place; five
+  further attempts did worse (R13). Every `clk` arc of 1.2 carries about
+  +6 ps from the `clk` port net, which ECO 1 rerouted.
 - The engine came out at about 38,800 cells against the plan's 24,000, so the
   engine count nearest 112,000 cells is 2, and the block holds six SRAMs (four
   512x64 and two 512x16) instead of the eight of the plan.
@@ -86,19 +103,15 @@ Open items and known weaknesses:
   and gain 6. Three stricter rules lost 68 to 99. DR-16 (open, not a
   regression): a real peak 2 to 3 samples from another can be taken for a
   ghost (specification, section 15.3).
-- ECO 1 joined some new flops to reset-tree nets nearer the root and four to
-  clock leaves that feed the residual buffers' delayed read clock. The 1.1
-  models therefore differ from 1.0's in the `rst_n` and `test_mode` arcs
-  (test_mode hold +0.39 ns) and in clock-to-output of three `res_tdata` bits
-  (up to +0.175 ns). Sign-off passes, and the integration notes, section 14,
-  give the figures.
 - False users from payload correlation of strong bursts (design review
   DR-8), collisions of three or more equal-power users diverging over the
   passes, and soft symbols of a clean user saturating at +-127, as in 1.0.
 - Hold at the fast corner leaves 39 ps, on the write data into a residual
   SRAM.
 - The sign-off command does not check density; the block has no metal fill.
-  The kit's extra DRC rules were run on the 1.0 layout only.
+  The layout tool's extractor reads 4% more capacitance than sign-off's
+  (R13), which the hand-off SPEF and timing models carry in all three
+  releases.
 
 ## Building
 
@@ -112,15 +125,18 @@ pytest.
 |---|---|
 | `make ci` | the checks of every landing (the test command; `.ci/run` calls it) |
 | `make final` | synthesis, floorplan, slice placement, placement, clock tree, routing, GDS |
-| `make signoff` | both releases from a clean checkout: 1.0, then ECO 1 on its routed database, each with the sign-off command and the project's own checks |
-| `make eco1`, `make eco1_checks` | the ECO: patched tree, synthesis, cone plan, layout stage and figures; the own checks on its layout |
+| `make signoff` | the three releases from a clean checkout: 1.0, ECO 1 on its routed database and ECO 2 on ECO 1's, each with the sign-off command and the project's own checks |
+| `make eco1`, `make eco1_checks` | ECO 1: patched tree, synthesis, cone plan, layout stage and figures; the own checks on its layout |
 | `make eco1_handoff`, `make eco1_views` | the views of release 1.1, copied into `views/eco1/` |
+| `make eco2`, `make eco2_checks` | ECO 2: layout stage on ECO 1's database and figures; the own checks on its layout, with the arc comparison |
+| `make eco2_handoff`, `make eco2_views` | the views of release 1.2, copied into `views/eco2/` |
+| `make arc_compare`, `make eco2_attachment` | every port arc of 1.2's models against 1.0's; the tree nets of ECO 1's flops in 1.1 and 1.2 |
 | `make floorplan_picture` | the floorplan picture (`PICTURE_DEF` selects the layout) |
 | `make check_floorplan`, `make check_slices` | the project's floorplan and R1 checks |
 | `make handoff`, `make views` | GDS, LEF, Liberty at both corners, netlist, SPEF and SDC by mode, checked against the layout; copies into `views/` |
 | `make equivalence`, `make scan_shift`, `make clock_gates` | equivalence of the routed netlist, the scan shift run, the engine clock-gate runs |
 | `make mode_timing`, `make clock_report`, `make model_compare` | slack by mode and corner, clock latency and skew, timing models against sign-off |
-| `make extra_rules` | the kit's extra DRC rules on the final GDS (over an hour, outside CI) |
+| `make extra_rules`, `make extra_rules_eco2` | the kit's extra DRC rules on the final GDS of 1.0 or 1.2 (two hours, outside CI) |
 
 `build/` is not part of the repository; every result rebuilds from the
 committed files.
@@ -129,8 +145,8 @@ committed files.
 
 - [doc/specification.rst](doc/specification.rst): the block, its arithmetic, schedule, clocks, resets and modes
 - [doc/interface.rst](doc/interface.rst): ports, registers and the outcome where requests meet
-- [doc/floorplan.rst](doc/floorplan.rst): outline, regions, power grid, scan
+- [doc/floorplan.rst](doc/floorplan.rst): outline, regions, power grid, scan, clock trees and the attachment of flops that an ECO adds
 - [doc/design_review.rst](doc/design_review.rst): review findings and their fixes
 - [doc/integration.rst](doc/integration.rst): what the chip top needs to place two instances
 - [doc/verification.rst](doc/verification.rst): test plan and results
-- [runs/runs.rst](runs/runs.rst): the runs and their records, with the release records of 1.0 and 1.1
+- [runs/runs.rst](runs/runs.rst): the runs and their records, with the release records of 1.0, 1.1 and 1.2
