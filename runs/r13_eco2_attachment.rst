@@ -181,9 +181,11 @@ reset pin, and with it much of the ``rst_n`` and ``test_mode`` change. After the
 report shows every pin at its neighbours' depth and every clock arrival
 within 20 ps of its neighbours' (1.58 to 1.61 ns against 1.59 to 1.61 ns).
 
-The stage adds no repair cells. Its last timing report and sign-off show no
-negative slack in any mode or corner, and the worst paths are those of 1.1
-or better. ECO 1's repair added 200 cells: 93 rebuffers and 35 fanout
+The stage runs no timing repair and adds no repair cell. Its last timing
+report and sign-off show no negative slack in any mode or corner, the worst
+setup and hold paths are those of 1.1 or better, and the fast-corner hold of
+the shift mode rose from +0.046 to +0.078 ns, so a repair would have nothing
+to mend. ECO 1's repair added 200 cells: 93 rebuffers and 35 fanout
 buffers inside the logic of the new cones, 2 rebuffers and 3 fanout buffers
 ahead of data pins of flops, 36 hold buffers and 14 fanout buffers on the
 scan paths of the stitched chains (ahead of an ``SCD`` pin), 2 hold buffers

@@ -94,6 +94,10 @@ reason = "ECO 2 moves the clock and reset pins of the flops that ECO 1 added ont
 # Targets of the ECO
 # ----------------------------------------------------------------------------
 
+# The rule's groups need five clock leaves, seven reset leaves and one reset
+# buffer above them, and the fifteen buffers that ECO 1's repair strung
+# from the reset root go. No start cell moves or changes size (run record
+# R13).
 [[goal]]
 figure = "cells_added"
 max    = 13

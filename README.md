@@ -58,7 +58,7 @@ and 1.2 with every own check passing on all three layouts
 | Layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, no TopMetal2 shape | same | same | closed |
 | Static IR drop | 3% per rail | 0.09% | 0.09% | 0.09% | closed |
 | R1 slice placement | every scripted register within 10 um | 1,260 registers, 0.00 um | same | same | closed |
-| DRC and LVS | clean, no waiver | clean; extra rules see R15 | clean | clean, extra rules clean (R9) | closed; density not checked |
+| DRC and LVS | clean, no waiver | clean, extra rules clean (R15) | clean | clean, extra rules clean (R9) | closed; density not checked |
 | Size | about 112,000 cells, eight SRAMs | 103,012 synthesized cells (ECO 1's netlist), six SRAMs | 103,012 | 102,267 | deviation, see below |
 | Coverage | 90% lines and branches | 100% and 100% | same | same | closed |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20 | same | same | closed |
@@ -69,8 +69,8 @@ and 1.2 with every own check passing on all three layouts
 | DR-11, DR-12 | fixed | as 1.1 | fixed | open | closed |
 | Power at the workload | no target | 101.6 mW | 101.7 mW | 104.6 mW | recorded |
 | Engine counts 2 to 5 | every run passes | `users` fails at five engines | same | same | open, listed |
-| Release | `signoff run --release` passes | see `runs/release_1_2.rst` | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | see record |
-| CI | passes, about 30 minutes | see `runs/release_1_2.rst` | 21 passed, 27 min 31 s | 15 passed, 17 min 24 s | see record |
+| Release | `signoff run --release` passes | SIGNOFF PASS, 32 checks, on R14's build (`runs/release_1_2.rst`) | SIGNOFF PASS, 32 checks | SIGNOFF PASS, 31 checks | closed |
+| CI | passes, about 30 minutes | 21 passed, 0 failed, 1 listed miss, 22 min 28 s (CI dry run, b70b15d) | 21 passed, 27 min 31 s | 15 passed, 17 min 24 s | closed |
 
 ## Status
 
