@@ -36,20 +36,25 @@ SLOW_LIBERTY  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 
 SYNTH_PARAMETERS ?=
-SYNTH_DIR     = $(PROJECT_DIR)/build/synth
+SYNTH_DIR    ?= $(PROJECT_DIR)/build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
 
-FLOW_WORK     = $(PROJECT_DIR)/build/flow
+FLOW_WORK    ?= $(PROJECT_DIR)/build/flow
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN_TOP)/base
 FLOW_REPORTS  = $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN_TOP)/base
-FLOW_CONFIG   = $(PROJECT_DIR)/flow/config.mk
+FLOW_CONFIG  ?= $(PROJECT_DIR)/flow/config.mk
+
+# A derivative's settings file includes the base settings and overrides some
+# of them, and both count as its settings.
+FLOW_SETTINGS_FILES ?= $(FLOW_CONFIG)
 FLOW_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
                 OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
                 SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) SLICE_PLACEMENT_SITES_TCL=$(SLICE_SITES)
 
 STAGE_DEFS       = $(addprefix $(FLOW_WORK)/$(DESIGN_TOP)_,place.def cts.def route.def final.def)
-MACRO_HALO       = $(shell sed -n 's/^export MACRO_PLACE_HALO *= *//p' $(FLOW_CONFIG))
+MACRO_HALO       = $(call flow_value,MACRO_PLACE_HALO)
+PORT_REGISTERS   = $(call flow_value,PORT_REGISTERS)
 SLICE_SITES      = $(FLOW_WORK)/slice_sites.tcl
 SLICE_CSV        = $(FLOW_WORK)/slice_sites.csv
 
@@ -76,10 +81,10 @@ endef
 # Lines of the sections of the flow settings whose titles begin with the
 # given words, so that a stage runs again only when its own settings change.
 # The lines ahead of the first section go with Netlist.
-flow_settings = awk -v want='$(1)' 'BEGIN { keep = want ~ /Netlist/ } \
+flow_settings = awk -v want='$(1)' 'FNR == 1 { keep = want ~ /Netlist/; ruler = 0 } \
                 /^\# =+$$/ { ruler = !ruler; next } \
                 ruler { title = $$2; sub(/,$$/, "", title); \
-                        keep = index("|" want "|", "|" title "|") > 0; next } keep' $(FLOW_CONFIG)
+                        keep = index("|" want "|", "|" title "|") > 0; next } keep' $(FLOW_SETTINGS_FILES)
 
 # $(1) stage, $(2) inputs, $(3) output, $(4) commands, $(5) settings that
 # count as inputs, $(6) a command whose output counts as input. The commands
@@ -128,7 +133,9 @@ slices: floorplan
 	    $(PYTHON) $(PROJECT_DIR)/scripts/slice_placement.py \
 	    --def $(FLOW_WORK)/$(DESIGN_TOP)_floorplan.def \
 	    $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef)) \
-	    --halo $(MACRO_HALO) --tcl $(SLICE_SITES) --sites $(SLICE_CSV))
+	    --halo $(MACRO_HALO) $(foreach entry,$(PORT_REGISTERS),--port-registers $(entry)) \
+	    --tcl $(SLICE_SITES) --sites $(SLICE_CSV),\
+	    $(PORT_REGISTERS))
 
 place: slices
 	$(call run_stage,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,\
@@ -174,9 +181,11 @@ final: route
 	    cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/$(DESIGN_TOP)_final.def)
 
 # Small picture of the routed block for the README
+LAYOUT_PNG ?= $(PROJECT_DIR)/doc/layout.png
+
 picture: final
 	IMAGE_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" IMAGE_DEF=$(FLOW_WORK)/$(DESIGN_TOP)_final.def \
-	IMAGE_PNG=$(PROJECT_DIR)/doc/layout.png IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	IMAGE_PNG=$(LAYOUT_PNG) IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(PROJECT_DIR)/flow/save_image.tcl \
 	> $(FLOW_WORK)/picture.log 2>&1
 
@@ -207,8 +216,15 @@ FLOORPLAN_CHECK_OPTIONS ?=
 
 check_floorplan:
 	$(PYTHON) $(PROJECT_DIR)/scripts/floorplan_check.py --def $(FLOORPLAN_CHECK_DEF) $(FLOORPLAN_CHECK_OPTIONS) \
-	    --settings $(FLOW_CONFIG) --limits $(PROJECT_DIR)/signoff/conger_mpe.limits.toml \
+	    --settings $(FLOW_SETTINGS_FILES) --limits $(PROJECT_DIR)/signoff/$(DESIGN_TOP).limits.toml \
 	    --lef $(CELL_LEFS) $(SRAM_LEFS)
+
+# Cell area of each region in the synthesized netlist, every flop as its
+# scan twin, from which the floorplan document sizes the regions
+.PHONY: region_area
+region_area: synth
+	$(PYTHON) $(PROJECT_DIR)/scripts/region_area.py --netlist $(SYNTH_NETLIST) \
+	    --liberty $(firstword $(SLOW_LIBERTY))
 
 clean_flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK)
@@ -270,7 +286,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
-	rm -rf $(PROJECT_DIR)/build/flow $(SYNTH_DIR) $(HANDOFF_DIR) $(ECO1_DIR) $(ECO2_DIR)
+	rm -rf $(PROJECT_DIR)/build/flow $(SYNTH_DIR) $(HANDOFF_DIR) $(ECO1_DIR) $(ECO2_DIR) $(MPE3_DIR)
 	$(MAKE) final
 	$(MAKE) handoff
 	signoff run $(SIGNOFF_FLAGS) $(PROJECT_DIR)/signoff/conger_mpe.toml | tee $(PROJECT_DIR)/build/signoff.log
@@ -289,6 +305,11 @@ signoff:
 	signoff run $(SIGNOFF_FLAGS) $(PROJECT_DIR)/signoff/conger_mpe_eco2.toml | tee $(PROJECT_DIR)/build/signoff_eco2.log
 	grep -q '^SIGNOFF PASS' $(PROJECT_DIR)/build/signoff_eco2.log
 	$(MAKE) eco2_checks
+	$(MAKE) mpe3_final
+	$(MAKE) mpe3_handoff
+	signoff run $(SIGNOFF_FLAGS) $(MPE3_CONFIG) | tee $(PROJECT_DIR)/build/signoff_conger_mpe3.log
+	grep -q '^SIGNOFF PASS' $(PROJECT_DIR)/build/signoff_conger_mpe3.log
+	$(MAKE) mpe3_checks
 
 # The kit's extra DRC rules on the final GDS, which sign-off leaves out at
 # this size. They take over an hour on one core, so they run outside CI and
@@ -320,7 +341,7 @@ extra_rules_eco2:
 # the flow must have reached final. Each timed view is written in a session
 # of its own with one corner loaded, since a second corner would give the
 # fast view the slow clock-to-output.
-HANDOFF_DIR     = $(PROJECT_DIR)/build/handoff
+HANDOFF_DIR    ?= $(PROJECT_DIR)/build/handoff
 HANDOFF_WORK    = $(HANDOFF_DIR)/work
 HANDOFF_SOURCE  = $(FLOW_RESULTS)/6_final
 HANDOFF_SPEF    = $(HANDOFF_DIR)/$(DESIGN_TOP).spef
@@ -343,7 +364,7 @@ RC_RULES        = $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_MODEL_SDC  = $(HANDOFF_WORK)/$(DESIGN_TOP)_models.sdc
 HANDOFF_MODEL_MODE = flow
 
-flow_value = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_CONFIG))
+flow_value = $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_SETTINGS_FILES) | tail -n 1)
 
 # $(1) view, $(2) file in the hand-off folder, $(3) mode, $(4) constraints,
 # $(5) corner
@@ -373,9 +394,22 @@ endef
 # One extraction of the routed database at the kit's rules. The corners take
 # its capacitance 12% high at the slow corner and 12% low at the fast one, as
 # sign-off times them, by the unit of capacitance alone.
-$(HANDOFF_SPEF): $(HANDOFF_SOURCE).odb $(PROJECT_DIR)/flow/handoff.tcl
+# The releases of conger_mpe take the layout tool's extractor. A block
+# given HANDOFF_EXTRACTOR=signoff takes OpenROAD's, on the routed DEF with
+# the cut resistances of the technology LEF, as sign-off extracts it, since
+# the layout tool's reads 4% more capacitance (run record R13).
+HANDOFF_EXTRACTOR ?= layout
+
+$(HANDOFF_SPEF): $(HANDOFF_SOURCE).odb $(PROJECT_DIR)/flow/handoff.tcl $(PROJECT_DIR)/flow/extract_def.tcl
 	mkdir -p $(HANDOFF_WORK)
+ifeq ($(HANDOFF_EXTRACTOR),signoff)
+	EXTRACT_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" EXTRACT_DEF=$(HANDOFF_SOURCE).def EXTRACT_RULES=$(RC_RULES) \
+	EXTRACT_OUTPUT=$@ \
+	$(EXTRACT_EXE) -exit -no_init -no_splash -threads $(NUM_CORES) $(PROJECT_DIR)/flow/extract_def.tcl \
+	    > $(HANDOFF_WORK)/extract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/extract.log; rm -f $@; exit 1; }
+else
 	$(call handoff_session,parasitics,$(DESIGN_TOP).spef)
+endif
 	grep -q '^\*C_UNIT 1 PF$$' $@ || { echo "handoff: $@ has another unit of capacitance"; rm -f $@; exit 1; }
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $@ > $(HANDOFF_SPEF_slow)
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $@ > $(HANDOFF_SPEF_fast)
@@ -407,7 +441,7 @@ handoff: $(HANDOFF_SPEF)
 # The abstract, the models and the constraints are committed under views/,
 # and sign-off holds them to the ones just built. Copy only views built from
 # the current routed database.
-VIEWS_DIR  = $(PROJECT_DIR)/views
+VIEWS_DIR ?= $(PROJECT_DIR)/views
 VIEW_FILES = $(DESIGN_TOP).lef \
              $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN_TOP)_$(CORNER_$(corner)).lib) \
              $(foreach mode,$(HANDOFF_MODES),$(DESIGN_TOP)_$(mode).sdc)
@@ -651,6 +685,32 @@ arc_compare:
 	    --base $(foreach corner,$(HANDOFF_CORNERS),$(ARC_BASE)/$(DESIGN_TOP)_$(CORNER_$(corner)).lib) \
 	    --new $(foreach corner,$(HANDOFF_CORNERS),$(ARC_NEW)/$(DESIGN_TOP)_$(CORNER_$(corner)).lib) \
 	    --report $(ARC_REPORT)
+
+# ============================================================================
+# Derivative conger_mpe3
+# ============================================================================
+
+# The three-engine derivative is built by the targets above with its own
+# design, settings and folders: make mpe3_TARGET runs TARGET for it, for
+# example make mpe3_final, mpe3_check_floorplan or mpe3_handoff. Its units
+# are release 1.2's, from ECO 1's patched tree, under a top of its own.
+MPE3_DIR       = $(PROJECT_DIR)/build/conger_mpe3
+MPE3_CONFIG    = $(PROJECT_DIR)/signoff/conger_mpe3.toml
+MPE3_VARIABLES = DESIGN_TOP=conger_mpe3 DESIGN_JSON=designs/conger_mpe3.json \
+                 FLOW_CONFIG=$(PROJECT_DIR)/flow/conger_mpe3.mk \
+                 FLOW_SETTINGS_FILES="$(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/conger_mpe3.mk" \
+                 SYNTH_DIR=$(MPE3_DIR)/synth FLOW_WORK=$(MPE3_DIR)/flow \
+                 HANDOFF_DIR=$(MPE3_DIR)/handoff HANDOFF_EXTRACTOR=signoff \
+                 VIEWS_DIR=$(PROJECT_DIR)/views/conger_mpe3 MODE_TIMING_DIR=$(MPE3_DIR)/mode_timing \
+                 LAYOUT_PNG=$(PROJECT_DIR)/doc/conger_mpe3_layout.png \
+                 PICTURE_PNG=$(PROJECT_DIR)/doc/conger_mpe3_floorplan.png \
+                 EQUIV_WORK=$(MPE3_DIR)/equivalence SCAN_WORK=$(MPE3_DIR)/scan \
+                 SIM_WORK=$(MPE3_DIR)/simulation \
+                 EXTRA_RULES_DIR=$(MPE3_DIR)/extra_rules EXTRA_RULES_CONFIG=$(MPE3_CONFIG)
+
+mpe3_%:
+	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
+	$(MAKE) $* $(MPE3_VARIABLES)
 
 # ============================================================================
 # Continuous integration

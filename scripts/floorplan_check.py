@@ -35,13 +35,17 @@ class InputError(Exception):
 # Readers
 # ============================================================================
 
-def read_settings(path):
-    """Exported make variables of the flow settings, with $(NAME) expanded."""
+def read_settings(paths):
+    """Exported make variables of the flow settings, with $(NAME) expanded.
+    A later file overrides an earlier one, as a settings file that includes
+    another does."""
     values = {}
-    try:
-        text = open(path).read()
-    except OSError as error:
-        raise InputError(f"settings: {error}")
+    text = ""
+    for path in paths:
+        try:
+            text += open(path).read() + "\n"
+        except OSError as error:
+            raise InputError(f"settings: {error}")
     text = text.replace("\\\n", " ")
     for line in text.splitlines():
         match = re.match(r"\s*(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$", line)
@@ -679,7 +683,7 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description="Check a placed DEF and the flow settings against the floorplan.")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limits", default="signoff/conger_mpe.limits.toml")
     parser.add_argument("--start", help="routed DEF of the layout that an ECO started from")

@@ -178,13 +178,16 @@ def read_def(path):
 # Units
 # ============================================================================
 
-def read_regions(path, engine_count):
-    """Planned regions from west to east, from the flow settings."""
+def read_regions(paths, engine_count):
+    """Planned regions from west to east, from the flow settings, where a
+    later file overrides an earlier one."""
     values = {}
-    try:
-        text = open(path).read()
-    except OSError as error:
-        raise InputError(f"settings: {error}")
+    text = ""
+    for path in paths:
+        try:
+            text += open(path).read() + "\n"
+        except OSError as error:
+            raise InputError(f"settings: {error}")
     for name, value in re.findall(r"^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", text, re.M):
         values[name] = value
     try:
@@ -203,6 +206,23 @@ def read_regions(path, engine_count):
     edges.append(right)
     names.append("Formatter")
     return [(name, edges[i], edges[i + 1]) for i, name in enumerate(names)]
+
+
+# Hierarchy above the units, which a wrapper top adds
+SCOPE = [""]
+
+
+def plain_name(name):
+    name = name.replace("\\", "")
+    return name[len(SCOPE[0]):] if name.startswith(SCOPE[0]) else name
+
+
+def find_scope(names):
+    for name in names:
+        match = re.match(r"(\S*?)gen_engine\[\d+\]\.", name.replace("\\", ""))
+        if match:
+            return match.group(1)
+    return ""
 
 
 def build_units(names):
@@ -228,7 +248,7 @@ def assign_units(components, nets, units):
     and the round's results are applied together so that the outcome does not
     depend on the order of the cells.
     """
-    plain = {name: name.replace("\\", "") for name in components}
+    plain = {name: plain_name(name) for name in components}
     unit = {}
     for name in components:
         index = unit_of_name(plain[name], units)
@@ -377,7 +397,7 @@ def frame_box(image, left, top, right, bottom, edge):
 
 
 def sram_label(name):
-    plain = name.replace("\\", "")
+    plain = plain_name(name)
     engine = ENGINE_NAME.match(plain)
     if engine:
         return ["Symbol", f"memory {engine.group(1)}"]
@@ -537,7 +557,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--png", required=True)
-    parser.add_argument("--settings", help="flow settings, for the planned regions")
+    parser.add_argument("--settings", nargs="+", help="flow settings, for the planned regions")
     parser.add_argument("--width", type=int, default=900)
     arguments = parser.parse_args()
 
@@ -555,7 +575,8 @@ def main():
     cells = {name: box for name, box in boxes.items() if name not in srams}
     fixed = {name for name in cells if drawn[name][4]}
 
-    regions_units = build_units([name.replace("\\", "") for name in cells])
+    SCOPE[0] = find_scope(cells)
+    regions_units = build_units([plain_name(name) for name in cells])
     units = [entry for members in regions_units for entry in members]
     unit, rounds = assign_units(drawn, nets, units)
 
@@ -571,7 +592,7 @@ def main():
     image = draw_picture(die_microns, cells, fixed, unit, regions_units, srams, regions, arguments.width)
     write_png(arguments.png, image)
 
-    named = sum(1 for name in cells if unit_of_name(name.replace("\\", ""), units) is not None)
+    named = sum(1 for name in cells if unit_of_name(plain_name(name), units) is not None)
     voted = sum(1 for name in cells if name in unit) - named
     print(f"floorplan_picture: {len(cells)} cells, {named} by name, {voted} by vote "
           f"in {rounds} rounds, {len(cells) - named - voted} other, {len(srams)} SRAMs")

@@ -6,6 +6,7 @@
 import argparse
 import bisect
 import csv
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -54,10 +55,28 @@ def read_def(path):
     units = 1000
     rows = []
     components = {}
+    port_pins = defaultdict(list)
     in_components = False
+    in_nets = False
+    statement = ""
     with open(path) as handle:
         for line in handle:
-            if line.startswith("UNITS DISTANCE MICRONS"):
+            if in_nets:
+                if line.startswith("END NETS"):
+                    in_nets = False
+                    continue
+                statement += line
+                if not statement.rstrip().endswith(";"):
+                    continue
+                port = re.search(r"\( PIN (\S+) \)", statement)
+                if port:
+                    for inst, pin in re.findall(r"\( (\S+) (\S+) \)", statement):
+                        if inst != "PIN":
+                            port_pins[port.group(1)].append((unescape(inst), pin))
+                statement = ""
+            elif line.startswith("NETS"):
+                in_nets = True
+            elif line.startswith("UNITS DISTANCE MICRONS"):
                 units = int(line.split()[3])
             elif line.startswith("ROW "):
                 fields = line.split()
@@ -77,7 +96,7 @@ def read_def(path):
                 if placed:
                     location = (int(placed.group(2)) / units, int(placed.group(3)) / units, placed.group(4))
                 components[name] = (master, location)
-    return units, rows, components
+    return units, rows, components, port_pins
 
 
 # ============================================================================
@@ -169,14 +188,19 @@ def registers(components, pattern):
 
 
 def engine_slices(components, sizes):
-    """x centre of each engine slice, from its symbol memory."""
+    """x centre of each engine slice, from its symbol memory, and the
+    hierarchy above the engines, which a wrapper top adds."""
     centres = {}
+    scopes = set()
     for name, (master, location) in components.items():
-        match = re.fullmatch(r"gen_engine\[(\d+)\]\.u_engine\.u_symbol_memory\.u_macro", name)
+        match = re.fullmatch(r"(\S*?)gen_engine\[(\d+)\]\.u_engine\.u_symbol_memory\.u_macro", name)
         if match and location:
             width = sizes[master][0]
-            centres[int(match.group(1))] = location[0] + width / 2
-    return [centres[k] for k in sorted(centres)]
+            centres[int(match.group(2))] = location[0] + width / 2
+            scopes.add(match.group(1))
+    if len(scopes) > 1:
+        raise RuntimeError("engines under more than one scope: %s" % sorted(scopes))
+    return [centres[k] for k in sorted(centres)], (scopes.pop() if scopes else "")
 
 
 def macro_box(components, sizes, name):
@@ -189,7 +213,7 @@ def macro_box(components, sizes, name):
 # Plan
 # ============================================================================
 
-def plan(components, rows, sizes, pins, halo):
+def plan(components, rows, sizes, pins, halo, port_pins, port_columns):
     _, halo_y = halo
     sites = SiteMap(rows, components, sizes, halo)
     planned = []
@@ -199,7 +223,7 @@ def plan(components, rows, sizes, pins, halo):
         px, py, orient = sites.take(x, y, width, search_rows)
         planned.append((name, master, px, py, orient))
 
-    centres = engine_slices(components, sizes)
+    centres, scope = engine_slices(components, sizes)
     if not centres:
         raise RuntimeError("no engine symbol memories placed")
     memory_top = max(location[1] + sizes[master][1]
@@ -214,7 +238,7 @@ def plan(components, rows, sizes, pins, halo):
     # the stages settle when the placer is left free and the clock trunk runs.
     bus_base = (core_bottom + core_top) / 2 - BUS_HEIGHT / 2
     for k, centre in enumerate(centres):
-        stage = r"gen_engine\[%d\]\.u_combiner_stage\." % k
+        stage = re.escape(scope) + r"gen_engine\[%d\]\.u_combiner_stage\." % k
         columns = [
             [r"forward_sum_register_i\[(\d+)\]\S*", r"forward_sum_register_q\[(\d+)\]\S*",
              r"forward_index_register\[(\d+)\]\S*", r"forward_valid_register\S*",
@@ -241,7 +265,7 @@ def plan(components, rows, sizes, pins, halo):
         # below Q, just above the symbol memory. The taps stand further apart
         # than the alignment stages, so that each tap's multipliers fit
         # between its column and the next.
-        line = r"gen_engine\[%d\]\.u_engine\.u_matched_filter\." % k
+        line = re.escape(scope) + r"gen_engine\[%d\]\.u_engine\.u_matched_filter\." % k
         stages = [("alignment_register", s, ALIGNMENT_PITCH) for s in range(1, 5)]
         stages += [("tap_register", t, TAP_PITCH) for t in range(8)]
         x = centre + LINE_START
@@ -263,7 +287,7 @@ def plan(components, rows, sizes, pins, halo):
     wrappers = sorted(name[:-len(".u_macro")] for name, (master, _) in components.items()
                       if name.endswith(".u_macro") and master.startswith("RM_IHPSG13_1P_512x"))
     for buffer in ("u_sample_buffer_0", "u_sample_buffer_1", "u_residual_buffer_0", "u_residual_buffer_1"):
-        if buffer not in wrappers:
+        if scope + buffer not in wrappers:
             raise RuntimeError("memory %s not found" % buffer)
     for buffer in wrappers:
         macro = buffer + ".u_macro"
@@ -281,7 +305,37 @@ def plan(components, rows, sizes, pins, halo):
                 y = my + height + halo_y + sites.height * (bit % 2)
             put(name, cell, x, y, search_rows=(0, -2, 2) if pins_face_down else (0, 2, -2))
 
+    # Port registers: the flops whose output drives an output port or whose
+    # input is an input port stand in one column at the core edge of their
+    # pins, one a row in port order, centred at the given fraction of the
+    # core height. The pin placer then sets each pin beside its flop.
+    core_left = min(row["x"] for row in rows)
+    core_right = max(row["x"] + row["count"] * row["step"] for row in rows)
+    for patterns, edge, fraction in port_columns:
+        ordered = []
+        for port in sorted(port_pins, key=port_order):
+            if not any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
+                continue
+            for inst, pin in port_pins[port]:
+                master = components.get(inst, (None, None))[0]
+                if master and re.match(r"sg13g2_s?df", master) and pin in ("Q", "D"):
+                    ordered.append((inst, master))
+        if not ordered:
+            raise RuntimeError("no port registers for %s" % " ".join(patterns))
+        y = core_bottom + fraction * (core_top - core_bottom) - len(ordered) * sites.height / 2
+        for name, master in ordered:
+            width = sizes[master][0]
+            x = core_left if edge == "west" else core_right - width
+            put(name, master, x, y, search_rows=(0,))
+            y += sites.height
+
     return planned
+
+
+def port_order(name):
+    """Port name, then bit, so that bus bits stand in order."""
+    match = re.fullmatch(r"(\S+?)\[(\d+)\]", name)
+    return (match.group(1), int(match.group(2))) if match else (name, -1)
 
 
 # ============================================================================
@@ -309,19 +363,31 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--halo", type=float, nargs=2, default=(10.0, 10.0), metavar=("X", "Y"),
                         help="keep-out around macros, um")
+    parser.add_argument("--port-registers", action="append", default=[], metavar="PATTERNS:EDGE:FRACTION",
+                        help="port name patterns (comma-separated), west or east, and the centre of their "
+                             "column as a fraction of the core height")
     parser.add_argument("--tcl", required=True, help="placement commands to write")
     parser.add_argument("--sites", required=True, help="planned sites to write (CSV)")
     options = parser.parse_args()
 
+    port_columns = []
+    for entry in options.port_registers:
+        patterns, edge, fraction = entry.rsplit(":", 2)
+        if edge not in ("west", "east"):
+            parser.error("port registers on edge %s: only west and east" % edge)
+        port_columns.append((patterns.split(","), edge, float(fraction)))
+
     sizes, pins = read_lef_sizes(options.lef)
-    _, rows, components = read_def(options.def_path)
-    planned = plan(components, rows, sizes, pins, options.halo)
+    _, rows, components, port_pins = read_def(options.def_path)
+    planned = plan(components, rows, sizes, pins, options.halo, port_pins, port_columns)
     write_tcl(options.tcl, planned)
     write_sites(options.sites, planned)
 
     groups = defaultdict(int)
+    scopes = {name.split(".")[0] for name, *_ in planned}
+    depth = 1 if len(scopes) == 1 and len(planned) > 1 else 0
     for name, *_ in planned:
-        groups[name.split(".")[0]] += 1
+        groups[name.split(".")[depth]] += 1
     for group in sorted(groups):
         print("slice_placement: %-24s %5d registers" % (group, groups[group]))
     print("slice_placement: %d registers planned" % len(planned))
