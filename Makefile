@@ -706,7 +706,22 @@ MPE3_VARIABLES = DESIGN_TOP=conger_mpe3 DESIGN_JSON=designs/conger_mpe3.json \
                  PICTURE_PNG=$(PROJECT_DIR)/doc/conger_mpe3_floorplan.png \
                  EQUIV_WORK=$(MPE3_DIR)/equivalence SCAN_WORK=$(MPE3_DIR)/scan \
                  SIM_WORK=$(MPE3_DIR)/simulation \
-                 EXTRA_RULES_DIR=$(MPE3_DIR)/extra_rules EXTRA_RULES_CONFIG=$(MPE3_CONFIG)
+                 EXTRA_RULES_DIR=$(MPE3_DIR)/extra_rules EXTRA_RULES_CONFIG=$(MPE3_CONFIG) \
+                 MODE_TIMING_SPEF_slow=$(MPE3_DIR)/handoff/conger_mpe3_$(CORNER_slow).spef \
+                 MODE_TIMING_SPEF_fast=$(MPE3_DIR)/handoff/conger_mpe3_$(CORNER_fast).spef \
+                 TESTBENCH=$(ECO1_TREE)/tb/conger_mpe_tb.sv GATE_CASES=tests/cases/conger_mpe3
+
+# The project's own checks on the derivative's layout and RTL, as on
+# release 1.0's. Slack by mode and the clock report read the hand-off
+# parasitics, which come from the extraction that sign-off uses.
+.PHONY: mpe3_checks
+mpe3_checks:
+	$(MAKE) mpe3_check_floorplan mpe3_check_slices mpe3_check_topmetal2 mpe3_equivalence mpe3_scan_shift
+	$(MAKE) mpe3_xcheck
+	DESIGN=designs/conger_mpe3.json WORK=$(MPE3_DIR)/random_start $(PROJECT_DIR)/scripts/random_start.sh
+	$(MAKE) mpe3_clock_gates
+	$(MAKE) mpe3_mode_timing
+	$(MAKE) mpe3_clock_report
 
 mpe3_%:
 	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree

@@ -368,3 +368,93 @@ of the project's trials are those of the specification, section 15.4.
        sees saturated input too. The trials file records the threshold and
        the sample format.
      - acquisition trials (saturation reported per group)
+
+5. Derivative conger_mpe3
+=========================
+
+The plan of the three-engine derivative (floorplan document, section 12,
+its flow settings and its limits) was given one reading against the
+statement of work and the plan alone, before its first sign-off run. The
+reading worked the cases below through it and recomputed each budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Figures that held
+   * - Outline and regions
+     - core 4,347.36 x 1,069.74 um, die 4,367.52 x 1,092.42 um (3.998:1);
+       283 rows is the least height for 4:1; region widths add up
+   * - Pins
+     - west 62 (27 ``smp_*`` in the north half, 35 ``res_*`` in the south
+       half), east 54, north 125, all far below the track pitch; port
+       register columns of 94.5, 128.5 and 200.3 um inside their pin
+       regions
+   * - Residual round trip
+     - return delays 6, 4 and 2 cycles and lane delays 0, 2 and 4 for
+       engines 0 to 2 align every engine and lane; read to write 29 cycles
+       against 96; slot about 4,570 cycles against 5,120
+   * - Long axis
+     - longest single-cycle nets about 3,750 um, about 2.6 ns with
+       clock-to-output and setup against 7.692 ns; combiner hops 788 um;
+       ``sym_tready`` to the FIFO enables about 2.8 ns against 3.66 ns
+   * - Clock and SRAM read
+     - about 0.1 ns more insertion than ``conger_mpe``; read path 0.44 ns
+       before the clock offset of section 10
+   * - Static IR drop
+     - about 140 mW (117 mA), worst drop about 0.3 mV against 36 mV at
+       627 and 580 feed points
+   * - Sign-off size and scan
+     - 142,474 cells against about 150,000; 1,114 flops a ``clk`` chain;
+       ``scan_en`` tree about 2,700 buffers; reset bound 4.4 ns against
+       7.692 ns
+
+The reading found five faults, all of low severity, which the table lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - The 512x64 are 784.48 um wide in a column of 806.40 um, so their
+       20 um side keep-outs cut 221 of the 283 rows about 9 um into the
+       west logic and into slice 0. The planned figures left the cut out:
+       the west logic is at 62.3%, not 61.9%, slice 0 at 62.8%.
+     - low
+     - Section 12.2 takes the rows as the floorplan check reads them. The
+       column is not widened, which would take the die past 4:1.
+     - ``make mpe3_check_floorplan``
+   * - DR-22
+     - The plan gave the delay line a span of 672 um to 342 um east of the
+       slice's centre, but its last column stands at 270 um.
+     - low
+     - Section 12.2 gives 600 um, from -330 to +270 um.
+     - ``make mpe3_check_slices``
+   * - DR-23
+     - The formatter is planned at 59.5%, and its width was said to follow
+       from rounding to sites, which adds at most 0.48 um. It is what the
+       4:1 outline leaves, 17 sites more. Its limit of 66% was 6.5 points
+       above the plan.
+     - low
+     - Section 12.2 gives the reason, and the limit is 64%.
+     - ``make mpe3_check_floorplan``
+   * - DR-24
+     - The plan named a 16-beat FIFO, while the RTL and the specification
+       have 18 entries.
+     - low
+     - Section 12.2 says 18 entries of 52 bits.
+     - ``fec_stall`` run
+   * - DR-25
+     - The derivative's limits hold no outline, so a wider ``DIE_AREA``
+       would pass the floorplan check, which compares with the settings,
+       and sign-off.
+     - low
+     - The sign-off configuration carries a goal of 4,771,200 um2 on
+       ``die_area_um2`` until the specification's limits take it.
+     - sign-off goals

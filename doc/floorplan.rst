@@ -531,3 +531,290 @@ an input can't be read.
 ``make check_slices`` compares the DEF of the latest stage built with the
 sites of section 5 and exits with 1 when a register lies further than 10 um
 from its site, and with 2 when an input can't be read.
+
+12. Derivative conger_mpe3
+==========================
+
+The derivative ``conger_mpe3`` is a second hard macro with release 1.2's
+function at three engines. It keeps the order of regions, the memory column,
+the slice rules, the pin sides, the power grid and the clock rules of
+``conger_mpe``, and the same scripts build it. Its own settings
+(``flow/conger_mpe3.mk``) include the base settings and replace only the
+lines that this section derives.
+
+12.1 Outline
+------------
+
+The regions are sized from the derivative's own synthesis by the rule of
+section 2. ``make mpe3_region_area`` gives each region's cell area, every flop
+counted as its scan twin. Flops keep their register names, and every other
+cell takes the region that most of its neighbours have. The core height is
+chosen for an outline of 4:1, and the memory column then gets taller
+channels than in ``conger_mpe``. The table gives the derivation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Item
+     - Value
+     - Derivation
+   * - Standard cells
+     - 142,474
+     - trial synthesis, 16,782 registers
+   * - Standard-cell area
+     - 2.256 mm2
+     - every flop counted as its scan twin
+   * - SRAM area
+     - 0.736 mm2
+     - four 512x64 at 150,102 um2, three 512x16 at 45,309 um2
+   * - Core height
+     - 1,069.74 um
+     - 283 rows of 3.78 um, the least height for which the die is no more
+       than 4:1 with every region at 62%
+   * - Channel height
+     - 142.19 um
+     - core height less four 512x64 (765.36 um) and the gap of 20 um, halved
+   * - Core width
+     - 4,347.36 um
+     - sum of the regions of section 12.2, 9,057 sites of 0.48 um
+   * - Core margin
+     - 10.08 um (x), 11.34 um (y)
+     - as ``conger_mpe``
+   * - Die
+     - 4,367.52 x 1,092.42 um (4.771 mm2)
+     - aspect ratio 4.00
+   * - Rows outside the memory column
+     - 3.603 mm2
+     - core less the column, the three 512x16 and their keep-outs, and the
+       512x64 keep-outs that reach 9 um past the column's edges
+   * - Cells outside the memory column
+     - 2.240 mm2
+     - contents of section 12.2
+   * - Utilization outside the column
+     - 62.2%
+     - the 62% rule
+
+12.2 Regions
+------------
+
+From west to east the core holds the regions below. The planned figure is
+the synthesized cell area over the region's rows as the floorplan check
+reads them, with the keep-outs of the 512x64 cutting the rows of the west
+logic and of slice 0 by about 9 um. The limit is four points above the
+plan, as in section 3. The formatter is planned below 62%, because it takes
+what the outline of 4:1 leaves east of the slices (the die may be at most
+4,369.68 um wide), 17 sites more than 62% needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 11 9 28 12 12 6 6
+
+   * - Region
+     - x from (um)
+     - Width (um)
+     - Contents
+     - Cell area (um2)
+     - Rows (um2)
+     - Planned (%)
+     - Limit (%)
+   * - West logic
+     - 10.08
+     - 973.92
+     - capture, acquisition with three seeds, iteration controller,
+       parameter table of three users, register file, AHB-Lite slave and
+       bridge, residual output (32,149 cells)
+     - 644,640
+     - 1,034,620
+     - 62.3
+     - 66
+   * - Memory column
+     - 984.00
+     - 806.40
+     - four 512x64, their read-data and control registers (379 cells)
+     - 15,890
+     - 188,990
+     - 8
+     - 45
+   * - Engine slice k
+     - 1,790.40 + 788.16 k
+     - 788.16
+     - one engine with its combiner stage (34,300 to 35,000 cells) and its
+       512x16
+     - 486,470 to 491,510
+     - 778,570 (slice 0), 786,590
+     - 61.8 to 62.8
+     - 66
+   * - Output formatter
+     - 4,154.88
+     - 202.56
+     - lane deskew of three lanes and the FIFO of 18 entries of 52 bits
+       (6,291 cells)
+     - 128,910
+     - 216,690
+     - 59.5
+     - 64
+   * - Whole core
+     - 10.08
+     - 4,347.36
+     - cells and SRAMs over the core area
+     - 2,992,700
+     - 4,650,550
+     - 64.4
+     - 69
+
+The slices are narrower than those of ``conger_mpe`` (913.92 um), because
+the taller core gives each slice more rows for the same engine. The matched
+filter's delay line spans 600 um between its first and last columns, from
+330 um west of the slice's centre to 270 um east of it, inside the slice's
+394 um on either side.
+
+12.3 Memory column and channels
+-------------------------------
+
+The column is placed as in section 4. The channels are 142.19 um high
+against 76.04 um in ``conger_mpe``, which gives each about 340 horizontal
+tracks on Metal3 and as many on Metal5, and the placement cap of 40% holds
+in them. The buses that meet the macros are those of ``conger_mpe``, since
+the sample and residual buffers do not grow with the engines: 48 bits of
+samples written and read in each sample buffer, 64 bits of residual in each
+residual buffer, the forward bus leaving channel A eastwards and the return
+bus entering channel B from the east. The table gives the nets of the
+placed design that join cells in a channel with cells outside the column,
+against the horizontal tracks of the channel on Metal3 and Metal5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Channel
+     - Height (um)
+     - Tracks
+     - Nets at the west edge
+     - Nets at the east edge
+     - Nets across the column
+   * - A, ``conger_mpe``
+     - 76.04
+     - 362
+     - 122
+     - 133
+     - 128 (both channels, Metal5 and the gap)
+   * - B, ``conger_mpe``
+     - 76.04
+     - 362
+     - 87
+     - 115
+     -
+   * - A, ``conger_mpe3``
+     - 142.19
+     - 677
+     - 218
+     - 280
+     - 42 (both channels, Metal5 and the gap)
+   * - B, ``conger_mpe3``
+     - 142.19
+     - 677
+     - 98
+     - 164
+     -
+
+More nets meet channel A of the derivative because its taller rows hold
+more of the logic that drives the sample bus. Every channel stays below half
+of its tracks.
+
+12.4 Slices, pins and port registers
+------------------------------------
+
+The slice script plans the registers of section 5 for each of the three
+engines, one slice group each, and the read-data flops of all seven SRAMs.
+Pins take the sides and regions of section 6, with ``clk`` at the middle of
+the north edge (x = 2,183.76 um). ``sym_tdata[47:0]`` and ``sym_tuser[2:0]``
+join the east edge.
+
+In ``conger_mpe`` the register of each ``res_tdata`` bit was placed with the
+residual output's logic, over the peak filter, and drove an output net of
+160 to 800 um to its pin, so that the port arc followed whatever wires ran
+beside that net (run record R13). The derivative places the registers of
+its three AXI4-Stream interfaces at their pins. The slice script finds by
+the netlist every flop whose output is an output port or whose input is an
+input port of a given pattern, and places those of each interface in one
+column at the core edge, one flop a row in port and bit order. The pin
+placer, which runs after the first global placement, then sets each pin
+beside its flop. The table gives the columns, which the slice check holds
+to 10 um like the other planned registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 30 14 24
+
+   * - Interface
+     - Edge
+     - Registers
+     - Count
+     - Column centre
+   * - Samples in
+     - west
+     - ``smp_tdata`` capture flops and ``smp_tready``
+     - 25
+     - three quarters of the core height, in the ``smp_*`` pin region
+   * - Residual out
+     - west
+     - ``res_tdata``, ``res_tvalid`` and ``res_tlast``
+     - 34
+     - a quarter of the core height, in the ``res_*`` pin region
+   * - Soft symbols out
+     - east
+     - ``sym_tdata``, ``sym_tuser``, ``sym_tvalid`` and ``sym_tlast``
+     - 53
+     - half the core height
+
+The logic in front of these flops now runs to the edge inside the block,
+where the clock period gives it room, and the ports see a net of a few
+micrometres.
+
+12.5 Power grid and clock tree
+------------------------------
+
+The grid of section 7 is drawn over the longer die by the same script: the
+TopMetal1 straps at a pitch of 75.6 um are the supply pins, and Metal5
+crosses every SRAM's supply pins. The sign-off configuration feeds the grid
+at the crossings of the chip's TopMetal2 straps (100 um pitch), 627 points
+for ``VDD`` and 580 for ``VSS``. The clock tree follows section 10: the first
+buffer stands below the ``clk`` pin at mid-height, and the trunk branches
+west and east along the long axis with one branch for each region, so that
+every slice has its own tap and adjacent slices share their upper tree.
+
+12.6 Placed design
+------------------
+
+The first placement of the derivative on this outline read the figures
+below (floorplan check, run record R16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region
+     - Planned (%)
+     - Placed (%)
+     - Limit (%)
+   * - West logic
+     - 62.3
+     - 62.0
+     - 66
+   * - Memory column
+     - 8
+     - 30.5
+     - 45
+   * - Engine slices 0, 1, 2
+     - 62.8, 61.8, 62.5
+     - 64.1, 64.2, 64.0
+     - 66
+   * - Output formatter
+     - 59.5
+     - 62.5
+     - 64
+   * - Whole core
+     - 64.4
+     - 66.2
+     - 69

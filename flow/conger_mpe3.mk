@@ -30,7 +30,7 @@ export MEMORY_COLUMN_WIDTH = 806.40
 export ENGINE_SLICE_WIDTH  = 788.16
 
 # Placed utilization limits in percent, four points above the plan
-export UTILIZATION_LIMITS = core:69 memory_column:45 west_logic:66 engine_slice:66 output_formatter:66
+export UTILIZATION_LIMITS = core:69 memory_column:45 west_logic:66 engine_slice:66 output_formatter:64
 
 # Registers of the AXI4-Stream ports, in one column at their pins: port
 # patterns, edge and the column's centre as a fraction of the core height.
