@@ -11,7 +11,7 @@ SCAN_CHAINS  ?= $(FLOW_REPORTS)/scan_chains.rpt
 SCAN_BENCH    = tests/scan_shift_tb.sv
 
 # Kit models of every cell and SRAM, without their timing paths and checks
-SCAN_OPTIONS  = +define+FUNCTIONAL --timescale 1ns/1ps -nospecify \
+SCAN_OPTIONS  = +define+FUNCTIONAL $(addprefix +define+,$(BENCH_DEFINES)) --timescale 1ns/1ps -nospecify \
                 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
 .PHONY: scan_shift

@@ -20,9 +20,13 @@ SIM_MODELS   = $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(KIT_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(foreach m,$(SRAM_MASTERS),$(KIT_MODELS)/sg13g2_sram/verilog/$(m).v)
 
+# Defines of the design's bench, such as the top of another engine count
+BENCH_DEFINES ?= $(shell cd $(PROJECT_DIR) && $(PYTHON) -c 'import json, sys; \
+                 print(" ".join(json.load(open(sys.argv[1]))["bench"].get("defines") or []))' $(DESIGN_JSON))
+
 # poppy sim compiles and runs in one call, in four states unless told
-SIM_RUN      = cd $(PROJECT_DIR) && $(SIM_EXE) sim +define+FUNCTIONAL --timescale 1ns/1ps \
-               --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(RTL_FILES) $(SIM_MODELS)
+SIM_RUN      = cd $(PROJECT_DIR) && $(SIM_EXE) sim +define+FUNCTIONAL $(addprefix +define+,$(BENCH_DEFINES)) \
+               --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(RTL_FILES) $(SIM_MODELS)
 
 # $(1) log: the run exited 0 and ended in BENCH PASS
 sim_verdict  = verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $(1) | tail -n 1); \
