@@ -238,7 +238,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: check_topmetal2 random_start
 check_topmetal2:
-	$(KLAYOUT_PYTHON) $(PROJECT_DIR)/scripts/topmetal2_check.py $(FINAL_GDS)
+	$(KLAYOUT_PYTHON) $(PROJECT_DIR)/scripts/topmetal2_check.py --top $(DESIGN_TOP) $(FINAL_GDS)
 
 random_start:
 	$(PROJECT_DIR)/scripts/random_start.sh
@@ -696,7 +696,7 @@ arc_compare:
 # are release 1.2's, from ECO 1's patched tree, under a top of its own.
 MPE3_DIR       = $(PROJECT_DIR)/build/conger_mpe3
 MPE3_CONFIG    = $(PROJECT_DIR)/signoff/conger_mpe3.toml
-MPE3_VARIABLES = DESIGN_TOP=conger_mpe3 DESIGN_JSON=designs/conger_mpe3.json \
+MPE3_VARIABLES = DESIGN_TOP=conger_mpe3 DESIGN_JSON=designs/conger_mpe3/design.json \
                  FLOW_CONFIG=$(PROJECT_DIR)/flow/conger_mpe3.mk \
                  FLOW_SETTINGS_FILES="$(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/conger_mpe3.mk" \
                  SYNTH_DIR=$(MPE3_DIR)/synth FLOW_WORK=$(MPE3_DIR)/flow \
@@ -709,7 +709,7 @@ MPE3_VARIABLES = DESIGN_TOP=conger_mpe3 DESIGN_JSON=designs/conger_mpe3.json \
                  EXTRA_RULES_DIR=$(MPE3_DIR)/extra_rules EXTRA_RULES_CONFIG=$(MPE3_CONFIG) \
                  MODE_TIMING_SPEF_slow=$(MPE3_DIR)/handoff/conger_mpe3_$(CORNER_slow).spef \
                  MODE_TIMING_SPEF_fast=$(MPE3_DIR)/handoff/conger_mpe3_$(CORNER_fast).spef \
-                 TESTBENCH=$(ECO1_TREE)/tb/conger_mpe_tb.sv GATE_CASES=tests/cases/conger_mpe3
+                 TESTBENCH=$(MPE3_TREE)/tb/conger_mpe_tb.sv GATE_CASES=tests/cases/conger_mpe3
 
 # The project's own checks on the derivative's layout and RTL, as on
 # release 1.0's. Slack by mode and the clock report read the hand-off
@@ -718,13 +718,45 @@ MPE3_VARIABLES = DESIGN_TOP=conger_mpe3 DESIGN_JSON=designs/conger_mpe3.json \
 mpe3_checks:
 	$(MAKE) mpe3_check_floorplan mpe3_check_slices mpe3_check_topmetal2 mpe3_equivalence mpe3_scan_shift
 	$(MAKE) mpe3_xcheck
-	DESIGN=designs/conger_mpe3.json WORK=$(MPE3_DIR)/random_start $(PROJECT_DIR)/scripts/random_start.sh
+	DESIGN=designs/conger_mpe3/design.json WORK=$(MPE3_DIR)/random_start $(PROJECT_DIR)/scripts/random_start.sh
 	$(MAKE) mpe3_clock_gates
 	$(MAKE) mpe3_mode_timing
 	$(MAKE) mpe3_clock_report
 
+# The derivative's bench is release 1.2's, from ECO 1's patched tree, with
+# the patches of designs/conger_mpe3/ applied to a copy of it
+MPE3_TREE    = build/conger_mpe3/tree
+MPE3_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/designs/conger_mpe3/*.patch))
+
+.PHONY: mpe3_tree
+mpe3_tree:
+	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
+	rm -rf $(PROJECT_DIR)/$(MPE3_TREE)
+	mkdir -p $(PROJECT_DIR)/$(MPE3_TREE)
+	cp -r $(PROJECT_DIR)/$(ECO1_TREE)/tb $(PROJECT_DIR)/$(MPE3_TREE)/
+	@for patch in $(MPE3_PATCHES); do \
+	    echo "mpe3_tree: $$(basename $$patch)"; \
+	    patch -p1 -s -N --no-backup-if-mismatch -d $(PROJECT_DIR)/$(MPE3_TREE) < $$patch || \
+	        { echo "mpe3_tree: $$(basename $$patch) does not apply"; exit 1; }; \
+	done
+	@! find $(PROJECT_DIR)/$(MPE3_TREE) -name '*.rej' | grep . || { echo "mpe3_tree: rejected hunks"; exit 1; }
+
+# Expected-response cases of the derivative, written by ECO 1's model at
+# three engines; the check compares the committed ones with a fresh set
+.PHONY: mpe3_cases mpe3_cases_check
+mpe3_cases:
+	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
+	cd $(PROJECT_DIR) && $(PYTHON) scripts/engine_cases.py --engines 3 --model-root $(ECO1_TREE)/model \
+	    --output tests/cases/conger_mpe3
+
+mpe3_cases_check:
+	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
+	cd $(PROJECT_DIR) && $(PYTHON) scripts/engine_cases.py --engines 3 --model-root $(ECO1_TREE)/model \
+	    --check tests/cases/conger_mpe3
+
 mpe3_%:
 	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
+	test -f $(PROJECT_DIR)/$(MPE3_TREE)/tb/conger_mpe_tb.sv || $(MAKE) mpe3_tree
 	$(MAKE) $* $(MPE3_VARIABLES)
 
 # ============================================================================

@@ -121,6 +121,13 @@ GAINS = [
     ([(20.0, 5, 3, 0.5)], 0, 16, 4, 0, 84),
 ]
 
+# The weak burst of the last gains slot with AMPLITUDE_GAIN 22. Its amplitude
+# falls to (1, 0) at the first update, so the next two updates take their
+# shifts from the bit length of a power of 1.
+UNIT_AMPLITUDE = [
+    ([(20.0, 5, 3, 0.5)], 0, 16, 4, 0, 22),
+]
+
 FRAMING = [
     [(22.0, 4, 400, 1.1)],
     [(35.0, -3, 390, -0.5)],
@@ -158,10 +165,14 @@ def acquisition_case(seed):
 
 
 def gains_case(seed):
+    return settings_case(seed, GAINS)
+
+
+def settings_case(seed, slots):
     rng = rng_for(seed)
     stream = []
     settings = []
-    for bursts, noise, threshold, timing_shift, frequency_shift, amplitude_gain in GAINS:
+    for bursts, noise, threshold, timing_shift, frequency_shift, amplitude_gain in slots:
         made = [make_burst(rng, start, units(frequency), polar(magnitude, phase))
                 for start, frequency, magnitude, phase in bursts]
         stream += slot_stream(make_slot(rng, made, noise))
@@ -206,12 +217,14 @@ CASES = {
     "framing": (ENGINE_COUNT, lambda: framing_case(107)),
     "workload": (ENGINE_COUNT, lambda: workload_case(112)),
     "gains": (ENGINE_COUNT, lambda: gains_case(113)),
+    "unit_amplitude": (ENGINE_COUNT, lambda: settings_case(122, UNIT_AMPLITUDE)),
 }
 
 # Users each slot must seed, checked on every run
 EXPECTED_USERS = {
     "basic": [1, 1, 1],
     "collision": [2, 2, 2],
+    "unit_amplitude": [1],
     "collision_4": [4, 4, 4],
     "collision_5": [5, 5, 5],
     "users": [2, 2, 1, 0],

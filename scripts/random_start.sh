@@ -17,13 +17,15 @@ KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 mkdir -p "$WORK"
 
-# Sources and runs, as design.json lists them for the bench
+# Sources, defines and runs, as the design file lists them for the bench
 BENCH_TOP=$(python3 - "$WORK" "$DESIGN" <<'PYTHON'
 import json, sys
 design = json.load(open(sys.argv[2]))
 bench = design["bench"]
 with open(sys.argv[1] + "/sources.f", "w") as handle:
     handle.write("\n".join(design["files"] + bench["files"]) + "\n")
+with open(sys.argv[1] + "/defines.f", "w") as handle:
+    handle.write("".join("+define+%s\n" % define for define in bench.get("defines") or []))
 with open(sys.argv[1] + "/runs.txt", "w") as handle:
     handle.write("\n".join(bench["plusargs"]) + "\n")
 print(bench["top"])
@@ -49,7 +51,7 @@ verilator --binary --timing -j "$JOBS" --build-jobs "$JOBS" \
     -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
     --timescale 1ns/1ps --top-module "$BENCH_TOP" \
     --Mdir "$WORK/obj" -o bench \
-    -f "$WORK/models.f" -f "$WORK/sources.f" > "$WORK/build.log" 2>&1
+    -f "$WORK/defines.f" -f "$WORK/models.f" -f "$WORK/sources.f" > "$WORK/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$WORK/obj/bench" ]; then
     echo "build failed, see $WORK/build.log"
     tail -n 20 "$WORK/build.log"

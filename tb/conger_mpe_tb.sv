@@ -27,7 +27,8 @@ module conger_mpe_tb;
   // ==========================================================================
 
   // The design's default. Defining CONGER_ENGINE_COUNT overrides it, and the
-  // DUT's parameter with it, for the runs at other engine counts.
+  // DUT's parameter with it, for the runs at other engine counts. A top of
+  // that engine count is named by CONGER_TOP and takes no parameter.
 `ifdef CONGER_ENGINE_COUNT
   localparam int    ENGINE_COUNT   = `CONGER_ENGINE_COUNT;
   localparam string COLLISION_CASE = $sformatf("collision_%0d", ENGINE_COUNT);
@@ -186,7 +187,9 @@ module conger_mpe_tb;
   // Single slave on the bus
   assign ahb_hready = ahb_hreadyout;
 
-`ifdef CONGER_ENGINE_COUNT
+`ifdef CONGER_TOP
+  `CONGER_TOP dut (
+`elsif CONGER_ENGINE_COUNT
   conger_mpe #(
     .ENGINE_COUNT (ENGINE_COUNT)
   ) dut (
@@ -2245,27 +2248,34 @@ module conger_mpe_tb;
     phase = "counters";
     final_checks();
 
-    // Each slot of the gains case with its own threshold and loop gains,
-    // written while the block is idle so that the slot takes them all
-    load_case("gains");
+    // The weak burst of unit_amplitude settles at an amplitude of (1, 0),
+    // where the loop shifts come from the smallest powers
+    feed_settings_case("gains");
+    feed_settings_case("unit_amplitude");
+    reg_write(REG_THRESHOLD, THRESHOLD_RESET);
+    reg_write(REG_LOOP_GAIN, LOOP_GAIN_RESET);
+    reg_write(REG_AMPLITUDE_GAIN, AMPLITUDE_GAIN_RESET);
+
+    phase = "counters after the cases with settings";
+    final_checks();
+  endtask
+
+  // Each slot of a case with its own threshold and loop gains, written while
+  // the block is idle so that the slot takes them all
+  task automatic feed_settings_case(string name);
+    load_case(name);
     load_settings();
     residual_ready_mode = READY_RANDOM;
     symbol_ready_mode   = READY_RANDOM;
     source_gap          = 1;
     for (int slot = 0; slot < case_slots; slot++) begin
-      phase = $sformatf("register settings of gains slot %0d", slot);
+      phase = $sformatf("register settings of %s slot %0d", name, slot);
       reg_write(REG_THRESHOLD, settings_words[3 * slot][31:0]);
       reg_write(REG_LOOP_GAIN, settings_words[3 * slot + 1][31:0]);
       reg_write(REG_AMPLITUDE_GAIN, settings_words[3 * slot + 2][31:0]);
       feed_slot(slot);
       wait_outputs();
     end
-    reg_write(REG_THRESHOLD, THRESHOLD_RESET);
-    reg_write(REG_LOOP_GAIN, LOOP_GAIN_RESET);
-    reg_write(REG_AMPLITUDE_GAIN, AMPLITUDE_GAIN_RESET);
-
-    phase = "counters after the gains case";
-    final_checks();
   endtask
 
   // ==========================================================================

@@ -38,7 +38,13 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in     = '0;
   wire  [CHAINS-1:0] scan_out;
 
+  // CONGER_TOP names the netlist of another engine count, whose wider
+  // soft-symbol outputs are left open here
+`ifdef CONGER_TOP
+  `CONGER_TOP u_dut (
+`else
   conger_mpe u_dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .hclk          (hclk),

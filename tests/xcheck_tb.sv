@@ -6,8 +6,13 @@
 
 module xcheck_tb;
 
-  // The design's default, which this bench never overrides
+  // The design's default. A top of another engine count is named by
+  // CONGER_TOP, with its count in CONGER_ENGINE_COUNT.
+`ifdef CONGER_ENGINE_COUNT
+  localparam int ENGINE_COUNT = `CONGER_ENGINE_COUNT;
+`else
   localparam int ENGINE_COUNT = 2;
+`endif
 
   localparam int SLOT_SAMPLES = 1024;
   localparam int SLOT_BEATS   = 512;
@@ -88,7 +93,11 @@ module xcheck_tb;
 
   wire  [15:0]                 scan_out;
 
+`ifdef CONGER_TOP
+  `CONGER_TOP dut (
+`else
   conger_mpe dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .hclk          (hclk),
