@@ -458,3 +458,54 @@ The reading found five faults, all of low severity, which the table lists.
      - The sign-off configuration carries a goal of 4,771,200 um2 on
        ``die_area_um2`` until the specification's limits take it.
      - sign-off goals
+
+The derivative's bench and a model study of colliding users (specification,
+section 16.3) gave four more findings. They concern the function of release
+1.2, which the derivative keeps, since this job changes no algorithm. Each
+stays open and is stated in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-26
+     - At three engines slot 4 of the ``acquisition`` case seeds a third,
+       false user at start 50, where no burst lies. The UW of the burst at
+       20 (amplitude 800, 600 units of frequency) meets its own payload 30
+       samples later, and the sum reaches P = 18,614, above ``THRESHOLD``
+       and above the side-lobe level of both bursts. At two engines it
+       ranks third and is not seeded.
+     - medium
+     - None in this job. The derivative's bench expects the user
+       (``designs/conger_mpe3/``), and the specification states it.
+     - ``acquisition`` run of ``conger_mpe3``
+   * - DR-27
+     - No burst of a slot with three bursts converges, at any power spread
+       from 0 to 10 dB and at two or three engines: 0 of 1,500 bursts a row
+       end with fewer than 5 of 440 payload symbols wrong. Bursts seeded
+       within 5 units of frequency diverge too (0 of 415).
+     - high
+     - None in this job: the parameter updates of the specification
+       (section 6) would have to change.
+     - ``scripts/collision_study.py``
+   * - DR-28
+     - A single clean burst converges in 268 of 500 slots. A seed 15 units
+       of frequency or more off (173 of 500) keeps its error through the
+       three updates, since the seed's angle spans only 32 samples. Slots 1
+       and 2 of ``basic`` end with 182 and 153 payload symbols wrong.
+     - high
+     - None in this job: the frequency seed and its pull-in (sections 5.3
+       and 6) would have to change.
+     - ``scripts/collision_study.py``
+   * - DR-29
+     - The third engine takes a false user in 0.8% of slots of three bursts
+       at 0 dB and 35.0% at 10 dB, against 0.2% to 4.0% at two engines.
+     - medium
+     - None in this job. The integration notes tell the chip's software
+       to treat users by their metric.
+     - ``scripts/collision_study.py``

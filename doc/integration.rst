@@ -1021,3 +1021,170 @@ new comparator paths were closed on them (run record R13). The remaining
 shift of about +6 ps on every clock arc comes from the ``clk`` port net,
 which ECO 1's router took on another route between the pin and the root
 buffer.
+
+16. Derivative conger_mpe3
+==========================
+
+``conger_mpe3`` is a second hard macro with the function of release 1.2 at
+three engines, for a chip that serves three colliding users in a slot. It
+is named ``conger_mpe3`` in every view, and its views are committed under
+``views/conger_mpe3/``. Sections 3 to 11 hold for it with the figures
+below, which come from the derivative's sign-off run R17 and its views.
+
+16.1 Outline and pins
+---------------------
+
+The outline is 4,367.52 um by 1,092.42 um (4.771 mm2), 585.60 um wider and
+132.30 um taller than ``conger_mpe``. Pins keep their edges, layers and
+shapes. The table gives each group in both blocks, measured from the
+south-west corner of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 9 28 28
+
+   * - Ports
+     - Pins
+     - Edge
+     - ``conger_mpe`` span (um)
+     - ``conger_mpe3`` span (um)
+   * - ``smp_*``
+     - 27
+     - west
+     - y = 710.22 to 769.86
+     - y = 782.46 to 853.86
+   * - ``res_*``
+     - 35
+     - west
+     - y = 107.10 to 346.50
+     - y = 212.94 to 329.70
+   * - ``sym_*``
+     - 37 and 54
+     - east
+     - y = 607.74 to 908.46
+     - y = 463.26 to 650.58
+   * - ``ahb_*``
+     - 87
+     - north
+     - x = 2.40 to 980.64
+     - x = 2.40 to 983.52
+   * - ``irq``, ``hclk``
+     - 2
+     - north
+     - x = 405.60 and 427.68
+     - x = 423.84 and 444.96
+   * - ``clk``
+     - 1
+     - north
+     - x = 1,891.20
+     - x = 2,183.76, the middle of the edge
+   * - ``rst_n``, ``test_mode``, ``scan_en``
+     - 3
+     - north
+     - x = 1,905.12, 1,909.92, 1,757.28
+     - x = 2,220.96, 2,225.76, 2,094.24
+   * - ``scan_in``, ``scan_out``
+     - 32
+     - north
+     - x = 12.96 to 3,745.44
+     - x = 21.60 to 4,329.12
+
+The soft-symbol port carries three lanes, ``sym_tdata[47:0]`` with lane k in
+bits 16k + 15 to 16k, and ``sym_tuser[2:0]`` (interface document, section 6).
+The registers of the three AXI4-Stream interfaces stand at their pins
+(floorplan document, section 12.4), so the ``smp_*`` and ``res_*`` pins are
+grouped more tightly than in ``conger_mpe``.
+
+16.2 Power and IR drop
+----------------------
+
+The supply straps are those of section 3 over the taller core: 57 ``VDD``
+straps at x = 61.48 + 75.60 k and 58 ``VSS`` straps at x = 23.68 + 75.60 k,
+from y = 11.12 to 1,081.71 um (``VDD``) and 10.71 to 1,081.30 um (``VSS``).
+With the chip's TopMetal2 straps at the pitch and offsets of section 3, the
+grid has 627 ``VDD`` and 580 ``VSS`` feed points. Sign-off estimates
+127.3 mW on the workload run at the typical corner, against 101.6 mW for
+``conger_mpe``, of which 25.8 mW is drawn by the clock trees and 8.2 mW by
+the seven SRAMs. The block's static drop is 0.12% (1.42 mV), which leaves
+2.88% of the 3% to the chip's grid.
+
+16.3 Clocks
+-----------
+
+The ``clk`` tree reaches 16,710 flops and seven SRAMs. The mean arrival over
+all flops is 1.786 ns at the slow corner and 0.779 ns at the fast corner,
+0.187 ns and 0.091 ns later than in ``conger_mpe``, with a skew of 0.287 ns
+and 0.104 ns. The SRAM clock pins lead the mean flop arrival by 0.15 to
+0.21 ns at the slow corner. ``hclk`` reaches its 72 flops at 0.313 ns and
+0.132 ns. These figures come from ``make mpe3_clock_report`` and change the
+chip's balance for this instance by the difference in mean arrival.
+
+16.4 Timing models
+------------------
+
+The parasitics and timing models of the derivative come from OpenROAD's
+extractor on the routed DEF, with the kit's rules and the cut resistances of
+the technology LEF, which is how sign-off extracts the layout. The layout
+tool's own extractor, which the views of ``conger_mpe`` use, reads about 4%
+more capacitance (run record R13). The table gives the late clock-to-output
+of each output group at the slow corner, for a load of 30 fF and a clock
+slew of 0.1 ns at the ``clk`` pin, from the committed models of both
+blocks. The arcs include the clock tree's insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Outputs
+     - ``conger_mpe`` (ns)
+     - ``conger_mpe3`` (ns)
+   * - ``res_tdata``
+     - 2.190 to 3.610
+     - 2.578 to 3.385
+   * - ``res_tvalid``, ``res_tlast``
+     - 2.656, 2.772
+     - 2.554, 2.550
+   * - ``smp_tready``
+     - 2.934
+     - 2.523
+   * - ``sym_tdata``, ``sym_tuser``
+     - 2.249 to 2.331
+     - 2.457 to 2.593
+   * - ``sym_tvalid``, ``sym_tlast``
+     - 2.256, 2.314
+     - 2.600, 2.477
+   * - ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+     - 1.069 to 1.335
+     - 1.014 to 1.506
+   * - ``irq``
+     - 0.912
+     - 0.870
+
+The west outputs gain from their registers at the pins more than the tree's
+later arrival costs them, and the east outputs carry the later arrival. The
+port budgets of section 7 hold unchanged, and sign-off meets them in every
+mode and corner.
+
+16.5 What the chip top changes
+------------------------------
+
+A chip top that placed ``conger_mpe`` takes the following steps to place
+``conger_mpe3`` instead.
+
+- Reserve the larger outline, and route the moved pin groups of section
+  16.1 again. The east edge carries 54 pins, and the FEC decoder takes a
+  third lane of soft symbols and a third ``sym_tuser`` bit.
+- Read the views of ``views/conger_mpe3/`` (abstract, both timing models,
+  constraints by mode) and the GDS, netlist and parasitics that
+  ``make mpe3_handoff`` builds, and rebalance the instance's ``clk`` branch
+  to its later mean arrival.
+- Keep the TopMetal2 grid at the pitch and offsets of section 3 from the
+  instance's own south edge, so that its feed points are those of section
+  16.2.
+- Map the registers of user 2 (interface document, section 6). Software
+  should treat a user by its ``USER_METRIC``, since a third engine takes a
+  false user where fewer bursts fill the slot (specification, section
+  16.3). Both macros return the same ``ID``, so software tells them apart by
+  address.
+- Carry the derivative's 16 scan chains, chain 15 on ``hclk``, as those of
+  ``conger_mpe``.

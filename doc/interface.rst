@@ -337,3 +337,113 @@ resource.
    * - ``ahb_hresetn`` during an AHB-Lite access
      - the access is performed whole or not at all, the next access after the
        reset completes normally
+
+6. Derivative ``conger_mpe3``
+=============================
+
+``conger_mpe3`` is the three-engine derivative of the specification,
+section 16. Sections 1 to 5 hold for it with N = 3, and this section gives
+what they become.
+
+6.1 Differences from ``conger_mpe``
+-----------------------------------
+
+The table lists every difference at the ports and in the register map.
+Every other port keeps the name, direction, width, clock, edge and budget of
+section 1, and every other register its offset, access, reset value and
+fields of section 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``conger_mpe``
+     - ``conger_mpe3``
+   * - ``sym_tdata``
+     - ``sym_tdata[31:0]``, lanes 0 and 1
+     - ``sym_tdata[47:0]``, lanes 0 to 2
+   * - ``sym_tuser``
+     - ``sym_tuser[1:0]``
+     - ``sym_tuser[2:0]``
+   * - ``USERS.COUNT``
+     - 0 to 2
+     - 0 to 3
+   * - ``USERS.ACTIVE``
+     - bits 9:8, bits 12:10 read 0
+     - bits 10:8, bits 12:11 read 0
+   * - User registers
+     - users 0 and 1, 0x100 to 0x11C
+     - users 0 to 2, 0x100 to 0x12C
+   * - Unmapped offsets from 0x100
+     - 0x120 to 0x1FC
+     - 0x130 to 0x1FC
+   * - Registers in the map
+     - 21
+     - 25
+
+``ID`` reads 0x434D5045 in both blocks, so software can't tell them apart by
+it.
+
+6.2 Soft symbols
+----------------
+
+Beat j of a slot carries symbol j of the three lanes as the table shows.
+Each lane holds {Q[7:0], I[7:0]} of its user, and the data bits of an
+inactive lane are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``sym_tdata``
+     - Lane and engine
+     - Active bit in ``sym_tuser``
+   * - 15:0
+     - 0
+     - 0
+   * - 31:16
+     - 1
+     - 1
+   * - 47:32
+     - 2
+     - 2
+
+User r of the ranked peak list goes to engine r (specification, section
+5.2), so ``sym_tuser`` of a slot is 001, 011 or 111. A slot with no active
+user gives no beats.
+
+6.3 Register map
+----------------
+
+The register map holds the 13 registers of section 4 from 0x000 to 0x030
+and four user registers for each of engines 0 to 2. The table gives the
+offsets of the user registers, whose fields are those of section 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - ``USER_POSITION``
+     - ``USER_FREQUENCY``
+     - ``USER_AMPLITUDE``
+     - ``USER_METRIC``
+   * - 0
+     - 0x100
+     - 0x104
+     - 0x108
+     - 0x10C
+   * - 1
+     - 0x110
+     - 0x114
+     - 0x118
+     - 0x11C
+   * - 2
+     - 0x120
+     - 0x124
+     - 0x128
+     - 0x12C
+
+Offsets from 0x034 to 0x0FC, from 0x130 to 0x1FC and from 0x200 to 0xFFC are
+unmapped. They read 0 and ignore writes, with an OKAY response after the
+handshake, as section 3 gives. Within 0x100 to 0x1FC, bits 7:4 of the
+offset select the engine and bits 3:2 the register, so the offsets of
+engines 3 to 15 are unmapped too.

@@ -1236,3 +1236,379 @@ The next table counts the bursts that one rule seeds and the other loses.
      - 776
      - 3
      - 11
+
+16. Derivative ``conger_mpe3``
+==============================
+
+``conger_mpe3`` is a second flat hard macro with the function of release 1.2
+at three engines. Its top module holds one instance ``u_core`` of
+``conger_mpe`` with ``ENGINE_COUNT`` set to 3, and it is built from the RTL
+of release 1.2, which is the frozen RTL with the patches of ECO 1. No unit is
+copied or changed, so sections 2 to 12 and 15 hold with ``ENGINE_COUNT`` = 3,
+and every instance path inside the core gains the prefix ``u_core.``.
+``conger_mpe`` stays as released. The ports and registers of the derivative
+are given in the interface document, section 6.
+
+16.1 Differences
+----------------
+
+The table lists every figure of this specification that differs between the
+two blocks, with the source of each. N stands for ``ENGINE_COUNT``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 36
+
+   * - Item
+     - ``conger_mpe``
+     - ``conger_mpe3``
+     - Source
+   * - ``ENGINE_COUNT``
+     - 2
+     - 3
+     - parameter of the top
+   * - Estimator engines and combiner stages
+     - 2
+     - 3
+     - one of each for every engine (section 7)
+   * - Soft-symbol lanes
+     - 2
+     - 3
+     - one for every engine (section 9)
+   * - ``sym_tdata``
+     - 32 bits
+     - 48 bits
+     - 16 N
+   * - ``sym_tuser``
+     - 2 bits
+     - 3 bits
+     - N
+   * - Places of the peak list
+     - 3
+     - 4
+     - N + 1 (section 5.2)
+   * - SRAMs
+     - six: four 512x64, two 512x16
+     - seven: four 512x64, three 512x16
+     - one 512x16 for every engine (section 12)
+   * - Registers
+     - 21
+     - 25
+     - 13 + 4 N (interface document, section 6)
+   * - Latency, sample read to soft-symbol write
+     - 27 cycles
+     - 29 cycles
+     - derived in section 16.2, limit 96
+   * - Slot cycles of a slot in which every engine holds a user
+     - 4,399 (measured, run R14)
+     - 4,436 (derived)
+     - section 16.2, limit 5,120
+   * - Cells at the trial synthesis of section 14
+     - 102,911
+     - 141,336
+     - release 1.0 RTL before the side-lobe rule and ECO 1
+
+16.2 Latency and slot schedule
+------------------------------
+
+The latency is counted from the cycle in which the controller presents the
+read of sample word j to the sample buffer to the cycle in which engine k
+presents the write of s[j] to its symbol memory. The table gives its parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Part
+     - Cycles
+     - Source
+   * - Sample buffer read to the forward input of stage 0
+     - 3
+     - ``iteration_controller``: two cycles of read latency (the SRAM and
+       the capture in its wrapper) and the forward register
+   * - Forward input of stage 0 to that of stage k
+     - k
+     - ``combiner_stage``: one forward register in every stage
+   * - Forward input of stage k to the residual at engine k
+     - 2 (N - k)
+     - ``engine``: ``RETURN_DELAY`` = 2 (``ENGINE_COUNT`` - ``INDEX``)
+   * - Residual r[2j] at engine k to the write of s[j]
+     - 20
+     - ``engine_sequencer``: ``WRITE_FIRST`` = ``RESIDUAL_FIRST`` + 13 + 7
+   * - Total for engine k
+     - 23 + 2 N - k
+     -
+
+Engine 0 has the longest path. It takes 27 cycles at two engines, which is
+the figure of run R4, and 29 cycles at three engines, where engines 1 and 2
+take 28 and 27. The limit of section 10 is 96.
+
+Each added engine that holds a user lengthens the slot by 37 cycles, from
+the parts below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Part
+     - Cycles
+     - Source
+   * - Passes 1 to 3
+     - 3 each, 9
+     - engine k ends its pass ``PASS_LAST`` = ``WRITE_LAST`` +
+       ``LANE_DELAY`` cycles after its own token, which is k + 1,066 + 2 N
+       cycles after the token at stage 0, and the controller ends the pass
+       when the last active engine is done
+   * - Final pass, to the last soft-symbol beat
+     - 3
+     - lane k is delayed by ``LANE_DELAY`` = 2k and then registered once in
+       each stage from k to N - 1, so symbol 511 of every lane reaches the
+       formatter 1,066 + 3 N cycles after the token at stage 0
+   * - Parameter updates
+     - 8 each, 24
+     - ``iteration_controller`` reads eight accumulator words of each active
+       engine on consecutive cycles
+   * - Seed load
+     - 1
+     - one load cycle for each engine
+   * - Total
+     - 37
+     -
+
+The workload run measured 4,399 cycles at two engines (run R14), and 4,473
+and 4,510 at four and five engines (verification document, section 6.1),
+which is 74 and 111 cycles more, as the rule gives. An added engine that
+holds no user adds 13 cycles (2 in each of passes 1 to 3, 3 in the final
+pass, 1 in each update and 1 in the load). A slot that takes 4,399 cycles at
+two engines therefore takes 4,436 in ``conger_mpe3`` where a third user is
+seeded, 684 below the limit of 5,120, and 4,412 where none is. These
+figures are derived. The sign-off configuration of the derivative takes the
+figure from its own workload run (goal ``bench_slot_cycles``). Seeding takes
+one seed calculation more than at two engines. The acquisition's assertion
+``seeds_ready`` checks in every run that the seeds are ready when
+the slot completes, and it held in the runs at four and five engines.
+
+16.3 Colliding users
+--------------------
+
+The estimator was run on the reference model of release 1.2 at three and at
+two engines, on 500 seeded slots for each row of the tables below. The
+bursts follow the stimulus of the expected-response cases (their
+description, section 2): random starts from 0 to 79, random phases and
+payloads, frequencies within 10 units of 2^-16 turn per sample and noise of
+40 in I and Q. Every register keeps its reset value. The weakest of three
+bursts has an amplitude of 320 at the pulse peak, the low end of the cases'
+range, so that it clears ``THRESHOLD`` on its own. The strongest lies above
+it by the spread in power, and the middle one halfway between in dB. One row
+keeps the strongest at 440 instead, so that no sample reaches full scale,
+and one row draws each amplitude from 320 to 440 as the cases do. The
+reference is a slot that holds the first burst alone, at 320. The slots of
+one seed differ between rows only in their amplitudes and in the bursts
+left out. The figures are those of the command below, which
+takes about 200 s on four processes and prints the same figures on
+every run.
+
+::
+
+    python3 scripts/collision_study.py --model-root build/eco1/tree
+
+A burst counts as seeded when a user's start lies less than one sample from
+it, and each user serves one burst. A user that serves no burst is a false
+user. A slot is fully seeded when every engine serves a burst, or every
+burst is seeded where there are fewer bursts than engines. A seeded burst converges when the signs of its user's final soft
+symbols (section 9) match the transmitted payload symbols in all but at most
+4 of 440, a symbol error rate below 1%. A soft-symbol part of 0 counts as an
+error. A burst that does not converge is lost. The table gives the seeding
+of each row, in slots, and the outcome of its bursts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 13 12 12 12 11 12
+
+   * - Amplitudes
+     - Engines
+     - Slots fully seeded
+     - Slots without the weakest
+     - Slots with a false user
+     - Bursts converged
+     - Bursts seeded and diverged
+     - Bursts not seeded
+   * - 320, one burst
+     - 3 or 2
+     - 100%
+     -
+     - 0
+     - 53.6%
+     - 46.4%
+     - 0
+   * - 320, 320, 320 (0 dB)
+     - 3
+     - 86.6%
+     - 5.4%
+     - 0.8%
+     - 0
+     - 94.9%
+     - 5.1%
+   * -
+     - 2
+     - 98.0%
+     - 34.2%
+     - 0.2%
+     - 0
+     - 66.0%
+     - 34.0%
+   * - 452, 380, 320 (3 dB)
+     - 3
+     - 84.4%
+     - 10.8%
+     - 5.2%
+     - 0
+     - 94.4%
+     - 5.6%
+   * -
+     - 2
+     - 98.2%
+     - 71.8%
+     - 0.8%
+     - 0
+     - 66.1%
+     - 33.9%
+   * - 638, 452, 320 (6 dB)
+     - 3
+     - 75.6%
+     - 20.2%
+     - 16.2%
+     - 0
+     - 91.3%
+     - 8.7%
+   * -
+     - 2
+     - 97.0%
+     - 87.2%
+     - 2.2%
+     - 0
+     - 65.7%
+     - 34.3%
+   * - 1,012, 569, 320 (10 dB)
+     - 3
+     - 38.0%
+     - 58.2%
+     - 35.0%
+     - 0
+     - 78.1%
+     - 21.9%
+   * -
+     - 2
+     - 94.6%
+     - 92.8%
+     - 4.0%
+     - 0
+     - 64.9%
+     - 35.1%
+   * - 440, 247, 139 (10 dB)
+     - 3
+     - 6.8%
+     - 90.2%
+     - 3.0%
+     - 0
+     - 61.7%
+     - 38.3%
+   * -
+     - 2
+     - 78.2%
+     - 95.2%
+     - 0.8%
+     - 0
+     - 59.4%
+     - 40.6%
+   * - 320 to 440 each
+     - 3
+     - 87.2%
+     - 6.2%
+     - 4.0%
+     - 0
+     - 95.1%
+     - 4.9%
+   * -
+     - 2
+     - 98.2%
+     - 47.6%
+     - 0.4%
+     - 0
+     - 66.1%
+     - 33.9%
+
+No burst of a slot with three bursts converges, at any spread and at either
+engine count. The same holds in the committed cases with more than one
+burst: both bursts of ``users`` slot 1 and every seeded burst of ``users``
+slot 0 and of the three ``collision`` slots end with 230 to 367 of their 440
+payload symbols wrong. The divergence of three users of equal power, a known
+weakness of release 1.2, is therefore one case of a wider one. A third engine
+seeds the third burst of most slots, but its lane then carries diverged soft
+symbols like the other two.
+
+A single burst converges in 268 of 500 slots. The outcome follows the
+frequency error of its seed, as the next table gives for the seeded bursts
+at three engines, with the rms frequency error of the final pass. Errors are
+in units of 2^-16 turn per sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed frequency error
+     - One burst, converged
+     - Final rms error
+     - Three bursts, converged
+     - Final rms error
+   * - below 5
+     - 124 of 126
+     - 3.3
+     - 0 of 415
+     - 41.3
+   * - 5 to 10
+     - 103 of 115
+     - 7.6
+     - 0 of 371
+     - 45.4
+   * - 10 to 15
+     - 40 of 86
+     - 13.2
+     - 0 of 372
+     - 45.8
+   * - 15 or more
+     - 1 of 173
+     - 22.3
+     - 0 of 6,575
+     - 121.1
+
+A single burst seeded 15 units or more off keeps that error through the
+three updates and diverges. Such seeds are common, because the seed's angle
+is measured over the 32 samples between the centres of the two UW halves
+(section 5.3), over which one unit of frequency turns the phase by only
+0.003 rad. Slots 1 and 2 of the ``basic`` case are seeded 15 and 16 units off and
+end with 182 and 153 payload symbols wrong. In slots of three bursts most
+seeds are 15 units or more off, and bursts seeded within 5 units diverge as
+well, with a final rms error of 41.3 units, so the updates move the
+parameters away from a good seed.
+
+At three engines all three bursts are seeded in 84% to 87% of slots up to
+3 dB and with the cases' amplitudes. Most of the other slots hold two bursts
+less than 2 samples apart (52 of 67 at 0 dB), which are seeded as one
+(section 15.3). The weakest
+burst is lost more often as the spread grows. At 10 dB its P lies near the
+side-lobe level of 5/16 of the strongest burst's P (section 5.2), and with
+the strongest at 440 it lies below ``THRESHOLD``. At 6 and 10 dB, with the
+weakest at 320, the sum of the bursts reaches full scale in 71.4% and 100%
+of slots. The row with the strongest at 440 stays below full scale and
+converges no better.
+
+The third engine takes a false user where no burst fills it: in 0.8% of
+slots at 0 dB, 5.2% at 3 dB, 16.2% at 6 dB and 35.0% at 10 dB, against 0.2%
+to 4.0% at two engines. Of the 183 false users at 10 dB, 147 lie more than
+3 samples from every burst, so they are not second starts of a burst. A
+false user holds an engine and a lane whose soft symbols are noise, as
+section 5.2 states for the payload correlation of strong bursts and the
+verification document, section 6.1, for five engines.
+
+These figures describe the function of release 1.2, which ``conger_mpe``
+shares. The derivative changes no algorithm.
