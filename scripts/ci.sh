@@ -62,6 +62,35 @@ if [ -f build/eco1/design.json ]; then
     eco1_job=$!
 fi
 
+# The derivative conger_mpe3 beside the rest: its bench, mutants and
+# coverage, and its flow at full size through detailed routing with its own
+# floorplan and slice checks, the early sign-off on its placed DEF, the
+# layout checks of sign-off and the equivalence of its last netlist with
+# its RTL. The chain writes its verdicts to a file of its own, which is
+# read at the end.
+MPE3_CONFIG=signoff/conger_mpe3.toml
+MPE3_PLACED_DEF=build/conger_mpe3/flow/conger_mpe3_place.def
+MPE3_VERDICTS=$CI_DIR/mpe3_verdicts.txt
+mpe3_job=
+mpe3_chain=
+step mpe3_tree      make mpe3_tree
+if [ -f build/conger_mpe3/tree/tb/conger_mpe_tb.sv ]; then
+    signoff run "$MPE3_CONFIG" --only lock,design,bench,mutants,coverage --out "$CI_DIR/signoff_function_mpe3" \
+        > "$CI_DIR/function_mpe3.log" 2>&1 &
+    mpe3_job=$!
+    (
+        step mpe3_flow        make mpe3_final NUM_CORES=8
+        step mpe3_floorplan   make mpe3_check_floorplan
+        step mpe3_slices      make mpe3_check_slices
+        step mpe3_early       signoff run "$MPE3_CONFIG" --early "$MPE3_PLACED_DEF" --out "$CI_DIR/signoff_early_mpe3"
+        step mpe3_layout      signoff run "$MPE3_CONFIG" \
+                                  --only lock,placement,macros,grid,routing,sdc,constrained,exceptions,slack \
+                                  --out "$CI_DIR/signoff_layout_mpe3"
+        step mpe3_equivalence make mpe3_equivalence EQUIV_WALL_S=900
+    ) > "$MPE3_VERDICTS" 2>&1 &
+    mpe3_chain=$!
+fi
+
 # Model and project simulations
 step model          python3 -m pytest -q tests
 step model_eco1     bash -c 'cd build/eco1/tree && python3 -m pytest -q -p no:cacheprovider tests'
@@ -82,13 +111,10 @@ step clock_gates    make clock_gates
 step handoff        make handoff
 step views          signoff run "$CONFIG" --only rebuilt --out "$CI_DIR/signoff_views"
 
-# ECO 1 on the routed database just built, its own layout checks, and the
-# sign-off command's comparison with the start. The goals on the cells
-# that the ECO adds and removes need every locked figure too, so make
-# signoff judges them.
-step eco1_layout    make eco1 NUM_CORES=8
-step eco1_checks    make eco1_layout_checks EQUIV_WALL_S=900
-step eco1_frozen    signoff run "$ECO1_CONFIG" --only lock,frozen --out "$CI_DIR/signoff_eco1_frozen"
+# ECO 1's layout stage, its checks and its frozen check (about 8 minutes)
+# run in make signoff only, so that CI with the derivative stays near 30
+# minutes. CI still runs the patched tree's model, bench, mutants and
+# coverage.
 
 # The port arcs of release 1.2's committed views against release 1.0's.
 # ECO 2's layout stays out of CI, which would then pass 30 minutes; make
@@ -96,6 +122,21 @@ step eco1_frozen    signoff run "$ECO1_CONFIG" --only lock,frozen --out "$CI_DIR
 step arc_compare    make arc_compare ARC_NEW=views/eco2 ARC_REPORT=$CI_DIR/arc_compare.rpt
 
 start=$SECONDS
+if [ -n "$mpe3_chain" ]; then
+    wait "$mpe3_chain"
+    cat "$MPE3_VERDICTS"
+    passed=$((passed + $(grep -c '^PASS ' "$MPE3_VERDICTS")))
+    listed=$((listed + $(grep -c '^MISS ' "$MPE3_VERDICTS")))
+    chain_failed=$(grep '^FAIL ' "$MPE3_VERDICTS" | awk '{ print $2 }')
+    for name in $chain_failed; do
+        failed=$((failed + 1))
+        failures+=("$name")
+    done
+    for name in mpe3_flow mpe3_floorplan mpe3_slices mpe3_early mpe3_layout mpe3_equivalence; do
+        grep -Eq "^(PASS|FAIL|MISS)  $name " "$MPE3_VERDICTS" || { echo "FAIL  $name: no verdict"; failed=$((failed + 1)); failures+=("$name"); }
+    done
+fi
+
 if wait "$function_job"; then
     echo "PASS  function (bench, mutants and coverage)"
     passed=$((passed + 1))
@@ -114,6 +155,16 @@ else
     tail -15 "$CI_DIR/function_eco1.log" 2>/dev/null | sed 's/^/      /'
     failed=$((failed + 1))
     failures+=("function_eco1")
+fi
+
+if [ -n "$mpe3_job" ] && wait "$mpe3_job"; then
+    echo "PASS  function_mpe3 (bench, mutants and coverage of conger_mpe3)"
+    passed=$((passed + 1))
+else
+    echo "FAIL  function_mpe3 (bench, mutants and coverage of conger_mpe3), last lines of $CI_DIR/function_mpe3.log:"
+    tail -15 "$CI_DIR/function_mpe3.log" 2>/dev/null | sed 's/^/      /'
+    failed=$((failed + 1))
+    failures+=("function_mpe3")
 fi
 
 echo
