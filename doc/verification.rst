@@ -1197,3 +1197,71 @@ interpolating where the two tables' indices differ. It fails on the views
 of release 1.1 against 1.0 (102 tables over) and passes on 1.0 against
 itself. On release 1.2 it fails on ``res_tdata[4]`` alone (+39.9 ps), which
 signoff/pending lists.
+
+10. Derivative conger_mpe3
+==========================
+
+The derivative runs the bench of release 1.2 (ECO 1's patched bench) with
+``CONGER_ENGINE_COUNT`` = 3 and ``CONGER_TOP`` = ``conger_mpe3``, so the
+bench instantiates the derivative's top with no parameter override. A patch
+in ``designs/conger_mpe3/``, applied by ``make mpe3_tree`` to a copy of the
+bench, makes the acquisition run count the users of the engine count in
+use (run record R16). Every run reads the cases of
+``tests/cases/conger_mpe3/``, written by ECO 1's model at three engines
+(``make mpe3_cases``) and compared with a fresh generation by ``make
+mpe3_cases_check`` and in the model tests. ``collision_3`` is the stream of
+the two-engine ``collision`` case, which seeds three users in every slot
+with each lane on both sample phases at different starts.
+
+10.1 Results
+------------
+
+The sign-off run R17 gave the results below, on the RTL, the synthesized
+netlist and the routed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result
+   * - Bench
+     - 16 of 16 runs pass; ``FIGURE slot_cycles`` 4,436 from the workload
+       run, as the specification, section 16.2, derives
+   * - Gate simulation
+     - 24 of 24, every run on both netlists from three random starts and
+       from all ones
+   * - Coverage
+     - 100% of lines and branches, nothing left uncovered
+   * - Mutants
+     - 26 of 30 over all modules and 16 of 20 in control logic. The
+       survivors over all modules are two in the peak list (a stuck bit of
+       a rank sum and of a payload bit in the rotation), and two lost resets
+       of registers that are written before they are read (a product of the
+       regeneration and the UW correlator's result)
+   * - Own checks (``make mpe3_checks``)
+     - floorplan, R1 (1,916 registers, 0.00 um), TopMetal2, equivalence in
+       two steps (63 s and 3 s), scan shift of 16 chains (15 of 1,114 and
+       one of 72 flops), four-state from X and from a random start, random
+       start (36 of 36), the clock gates of three engines (3 and 5 slots
+       with an idle engine), timing by mode on sign-off's extraction and
+       the clock report
+
+The registers run gained the ``unit_amplitude`` slot for the derivative: a
+mutant in the parameter update (a stuck bit in the shift taken from an
+amplitude of magnitude 1) survived at three engines, since no case reached
+an amplitude of 1. The slot is the weak burst of the last ``gains`` slot
+with ``AMPLITUDE_GAIN`` 22, and it runs in the bench of both blocks.
+
+10.2 Colliding users
+--------------------
+
+``scripts/collision_study.py`` runs ECO 1's model on 500 seeded slots of
+three bursts for each power spread, at two and three engines, and prints
+the table of the specification, section 16.3, identically on every run.
+It judges the model alone, which the bench holds bit-exact to the RTL. It
+found that no burst of a three-burst slot converges, that a single burst
+converges in 268 of 500 slots, and that the third engine takes false users
+(design review DR-27 to DR-29). The bench does not judge convergence, since
+it compares the block with the model, so these findings stay open beside
+the false user of the acquisition case at three engines (DR-26).
