@@ -783,6 +783,47 @@ for ``VDD`` and 580 for ``VSS``. The clock tree follows section 10: the first
 buffer stands below the ``clk`` pin at mid-height, and the trunk branches
 west and east along the long axis with one branch for each region, so that
 every slice has its own tap and adjacent slices share their upper tree.
+The table gives the mean arrival of each region at the slow corner in the
+routed derivative (``make mpe3_clock_report``, run R17).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 17 17
+
+   * - Sinks
+     - Pins
+     - Mean (ns)
+     - Min to max (ns)
+     - Skew (ns)
+   * - West logic
+     - 6,004
+     - 1.774
+     - 1.713 to 1.977
+     - 0.264
+   * - Memory channels
+     - 549
+     - 1.845
+     - 1.717 to 2.000
+     - 0.283
+   * - Engine slices 0, 1, 2
+     - 2,903, 3,039, 3,056
+     - 1.785, 1.804, 1.785
+     - 1.722 to 1.972
+     - 0.203 to 0.250
+   * - Output formatter
+     - 1,159
+     - 1.778
+     - 1.747 to 1.813
+     - 0.065
+   * - SRAM clock pins
+     - 7
+     - 1.601
+     - 1.574 to 1.637
+     - 0.062
+
+The regions' means lie within 30 ps of each other, the memory channels
+aside, whose read-data flops take their clock one buffer later (section
+10), and the SRAMs' clock pins lead the flops by 0.15 to 0.21 ns.
 
 12.6 Placed design
 ------------------

@@ -165,10 +165,31 @@ figure does not apply. Each run has a short record in this folder.
      - -
      - 0
      - 3.63
+   * - R16
+     - 05e6eb1
+     - conger_mpe3: first layout and full sign-off, bench failed on the
+       acquisition counts of two engines
+     - +0.355
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 4.77
+   * - R17
+     - 70c513d
+     - conger_mpe3: sign-off with the three-engine bench, stopped out of
+       memory after the power check
+     - +0.355
+     - 0
+     - +0.057
+     - 0
+     - -
+     - 4.77
 
 Slacks of R1 and R3 are synthesis figures with ideal clocks and wire loads
 by fanout, before any repair, and R2's is the placed design with ideal
 clocks. R4 to R6, R8 and R12 to R14 are sign-off figures on the extracted
 layout, and R7's, R10's and R11's are the flow's own after detailed routing.
 R12's figures are those of ECO 1 and R14's those of ECO 2; the release 1.0
-figures of both equal R8's, and R14's ECO 1 figures equal R12's.
+figures of both equal R8's, and R14's ECO 1 figures equal R12's. R16 and
+later rows marked conger_mpe3 are figures of the derivative.

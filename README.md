@@ -6,36 +6,77 @@ samples per symbol, 12-bit I/Q, 26 MS/s) from the channelizer, finds colliding
 bursts by their unique word on both sample phases, and refines each user's
 delay, frequency, complex amplitude and soft symbols over four passes of
 parallel interference cancellation. Soft symbols go to the FEC decoder and the
-final residual goes back to the channelizer. The block is a flat hard macro in
-IHP SG13G2 at 130 MHz with two estimator engines (`ENGINE_COUNT` = 2, set from
-the trial synthesis), about 102,000 cells and six SRAMs.
+final residual goes back to the channelizer. It comes as two flat hard macros
+in IHP SG13G2 at 130 MHz, built by the same scripts:
 
-This is release 1.2: release 1.1 with ECO 2, which moves the clock and
-reset pins of ECO 1's flops onto the trees as the trees were built, so that
-the block's pin timing returns to release 1.0's (floorplan document,
-section 10.1; integration notes, section 15). ECO 2 changes no logic: it is
-a scripted stage on the routed 1.1 database (`make eco2`). Release 1.2 is
-commit `3657677`, which run R14 signed off from a clean checkout together
-with releases 1.0 and 1.1. Later commits change only documents and run
-records.
+- `conger_mpe`, with two estimator engines (`ENGINE_COUNT` = 2, set from the
+  trial synthesis), about 103,000 cells and six SRAMs, at release 1.2;
+- `conger_mpe3`, the derivative with three engines for a chip that serves
+  three colliding users in a slot, about 142,000 cells and seven SRAMs (four
+  512x64, three 512x16), with its own outline, floorplan, sign-off and views.
 
-Release 1.1 is release 1.0 (design commit `f9bcaea`) with ECO 1, which
-changes the acquisition's ghost choice to fix design review findings DR-11
-and DR-12 (specification, section 15). ECO 1 is a patch in `eco/`, applied
-to a copy of the frozen sources, and a scripted stage on the routed 1.0
-database (`make eco1`); its design commit is `0d9f2ff` (run R12).
+This is release 2.0. It holds `conger_mpe` at release 1.2, unchanged, and
+`conger_mpe3`. `make signoff` rebuilds and signs off releases 1.0, 1.1 and
+1.2 of `conger_mpe` and the derivative from a clean checkout (run R18;
+`runs/release_2_0.rst`). The derivative has release 1.2's function: its top
+(`rtl/conger_mpe3.sv`) sets `ENGINE_COUNT` to 3 on the frozen RTL with ECO
+1's patch, and no unit is copied or edited (specification, section 16;
+floorplan document, section 12; integration notes, section 16).
 
-![Floorplan of release 1.2: regions, SRAMs and standard cells by unit](doc/floorplan.png)
+Release 1.2 is release 1.1 with ECO 2, which moves the clock and reset pins
+of ECO 1's flops onto the trees as the trees were built, so that the
+block's pin timing returns to release 1.0's (floorplan document, section
+10.1; integration notes, section 15). Its design commit is `3657677` (run
+R14). Release 1.1 is release 1.0 (design commit `f9bcaea`) with ECO 1,
+which changes the acquisition's ghost choice to fix design review findings
+DR-11 and DR-12 (design commit `0d9f2ff`, run R12). Both ECOs are scripted
+stages on the routed database of the release before (`make eco1`, `make
+eco2`).
 
-The routed 1.2 layout without wiring and supply rails (`make
-floorplan_picture`), with the six SRAMs and the planned regions marked and
-the standard cells coloured by unit. Registers take their unit from the
-instance name, and every other cell takes the unit held by most of the
-cells on its nets (nets of up to 40 pins), so no cell is left grey. The
-registers that the slice script places are drawn darker. The routed 1.0
-layout with its wiring is in [doc/layout.png](doc/layout.png).
+![Floorplan of conger_mpe3: regions, SRAMs and standard cells by unit](doc/conger_mpe3_floorplan.png)
 
-## Targets and measured results
+The routed `conger_mpe3` layout without wiring and supply rails (`make
+mpe3_floorplan_picture`), with its seven SRAMs and planned regions marked
+and the standard cells coloured by unit. The darker cells are the
+registers that the slice script places, among them the port registers at
+the west and east edges. The same picture of release 1.2 is
+[doc/floorplan.png](doc/floorplan.png), and the routed 1.0 layout with its
+wiring is [doc/layout.png](doc/layout.png).
+
+## Targets and measured results of conger_mpe3
+
+The derivative's figures come from run R18, `make signoff` from a clean
+checkout of commit `06c9642`, which gave SIGNOFF PASS for `conger_mpe3`
+beside releases 1.0, 1.1 and 1.2, with every own check passing on all four
+layouts (`runs/r18_clean_signoff.rst`). The limits are the specification's
+for the derivative; the outline is a goal of its own configuration until
+the limits take it.
+
+| Item | Target | `conger_mpe3` (R18, 06c9642) | `conger_mpe` 1.2 (R14, 3657677) | Status |
+|---|---|---|---|---|
+| Setup, slow corner (1.08 V, 125 C), every mode | >= 0 ns | +0.355 ns (func), +28.316 ns (shift, capture) | +0.390 ns, +28.503 ns | closed |
+| Hold, fast corner, every mode | >= 0 ns | +0.057 ns (func, capture), +0.091 ns (shift) | +0.039 ns, +0.078 ns | closed |
+| Core clock, fabric clock, modes | 130 MHz, 100 MHz asynchronous; func, shift, capture | as specified, three modes at three corners | same | closed |
+| Throughput | one slot per 5,120 cycles | 4,436 cycles | 4,399 cycles | closed |
+| Latency, sample read to soft-symbol write | 96 cycles | 29 cycles (derived, specification 16.2) | 27 cycles | closed |
+| Utilization outside the memory column | 62% starting figure | 62.2% planned; placed west logic 62.0%, slices 64.0 to 64.2%, formatter 62.5% (limits 66, 66, 64) | 64.4% | closed |
+| Outline | 4:1, fixed at the first full pass | 4,367.52 x 1,092.42 um, 4.771 mm2 (goal `die_area_um2` <= 4,771,200) | 3,781.92 x 960.12 um | closed |
+| Pins | west samples and residual, east soft symbols, north AHB-Lite and scan | as specified; port registers of the three AXI4-Stream interfaces at their pins | same sides | closed |
+| Layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, no TopMetal2 shape | same | closed |
+| Static IR drop | 3% per rail | 0.12% | 0.09% | closed |
+| R1 slice placement | every scripted register within 10 um, a slice group per engine | 1,916 registers in three engine groups, memories and ports, 0.00 um | 1,260, 0.00 um | closed |
+| DRC and LVS | clean, no waiver | clean | clean, extra rules clean (R15) | closed; extra rules: see R19 |
+| Size | about 142,000 cells, ceiling 284,000 | 142,474 synthesized cells, seven SRAMs | 103,012, six SRAMs | closed |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | closed |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | 29 of 30 and 20 of 20 | closed |
+| Equivalence, routed netlist against the RTL | proof | two steps, 63 s and 3 s | 29 s and 2 s | closed |
+| Scan | every chain shifts | 16 chains, 16,782 flops | 12,916 flops | closed |
+| Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode | `make mpe3_handoff`, parasitics from sign-off's extraction; committed in `views/conger_mpe3/` | `views/eco2/` | closed |
+| Power at the workload | no target | 127.3 mW | 101.6 mW | recorded |
+| Three colliding users | no target; model figures in the specification | all three seeded in 84% to 87% of slots up to 3 dB; no burst of a three-burst slot converges (DR-27) | two of three seeded | open, see below |
+| Release | `signoff run --release` passes | see `runs/release_2_0.rst` | SIGNOFF PASS, 32 checks | see release record |
+
+## Targets and measured results of conger_mpe at release 1.2
 
 The figures of release 1.2 come from run R14, `make signoff` from a clean
 checkout of commit `3657677`, which gave SIGNOFF PASS for releases 1.0, 1.1
@@ -74,26 +115,43 @@ and 1.2 with every own check passing on all three layouts
 
 ## Status
 
-Closed: every sign-off check of the command on the three configurations,
-R1's check and every own script on the three layouts, from one clean
-checkout (R14). The committed views of release 1.0 (`views/`), 1.1
-(`views/eco1/`) and 1.2 (`views/eco2/`) equal those that R14 built. CI
-builds ECO 1 and runs its layout checks, its frozen check and the patched
-tree's bench, coverage and mutants, and compares the committed views of 1.2
-with 1.0's. The ECO 2 layout is not built in CI, which would then run past
-30 minutes; `make signoff` builds and judges it.
+Closed: every sign-off check of the command on the four configurations
+(`conger_mpe` 1.0, 1.1, 1.2 and `conger_mpe3`), R1's check and every own
+script on the four layouts, from one clean checkout (R18). The committed
+views of release 1.0 (`views/`), 1.1 (`views/eco1/`), 1.2 (`views/eco2/`)
+and the derivative (`views/conger_mpe3/`) equal those that R18 built.
+
+CI runs the bench, mutants and coverage of release 1.0, of ECO 1's patched
+tree and of the derivative; release 1.0's flow through detailed routing
+with its checks, early and layout sign-off, equivalence, scan shift, clock
+gates and views; the derivative's flow through detailed routing with its
+floorplan and R1 checks, early and layout sign-off and equivalence; and
+the comparison of release 1.2's committed port arcs with 1.0's. ECO 1's
+layout stage, its checks and frozen check (about 8 minutes) and ECO 2's
+layout moved to `make signoff` only, to keep CI near 30 minutes with the
+derivative; see the CI row of release 2.0's record for its time.
 
 Open items and known weaknesses:
 
+- Colliding users (design review DR-26 to DR-29, specification, section
+  16.3): in the model of release 1.2, which both blocks share, no burst of
+  a slot of three bursts converges at any power spread from 0 to 10 dB,
+  at two or at three engines, and a single clean burst converges in 268 of
+  500 slots, limited by the frequency seed. The third engine of
+  `conger_mpe3` takes a false user in 0.8% of three-burst slots at 0 dB
+  and 35% at 10 dB, and in slot 4 of the acquisition case. The bench holds
+  the RTL bit-exact to the model and does not judge convergence. This
+  release changes no algorithm.
 - One port arc of release 1.2 differs from 1.0's by more than 20 ps:
   `res_tdata[4]` clock to output, +39.9 ps at the slow corner (listed in
   `signoff/pending`). Its long output net crosses the peak filter beside
   nets of ECO 1's new logic, whose coupling ECO 2 leaves in place; five
   further attempts did worse (R13). Every `clk` arc of 1.2 carries about
-  +6 ps from the `clk` port net, which ECO 1 rerouted.
+  +6 ps from the `clk` port net, which ECO 1 rerouted. The derivative
+  places its port registers at the pins instead.
 - The engine came out at about 38,800 cells against the plan's 24,000, so the
-  engine count nearest 112,000 cells is 2, and the block holds six SRAMs (four
-  512x64 and two 512x16) instead of the eight of the plan.
+  engine count nearest 112,000 cells is 2, and `conger_mpe` holds six SRAMs
+  (four 512x64 and two 512x16) instead of the eight of the plan.
 - At five engines the `users` run fails (listed in `signoff/pending`): in its
   slot of four bursts the acquisition seeds a fifth user from a peak that the
   four bursts' payload correlations sum to. Three rules were tried against it
@@ -103,15 +161,15 @@ Open items and known weaknesses:
   and gain 6. Three stricter rules lost 68 to 99. DR-16 (open, not a
   regression): a real peak 2 to 3 samples from another can be taken for a
   ghost (specification, section 15.3).
-- False users from payload correlation of strong bursts (design review
-  DR-8), collisions of three or more equal-power users diverging over the
-  passes, and soft symbols of a clean user saturating at +-127, as in 1.0.
-- Hold at the fast corner leaves 39 ps, on the write data into a residual
-  SRAM.
-- The sign-off command does not check density; the block has no metal fill.
-  The layout tool's extractor reads 4% more capacitance than sign-off's
-  (R13), which the hand-off SPEF and timing models carry in all three
-  releases.
+- Soft symbols of a clean user saturate at +-127, as in 1.0. Both macros
+  return the same `ID`, so software tells them apart by address.
+- Hold at the fast corner leaves 39 ps in release 1.2, on the write data
+  into a residual SRAM, and 57 ps in the derivative.
+- The sign-off command does not check density; neither block has metal
+  fill. The layout tool's extractor reads 4% more capacitance than
+  sign-off's (R13), which the hand-off SPEF and timing models of
+  `conger_mpe` carry in all three releases; the derivative's views take
+  sign-off's extraction.
 
 ## Building
 
@@ -125,7 +183,9 @@ pytest.
 |---|---|
 | `make ci` | the checks of every landing (the test command; `.ci/run` calls it) |
 | `make final` | synthesis, floorplan, slice placement, placement, clock tree, routing, GDS |
-| `make signoff` | the three releases from a clean checkout: 1.0, ECO 1 on its routed database and ECO 2 on ECO 1's, each with the sign-off command and the project's own checks |
+| `make signoff` | release 2.0 from a clean checkout: `conger_mpe` 1.0, ECO 1 on its routed database, ECO 2 on ECO 1's, and `conger_mpe3`, each with the sign-off command and the project's own checks |
+| `make mpe3_TARGET` | any target below for the derivative, in `build/conger_mpe3` (for example `mpe3_final`, `mpe3_handoff`, `mpe3_views`, `mpe3_check_floorplan`) |
+| `make mpe3_checks`, `make mpe3_cases`, `make mpe3_region_area` | the derivative's own checks; its cases at three engines; the cell area by region behind its outline |
 | `make eco1`, `make eco1_checks` | ECO 1: patched tree, synthesis, cone plan, layout stage and figures; the own checks on its layout |
 | `make eco1_handoff`, `make eco1_views` | the views of release 1.1, copied into `views/eco1/` |
 | `make eco2`, `make eco2_checks` | ECO 2: layout stage on ECO 1's database and figures; the own checks on its layout, with the arc comparison |
@@ -136,7 +196,7 @@ pytest.
 | `make handoff`, `make views` | GDS, LEF, Liberty at both corners, netlist, SPEF and SDC by mode, checked against the layout; copies into `views/` |
 | `make equivalence`, `make scan_shift`, `make clock_gates` | equivalence of the routed netlist, the scan shift run, the engine clock-gate runs |
 | `make mode_timing`, `make clock_report`, `make model_compare` | slack by mode and corner, clock latency and skew, timing models against sign-off |
-| `make extra_rules`, `make extra_rules_eco2` | the kit's extra DRC rules on the final GDS of 1.0 or 1.2 (two hours, outside CI) |
+| `make extra_rules`, `make extra_rules_eco2`, `make mpe3_extra_rules` | the kit's extra DRC rules on the final GDS of 1.0, 1.2 or the derivative (about two hours and 20 GB, outside CI) |
 
 `build/` is not part of the repository; every result rebuilds from the
 committed files.
@@ -147,6 +207,6 @@ committed files.
 - [doc/interface.rst](doc/interface.rst): ports, registers and the outcome where requests meet
 - [doc/floorplan.rst](doc/floorplan.rst): outline, regions, power grid, scan, clock trees and the attachment of flops that an ECO adds
 - [doc/design_review.rst](doc/design_review.rst): review findings and their fixes
-- [doc/integration.rst](doc/integration.rst): what the chip top needs to place two instances
+- [doc/integration.rst](doc/integration.rst): what the chip top needs to place two instances, and the derivative
 - [doc/verification.rst](doc/verification.rst): test plan and results
-- [runs/runs.rst](runs/runs.rst): the runs and their records, with the release records of 1.0, 1.1 and 1.2
+- [runs/runs.rst](runs/runs.rst): the runs and their records, with the release records of 1.0, 1.1, 1.2 and 2.0
