@@ -64,10 +64,11 @@ fi
 
 # The derivative conger_mpe3 beside the rest: its bench, mutants and
 # coverage, and its flow at full size through detailed routing with its own
-# floorplan and slice checks, the early sign-off on its placed DEF, the
-# layout checks of sign-off and the equivalence of its last netlist with
-# its RTL. The chain writes its verdicts to a file of its own, which is
-# read at the end.
+# floorplan and slice checks, the early sign-off on its placed DEF and the
+# equivalence of its last netlist with its RTL. The chain writes its
+# verdicts to a file of its own, which is read at the end. The layout
+# checks of sign-off on the derivative (about 13 minutes and 12 GB more
+# beside release 1.0's) run in make signoff only.
 MPE3_CONFIG=signoff/conger_mpe3.toml
 MPE3_PLACED_DEF=build/conger_mpe3/flow/conger_mpe3_place.def
 MPE3_VERDICTS=$CI_DIR/mpe3_verdicts.txt
@@ -83,9 +84,6 @@ if [ -f build/conger_mpe3/tree/tb/conger_mpe_tb.sv ]; then
         step mpe3_floorplan   make mpe3_check_floorplan
         step mpe3_slices      make mpe3_check_slices
         step mpe3_early       signoff run "$MPE3_CONFIG" --early "$MPE3_PLACED_DEF" --out "$CI_DIR/signoff_early_mpe3"
-        step mpe3_layout      signoff run "$MPE3_CONFIG" \
-                                  --only lock,placement,macros,grid,routing,sdc,constrained,exceptions,slack \
-                                  --out "$CI_DIR/signoff_layout_mpe3"
         step mpe3_equivalence make mpe3_equivalence EQUIV_WALL_S=900
     ) > "$MPE3_VERDICTS" 2>&1 &
     mpe3_chain=$!
@@ -132,7 +130,7 @@ if [ -n "$mpe3_chain" ]; then
         failed=$((failed + 1))
         failures+=("$name")
     done
-    for name in mpe3_flow mpe3_floorplan mpe3_slices mpe3_early mpe3_layout mpe3_equivalence; do
+    for name in mpe3_flow mpe3_floorplan mpe3_slices mpe3_early mpe3_equivalence; do
         grep -Eq "^(PASS|FAIL|MISS)  $name " "$MPE3_VERDICTS" || { echo "FAIL  $name: no verdict"; failed=$((failed + 1)); failures+=("$name"); }
     done
 fi
