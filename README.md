@@ -125,11 +125,13 @@ CI runs the bench, mutants and coverage of release 1.0, of ECO 1's patched
 tree and of the derivative; release 1.0's flow through detailed routing
 with its checks, early and layout sign-off, equivalence, scan shift, clock
 gates and views; the derivative's flow through detailed routing with its
-floorplan and R1 checks, early and layout sign-off and equivalence; and
-the comparison of release 1.2's committed port arcs with 1.0's. ECO 1's
-layout stage, its checks and frozen check (about 8 minutes) and ECO 2's
-layout moved to `make signoff` only, to keep CI near 30 minutes with the
-derivative; see the CI row of release 2.0's record for its time.
+floorplan and R1 checks, early sign-off and equivalence; and the
+comparison of release 1.2's committed port arcs with 1.0's. To keep CI near
+30 minutes with the derivative, three parts run in `make signoff` only:
+ECO 1's layout stage, its checks and frozen check (223 s, 84 s and 161 s
+in the last CI that ran them), ECO 2's layout, and the derivative's layout
+checks of sign-off (placement to slack, about 13 minutes and 12 GB beside
+release 1.0's). The CI row of release 2.0's record gives its time.
 
 Open items and known weaknesses:
 
