@@ -67,8 +67,8 @@ fi
 # floorplan and slice checks, the early sign-off on its placed DEF and the
 # equivalence of its last netlist with its RTL. The chain writes its
 # verdicts to a file of its own, which is read at the end. The layout
-# checks of sign-off on the derivative (about 13 minutes and 12 GB more
-# beside release 1.0's) run in make signoff only.
+# checks of sign-off on the derivative run in make signoff only, since
+# beside release 1.0's (685 s) they would take CI past 30 minutes.
 MPE3_CONFIG=signoff/conger_mpe3.toml
 MPE3_PLACED_DEF=build/conger_mpe3/flow/conger_mpe3_place.def
 MPE3_VERDICTS=$CI_DIR/mpe3_verdicts.txt

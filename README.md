@@ -129,9 +129,10 @@ floorplan and R1 checks, early sign-off and equivalence; and the
 comparison of release 1.2's committed port arcs with 1.0's. To keep CI near
 30 minutes with the derivative, three parts run in `make signoff` only:
 ECO 1's layout stage, its checks and frozen check (223 s, 84 s and 161 s
-in the last CI that ran them), ECO 2's layout, and the derivative's layout
-checks of sign-off (placement to slack, about 13 minutes and 12 GB beside
-release 1.0's). The CI row of release 2.0's record gives its time.
+in the CI dry run of release 1.2), ECO 2's layout, and the derivative's
+layout checks of sign-off (placement to slack), which took 685 s for
+release 1.0 in the same run and would run beside it. The CI row of release
+2.0's record gives its time.
 
 Open items and known weaknesses:
 
