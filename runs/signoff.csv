@@ -13,6 +13,20 @@ conger_mpe,setup_slack_ns,0.467011
 conger_mpe,synth_cells,102267
 conger_mpe,timed_endpoints,116046
 conger_mpe,wire_length_um,4.69489e+06
+conger_mpe3,bench_slot_cycles,4436
+conger_mpe3,cell_area_um2,2.39435e+06
+conger_mpe3,core_area_um2,4.65054e+06
+conger_mpe3,die_area_um2,4.77117e+06
+conger_mpe3,excepted_endpoints,66034
+conger_mpe3,exceptions,12
+conger_mpe3,hold_slack_ns,0.056927
+conger_mpe3,max_delays_ns,47.692
+conger_mpe3,period_ns,7.692
+conger_mpe3,power_mw,127.261
+conger_mpe3,setup_slack_ns,0.355406
+conger_mpe3,synth_cells,142474
+conger_mpe3,timed_endpoints,151103
+conger_mpe3,wire_length_um,6.53951e+06
 conger_mpe_eco1,bench_slot_cycles,4399
 conger_mpe_eco1,cell_area_um2,1.77621e+06
 conger_mpe_eco1,core_area_um2,3.52642e+06
