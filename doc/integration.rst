@@ -1029,7 +1029,7 @@ buffer.
 three engines, for a chip that serves three colliding users in a slot. It
 is named ``conger_mpe3`` in every view, and its views are committed under
 ``views/conger_mpe3/``. Sections 3 to 11 hold for it with the figures
-below, which come from the derivative's sign-off run R17 and its views.
+below, which come from the derivative's sign-off in run R18 and its views.
 
 16.1 Outline and pins
 ---------------------

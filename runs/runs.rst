@@ -185,6 +185,16 @@ figure does not apply. Each run has a short record in this folder.
      - 0
      - -
      - 4.77
+   * - R18
+     - 06c9642
+     - make signoff of conger_mpe 1.0, 1.1, 1.2 and conger_mpe3 from a
+       clean checkout, SIGNOFF PASS for all four (conger_mpe3 figures)
+     - +0.355
+     - 0
+     - +0.057
+     - 0
+     - 0
+     - 4.77
 
 Slacks of R1 and R3 are synthesis figures with ideal clocks and wire loads
 by fanout, before any repair, and R2's is the placed design with ideal
