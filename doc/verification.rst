@@ -1216,8 +1216,8 @@ with each lane on both sample phases at different starts.
 10.1 Results
 ------------
 
-The sign-off run R17 gave the results below, on the RTL, the synthesized
-netlist and the routed netlist.
+The sign-off runs R17 and R18 gave the results below, on the RTL, the
+synthesized netlist and the routed netlist.
 
 .. list-table::
    :header-rows: 1
