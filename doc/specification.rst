@@ -1301,7 +1301,7 @@ two blocks, with the source of each. N stands for ``ENGINE_COUNT``.
      - derived in section 16.2, limit 96
    * - Slot cycles of a slot in which every engine holds a user
      - 4,399 (measured, run R14)
-     - 4,436 (derived)
+     - 4,436 (derived and measured, run R18)
      - section 16.2, limit 5,120
    * - Cells at the trial synthesis of section 14
      - 102,911
@@ -1381,12 +1381,12 @@ which is 74 and 111 cycles more, as the rule gives. An added engine that
 holds no user adds 13 cycles (2 in each of passes 1 to 3, 3 in the final
 pass, 1 in each update and 1 in the load). A slot that takes 4,399 cycles at
 two engines therefore takes 4,436 in ``conger_mpe3`` where a third user is
-seeded, 684 below the limit of 5,120, and 4,412 where none is. These
-figures are derived. The sign-off configuration of the derivative takes the
-figure from its own workload run (goal ``bench_slot_cycles``). Seeding takes
-one seed calculation more than at two engines. The acquisition's assertion
-``seeds_ready`` checks in every run that the seeds are ready when
-the slot completes, and it held in the runs at four and five engines.
+seeded, 684 below the limit of 5,120, and 4,412 where none is. The
+derivative's workload run measures 4,436 cycles (goal
+``bench_slot_cycles``, run R18). Seeding takes one seed calculation more
+than at two engines. The acquisition's assertion ``seeds_ready`` checks in
+every run that the seeds are ready when the slot completes, and it held in
+every run of the derivative's bench.
 
 16.3 Colliding users
 --------------------
