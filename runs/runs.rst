@@ -195,6 +195,16 @@ figure does not apply. Each run has a short record in this folder.
      - 0
      - 0
      - 4.77
+   * - R19
+     - 06c9642
+     - conger_mpe3: the kit's extra DRC rules, not completed (deck 1:
+       0 markers)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4.77
 
 Slacks of R1 and R3 are synthesis figures with ideal clocks and wire loads
 by fanout, before any repair, and R2's is the placed design with ideal

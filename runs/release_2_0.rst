@@ -1,0 +1,105 @@
+.. ----------------------------------------------------------------------------
+.. release_2_0.rst : release record of Conger-MPE 2.0
+.. ----------------------------------------------------------------------------
+
+=========================
+Conger-MPE release 2.0
+=========================
+
+Release 2.0 holds two hard macros. ``conger_mpe`` stays at release 1.2
+(design commit 3657677), unchanged: its RTL, design file, ECO patches, ECO
+stages and layouts rebuild byte for byte. ``conger_mpe3`` is the derivative
+with three engines, release 1.2's function under a top of its own
+(``rtl/conger_mpe3.sv``), with its own outline, floorplan, sign-off
+configuration (``signoff/conger_mpe3.toml``) and views
+(``views/conger_mpe3/``). The design of release 2.0 is commit 06c9642.
+Later commits on main add run records, documents, the recorded figures in
+``runs/signoff.csv`` and the CI script's comment, and change no input of
+``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Run
+     - Commit
+     - Result
+   * - ``make signoff`` from a clean checkout (R18)
+     - 06c9642
+     - SIGNOFF PASS for ``conger_mpe`` 1.0 (30 checks), 1.1 (31), 1.2 (31)
+       and ``conger_mpe3`` (30), figures recorded; every own check passed
+       on the four layouts; ``engine_counts`` and ``arc_compare`` failed as
+       listed; 128 min 54 s
+   * - ``signoff run --release`` on ``conger_mpe3``, on R18's build
+     - 06c9642 with R18's ``runs/signoff.csv``
+     - SIGNOFF PASS, 31 checks passed, the figures held to
+       ``runs/signoff.csv`` (record, 16 of 16); 27 min 26 s
+   * - ``signoff run --release`` on ``conger_mpe_eco2``, on R18's build
+     - 06c9642 with R18's ``runs/signoff.csv``
+     - SIGNOFF PASS, 32 checks passed (record, 16 of 16): release 1.2
+       still passes; 22 min 8 s
+   * - ``make mpe3_handoff`` within R18
+     - 06c9642
+     - GDS, LEF, Liberty at both corners, netlist, SPEF from sign-off's
+       extraction and SDC by mode, checked against the layout; the
+       committed views equal those built (rebuilt, 6 of 6)
+   * - The kit's extra DRC rules on the ``conger_mpe3`` layout (R19)
+     - 06c9642
+     - not completed: the latch-up deck finished with 0 markers, the other
+       decks were stopped for memory or ran past the session (open)
+   * - CI, ``.ci/run`` in a fresh clone with an empty HOME
+     - b0deb1c
+     - 25 passed, 0 failed, 1 listed miss (``arc_compare``); 22 min 33 s,
+       beside the extra DRC rules
+
+The release run of ``conger_mpe3`` gave these verdicts.
+
+::
+
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  bench        16 of 16 items passed, 53 s
+    PASS  structure    7 of 7 items passed, 131 s
+    PASS  placement    3 of 3 items passed, 138 s
+    PASS  antenna      1 of 1 items passed, 212 s
+    PASS  grid         7 of 7 items passed, 212 s
+    PASS  crossings    12 of 12 items passed, 319 s
+    PASS  equiv        6 of 6 items passed, 320 s
+    PASS  coverage     6 of 6 items passed, 361 s
+    PASS  mutants      2 of 2 items passed, 521 s
+    PASS  gatesim      24 of 24 items passed, 559 s
+    PASS  parasitics   3 of 3 items passed, 571 s
+    PASS  electrical   28 of 28 items passed, 572 s
+    PASS  slack        63 of 63 items passed, 582 s
+    PASS  macros       11 of 11 items passed, 582 s
+    PASS  corners      15 of 15 items passed, 582 s
+    PASS  power        4 of 4 items passed, 786 s
+    PASS  exceptions   3 of 3 items passed, 871 s
+    PASS  constrained  26 of 26 items passed, 872 s
+    PASS  clocks       24 of 24 items passed, 872 s
+    PASS  sdc          30 of 30 items passed, 873 s
+    PASS  routing      6 of 6 items passed, 1196 s
+    PASS  ir           2 of 2 items passed, 1236 s
+    PASS  lvs          11 of 11 items passed, 1467 s
+    PASS  drc          3 of 3 items passed, 1493 s
+    PASS  rtl          7 of 7 items passed, 1631 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS conger_mpe3: 31 passed; not applicable: frozen, levels, faults
+
+A release run leaves out the kit's extra DRC rules above 10,000 cells; on
+the derivative they stay open (R19). The derivative's hand-off is in
+``views/conger_mpe3/`` (abstract, timing models at both corners,
+constraints by mode), and ``make mpe3_handoff`` builds its GDS, netlist and
+parasitics beside them. The integration notes, section 16, give what the
+chip top changes to place it.
+
+What is closed and open in release 2.0 stands in the README. In short:
+every sign-off check passes on ``conger_mpe`` 1.0, 1.1 and 1.2 and on
+``conger_mpe3``, with every own check on all four layouts. Open are the
+derivative's extra DRC rules, the port arc ``res_tdata[4]`` of release 1.2
+(+39.9 ps, listed), the users run at five engines (listed), and the
+function's known weaknesses, which the derivative shares and the review
+records as DR-15, DR-16 and DR-26 to DR-29.

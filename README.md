@@ -65,7 +65,7 @@ the limits take it.
 | Layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, no TopMetal2 shape | same | closed |
 | Static IR drop | 3% per rail | 0.12% | 0.09% | closed |
 | R1 slice placement | every scripted register within 10 um, a slice group per engine | 1,916 registers in three engine groups, memories and ports, 0.00 um | 1,260, 0.00 um | closed |
-| DRC and LVS | clean, no waiver | clean | clean, extra rules clean (R15) | closed; extra rules: see R19 |
+| DRC and LVS | clean, no waiver | clean (R18); the kit's extra rules not completed, latch-up deck 0 markers (R19) | clean, extra rules clean (R15) | main rules closed; extra rules open |
 | Size | about 142,000 cells, ceiling 284,000 | 142,474 synthesized cells, seven SRAMs | 103,012, six SRAMs | closed |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | closed |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | 29 of 30 and 20 of 20 | closed |
@@ -74,7 +74,8 @@ the limits take it.
 | Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode | `make mpe3_handoff`, parasitics from sign-off's extraction; committed in `views/conger_mpe3/` | `views/eco2/` | closed |
 | Power at the workload | no target | 127.3 mW | 101.6 mW | recorded |
 | Three colliding users | no target; model figures in the specification | all three seeded in 84% to 87% of slots up to 3 dB; no burst of a three-burst slot converges (DR-27) | two of three seeded | open, see below |
-| Release | `signoff run --release` passes | see `runs/release_2_0.rst` | SIGNOFF PASS, 32 checks | see release record |
+| Release | `signoff run --release` passes | SIGNOFF PASS, 31 checks, on R18's build (`runs/release_2_0.rst`) | SIGNOFF PASS, 32 checks, again on R18's build | closed |
+| CI | passes, about 30 minutes | 25 passed, 0 failed, 1 listed miss (`arc_compare`), 22 min 33 s (CI dry run of b0deb1c, beside the extra DRC rules) | 21 passed, 22 min 28 s (b70b15d) | closed |
 
 ## Targets and measured results of conger_mpe at release 1.2
 
@@ -136,6 +137,12 @@ release 1.0 in the same run and would run beside it. The CI row of release
 
 Open items and known weaknesses:
 
+- The kit's extra DRC rules were not run to completion on the derivative
+  (R19): its deck 0 ran over 2 h 50 min without finishing beside other
+  runs, and the set needs about 20 GB beside a sign-off run's 28 GB. Its
+  latch-up deck finished with 0 markers. `make mpe3_extra_rules` runs them
+  alone, in about three hours. The kit's main rules pass in every sign-off
+  run of the derivative.
 - Colliding users (design review DR-26 to DR-29, specification, section
   16.3): in the model of release 1.2, which both blocks share, no burst of
   a slot of three bursts converges at any power spread from 0 to 10 dB,
