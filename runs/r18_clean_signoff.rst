@@ -41,7 +41,7 @@ The derivative's run took 31 min 20 s. Its checks passed in this order:
 Every own script passed on the four layouts: R1's check (1,260 registers
 in each release of ``conger_mpe`` and 1,916 in ``conger_mpe3``, all at
 0.00 um), the floorplan check, TopMetal2 (no shape), equivalence in two
-steps (``conger_mpe3``: 59 s in all), scan shift through all 16 chains,
+steps (``conger_mpe3``: 43 s and 2 s, 59 s in all), scan shift through all 16 chains,
 four-state from X and from a random start, random start (36 of 36 each),
 the clock-gate runs (three engine gates in the derivative), timing by mode
 and the clock report. ``make engine_counts`` failed at five engines and

@@ -69,7 +69,7 @@ the limits take it.
 | Size | about 142,000 cells, ceiling 284,000 | 142,474 synthesized cells, seven SRAMs | 103,012, six SRAMs | closed |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | closed |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | 29 of 30 and 20 of 20 | closed |
-| Equivalence, routed netlist against the RTL | proof | two steps, 63 s and 3 s | 29 s and 2 s | closed |
+| Equivalence, routed netlist against the RTL | proof | two steps, 43 s and 2 s | 29 s and 2 s | closed |
 | Scan | every chain shifts | 16 chains, 16,782 flops | 12,916 flops | closed |
 | Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode | `make mpe3_handoff`, parasitics from sign-off's extraction; committed in `views/conger_mpe3/` | `views/eco2/` | closed |
 | Power at the workload | no target | 127.3 mW | 101.6 mW | recorded |
