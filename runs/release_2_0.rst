@@ -48,9 +48,9 @@ Later commits on main add run records, documents, the recorded figures in
      - not completed: the latch-up deck finished with 0 markers, the other
        decks were stopped for memory or ran past the session (open)
    * - CI, ``.ci/run`` in a fresh clone with an empty HOME
-     - b0deb1c
-     - 25 passed, 0 failed, 1 listed miss (``arc_compare``); 22 min 33 s,
-       beside the extra DRC rules
+     - b0deb1c, and a3227e3 with the records
+     - 25 passed, 0 failed, 1 listed miss (``arc_compare``) both times;
+       22 min 33 s beside the extra DRC rules, and 18 min 9 s alone
 
 The release run of ``conger_mpe3`` gave these verdicts.
 

@@ -75,7 +75,7 @@ the limits take it.
 | Power at the workload | no target | 127.3 mW | 101.6 mW | recorded |
 | Three colliding users | no target; model figures in the specification | all three seeded in 84% to 87% of slots up to 3 dB; no burst of a three-burst slot converges (DR-27) | two of three seeded | open, see below |
 | Release | `signoff run --release` passes | SIGNOFF PASS, 31 checks, on R18's build (`runs/release_2_0.rst`) | SIGNOFF PASS, 32 checks, again on R18's build | closed |
-| CI | passes, about 30 minutes | 25 passed, 0 failed, 1 listed miss (`arc_compare`), 22 min 33 s (CI dry run of b0deb1c, beside the extra DRC rules) | 21 passed, 22 min 28 s (b70b15d) | closed |
+| CI | passes, about 30 minutes | 25 passed, 0 failed, 1 listed miss (`arc_compare`), 18 min 9 s (CI dry run of a3227e3, alone; 22 min 33 s for b0deb1c beside the extra DRC rules) | 21 passed, 22 min 28 s (b70b15d) | closed |
 
 ## Targets and measured results of conger_mpe at release 1.2
 
