@@ -112,3 +112,8 @@ load_ff = 30
 [[goal]]
 figure = "bench_slot_cycles"
 max    = 5120
+
+# Outline fixed at the first full pass, 4,367.52 x 1,092.42 um
+[[goal]]
+figure = "die_area_um2"
+max    = 4771200
