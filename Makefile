@@ -308,7 +308,9 @@ signoff:
 	$(MAKE) mpe3_final
 	$(MAKE) mpe3_handoff
 	signoff run $(SIGNOFF_FLAGS) $(MPE3_CONFIG) | tee $(PROJECT_DIR)/build/signoff_conger_mpe3.log
-	grep -q '^SIGNOFF PASS' $(PROJECT_DIR)/build/signoff_conger_mpe3.log
+	grep -Eq '^SIGNOFF (PASS|OPEN)' $(PROJECT_DIR)/build/signoff_conger_mpe3.log
+	@grep -q '^SIGNOFF OPEN' $(PROJECT_DIR)/build/signoff_conger_mpe3.log && \
+	    echo "conger_mpe3: SIGNOFF OPEN, listed misses of signoff/pending stand" || true
 	$(MAKE) mpe3_checks
 
 # The kit's extra DRC rules on the final GDS, which sign-off leaves out at

@@ -481,9 +481,11 @@ stays open and is stated in the specification.
        and above the side-lobe level of both bursts. At two engines it
        ranks third and is not seeded.
      - medium
-     - None in this job. The derivative's bench expects the user
-       (``designs/conger_mpe3/``), and the specification states it.
-     - ``acquisition`` run of ``conger_mpe3``
+     - None in this job. The specification states the false user. The
+       derivative's bench expects the two real users of the slot
+       (``designs/conger_mpe3/``), so it fails there.
+     - ``acquisition`` run of ``conger_mpe3``, which fails at slot 4
+       (3 users seeded, 2 expected), a miss listed in ``signoff/pending``
    * - DR-27
      - No burst of a slot with three bursts converges, at any power spread
        from 0 to 10 dB and at two or three engines: 0 of 1,500 bursts a row

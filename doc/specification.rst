@@ -1610,5 +1610,15 @@ false user holds an engine and a lane whose soft symbols are noise, as
 section 5.2 states for the payload correlation of strong bursts and the
 verification document, section 6.1, for five engines.
 
+The ``acquisition`` case holds one such user at three engines. Its slot 4
+carries bursts at starts 20 and 55, and the third engine is seeded at start
+50, where no burst lies. There the unique word of the burst at 20 (amplitude
+800, 600 units of frequency) meets its own payload 30 samples later, and P
+reaches 18,614 against a ``THRESHOLD`` of 16,384. At two engines this start
+ranks third and is not seeded. The user is not intended: the derivative's
+testbench expects two users in that slot, so its acquisition run fails
+there and stays an open miss (design review DR-26; verification document,
+section 10).
+
 These figures describe the function of release 1.2, which ``conger_mpe``
 shares. The derivative changes no algorithm.

@@ -1206,18 +1206,57 @@ The derivative runs the bench of release 1.2 (ECO 1's patched bench) with
 bench instantiates the derivative's top with no parameter override. A patch
 in ``designs/conger_mpe3/``, applied by ``make mpe3_tree`` to a copy of the
 bench, makes the acquisition run count the users of the engine count in
-use (run record R16). Every run reads the cases of
+use (run record R16) and names the slot that differs. At three engines it
+expects the real bursts that the acquisition must seed, up to the engine
+count, which the table gives. Every run reads the cases of
 ``tests/cases/conger_mpe3/``, written by ECO 1's model at three engines
 (``make mpe3_cases``) and compared with a fresh generation by ``make
 mpe3_cases_check`` and in the model tests. ``collision_3`` is the stream of
 the two-engine ``collision`` case, which seeds three users in every slot
 with each lane on both sample phases at different starts.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Slots of ``acquisition``
+     - Users expected at two engines
+     - Users expected at three engines
+   * - 0 to 3, 5 to 7, 9, 10
+     - 1, 2, 1, 2, 1, 2, 2, 1, 2
+     - the same
+   * - 4, bursts at 20 and 55
+     - 2
+     - 2
+   * - 8, four bursts
+     - 2
+     - 3
+
+Slot 2 holds bursts at 50 and 51 and expects one user at every engine
+count, because bursts whose strongest starts are adjacent are seeded as one
+(specification, section 15.3). At three engines the case seeds a third user
+in slot 4, at start 50, where no burst lies (P 18,614 against
+``THRESHOLD`` 16,384, design review DR-26). The acquisition run therefore
+fails on the count of that slot, and the miss is listed in
+``signoff/pending``:
+
+::
+
+    ERROR 218.217 ns, start: case acquisition seeds 3 users in slot 4, not 2
+    BENCH FAIL
+
+The bench stops shortly after its first error, so the run compares no
+output. On a copy of the bench that expects three users in
+slot 4, the run compares all eleven residual and soft-symbol slots and
+passes, so the RTL follows the model, the false user included.
+
 10.1 Results
 ------------
 
 The sign-off runs R17 and R18 gave the results below, on the RTL, the
-synthesized netlist and the routed netlist.
+synthesized netlist and the routed netlist. They were made with the
+earlier patch, which expected three users in slot 4 of ``acquisition`` and
+so accepted the false user of DR-26.
 
 .. list-table::
    :header-rows: 1
@@ -1246,6 +1285,16 @@ synthesized netlist and the routed netlist.
        start (36 of 36), the clock gates of three engines (3 and 5 slots
        with an idle engine), timing by mode on sign-off's extraction and
        the clock report
+
+Correction of 2026-12-25: with the correction of the derivative's
+acquisition counts, which expects two users in slot 4, ``signoff run
+signoff/conger_mpe3.toml --only design,bench`` passes 15 of 16 bench items,
+the acquisition run failing as above. With the miss listed the verdict is
+SIGNOFF PARTIAL, and a whole run can give SIGNOFF OPEN at best. Gate
+simulation fails in the same run on both netlists, and coverage and
+mutants, which need every run to pass, cannot measure, so their items are
+listed with the same cause. The figures of the table stay as R17 and R18
+printed them. Only the design and bench checks were run again.
 
 The registers run gained the ``unit_amplitude`` slot for the derivative: a
 mutant in the parameter update (a stuck bit in the shift taken from an

@@ -93,3 +93,19 @@ into ``runs/signoff.csv``; the rows of releases 1.0 to 1.2 did not change.
 
 Not run here: the kit's extra DRC rules, which sign-off leaves out at this
 size and ``make mpe3_extra_rules`` runs alone (R19).
+
+Correction of 2026-12-25: the derivative's SIGNOFF PASS in this run stood
+only because its bench expected three users in slot 4 of the acquisition
+case, which holds two bursts, and so accepted the false user at start 50
+(P 18,614 against ``THRESHOLD`` 16,384, design review DR-26). The figures
+above stay as the run printed them at 06c9642. With the correction of the
+derivative's acquisition counts, which expects two users in slot 4, the
+acquisition run fails there (``case acquisition seeds 3 users in slot 4,
+not 2``), and the bench passes 15 of 16 runs. The miss is listed in
+``signoff/pending`` with the items that follow from it (the same run on
+both netlists in gate simulation, and coverage and mutants, which need
+every run to pass). The derivative's verdict is therefore SIGNOFF OPEN,
+not PASS. ``make signoff`` now takes SIGNOFF OPEN for the derivative and
+goes on to its own checks. The design, bench, coverage, mutant and gate
+simulation checks were run after the correction (``runs/release_2_0.rst``
+gives their lines); the layout checks were not.

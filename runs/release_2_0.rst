@@ -103,3 +103,69 @@ derivative's extra DRC rules, the port arc ``res_tdata[4]`` of release 1.2
 (+39.9 ps, listed), the users run at five engines (listed), and the
 function's known weaknesses, which the derivative shares and the review
 records as DR-15, DR-16 and DR-26 to DR-29.
+
+Correction of 2026-12-25
+========================
+
+The derivative's SIGNOFF PASS above, in R18 and in the release run, stood
+only because its bench accepted a false user. The patch of the derivative's
+bench expected three users in slot 4 of the acquisition case, which holds
+two bursts (starts 20 and 55). The third user is start 50, where the unique
+word of the burst at 20 meets its own payload (P 18,614 against
+``THRESHOLD`` 16,384, design review DR-26). The figures above stay as those
+runs printed them at 06c9642.
+
+The correction of the derivative's acquisition counts
+(``designs/conger_mpe3/0001-acquisition-counts.patch``) expects the real
+bursts at three engines: two users in slot 4 and three in slot 8, the
+other slots as at two engines. ``signoff run signoff/conger_mpe3.toml
+--only design,bench`` on the tree rebuilt by ``make mpe3_tree`` then gave:
+
+::
+
+    FAIL  bench        15 of 16 items passed, 35 s
+            fail run/test=acquisition,cases=conger_mpe3: BENCH FAIL, after: ERROR 218.217 ns,
+            start: case acquisition seeds 3 users in slot 4, not 2
+    SIGNOFF FAIL conger_mpe3 (not signed off): 1 passed; failed: bench; not run: lock, ...
+
+The bench stops shortly after its first error. On a copy of the bench that
+expects three users in slot 4, the run compares all eleven slots and
+passes, so the count check is the run's only fault and the RTL follows the
+model. The miss is listed in ``signoff/pending``, and the same command then
+gives:
+
+::
+
+    OPEN  bench        15 of 16 items passed, 36 s
+    SIGNOFF PARTIAL conger_mpe3 (not signed off): 1 passed; open: bench; not run: lock, ...
+
+The table gives the derivative's verdicts before and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Run
+     - Slot 4 expecting 3 users (06c9642)
+     - Slot 4 expecting 2 users
+   * - Bench on the RTL
+     - 16 of 16
+     - 15 of 16, the acquisition run fails, listed
+   * - Whole sign-off run
+     - SIGNOFF PASS, 30 checks (R18)
+     - SIGNOFF OPEN at best: gate simulation repeats the failing run on
+       both netlists, and coverage and mutants need every run to pass, so
+       these items are listed too
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 31 checks
+     - cannot pass, since nothing may be open there
+
+After the correction the design and bench checks were run, and then
+coverage, mutants and gate simulation on the dev build's netlists, which
+gave ``OPEN`` for all three with the acquisition run as the only failing
+item (gate simulation 22 of 24 items, the acquisition run on both
+netlists). The layout checks were not run again. ``make signoff`` takes
+SIGNOFF OPEN for the derivative, reports its listed misses and goes on to
+its own checks. Release 2.0 therefore holds
+``conger_mpe`` 1.2 signed off and ``conger_mpe3`` not signed off, with its
+acquisition miss listed.

@@ -90,7 +90,8 @@ if [ -f build/conger_mpe3/tree/tb/conger_mpe_tb.sv ]; then
 fi
 
 # Model and project simulations
-step model          python3 -m pytest -q tests
+step model          python3 -m pytest -q tests --ignore=tests/test_engine_cases.py
+step mpe3_cases     python3 -m pytest -q tests/test_engine_cases.py
 step model_eco1     bash -c 'cd build/eco1/tree && python3 -m pytest -q -p no:cacheprovider tests'
 step random_start   scripts/random_start.sh
 step xcheck         make xcheck
@@ -155,9 +156,17 @@ else
     failures+=("function_eco1")
 fi
 
+# A run whose failures are all on signoff/pending ends SIGNOFF PARTIAL with
+# an open list, which is reported as a listed miss
 if [ -n "$mpe3_job" ] && wait "$mpe3_job"; then
-    echo "PASS  function_mpe3 (bench, mutants and coverage of conger_mpe3)"
-    passed=$((passed + 1))
+    if grep -q '^SIGNOFF PARTIAL.*; open: ' "$CI_DIR/function_mpe3.log"; then
+        echo "MISS  function_mpe3 (bench, mutants and coverage of conger_mpe3), listed in signoff/pending:"
+        grep '^SIGNOFF PARTIAL' "$CI_DIR/function_mpe3.log" | sed 's/^/      /'
+        listed=$((listed + 1))
+    else
+        echo "PASS  function_mpe3 (bench, mutants and coverage of conger_mpe3)"
+        passed=$((passed + 1))
+    fi
 else
     echo "FAIL  function_mpe3 (bench, mutants and coverage of conger_mpe3), last lines of $CI_DIR/function_mpe3.log:"
     tail -15 "$CI_DIR/function_mpe3.log" 2>/dev/null | sed 's/^/      /'

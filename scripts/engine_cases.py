@@ -20,18 +20,19 @@ BENCH_CASES = ["basic", "collision_N", "users", "acquisition", "framing", "workl
 # bursts in every slot of the collision case fill three engines.
 COLLISION_STREAMS = {3: "collision"}
 
-# Users that each slot seeds at three engines, checked on every run. Slot 4
-# of acquisition seeds a third user at start 50, where no burst lies. The
-# unique word of the burst at 20 meets its own payload there, and its P of
-# 18,614 is above THRESHOLD and above the side-lobe level of both bursts.
-# Slot 8 seeds three of its four bursts. Slot 6 of workload holds two bursts
-# 1.5 samples apart, which are seeded as one, as at two engines.
+# Users that each slot should seed at three engines, the real bursts up to
+# the engine count, checked on every run. Slot 8 of acquisition seeds three
+# of its four bursts. Slot 4 holds two bursts, but the model seeds a false
+# third user at start 50, where the unique word of the burst at 20 meets its
+# own payload (P 18,614 against THRESHOLD), so the check fails there and is
+# a listed miss. Slot 6 of workload holds two bursts 1.5 samples apart,
+# which are seeded as one, as at two engines.
 EXPECTED_USERS = {
     3: {
         "basic":          [1, 1, 1],
         "collision_3":    [3, 3, 3],
         "users":          [3, 2, 1, 0],
-        "acquisition":    [1, 2, 1, 2, 3, 1, 2, 2, 3, 1, 2],
+        "acquisition":    [1, 2, 1, 2, 2, 1, 2, 2, 3, 1, 2],
         "framing":        [1, 1, 1],
         "workload":       [3, 3, 1, 3, 1, 3, 1, 2, 0, 3],
         "gains":          [2, 2, 1],

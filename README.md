@@ -17,11 +17,14 @@ in IHP SG13G2 at 130 MHz, built by the same scripts:
 
 This is release 2.0. It holds `conger_mpe` at release 1.2, unchanged, and
 `conger_mpe3`. `make signoff` rebuilds and signs off releases 1.0, 1.1 and
-1.2 of `conger_mpe` and the derivative from a clean checkout (run R18;
-`runs/release_2_0.rst`). The derivative has release 1.2's function: its top
-(`rtl/conger_mpe3.sv`) sets `ENGINE_COUNT` to 3 on the frozen RTL with ECO
-1's patch, and no unit is copied or edited (specification, section 16;
-floorplan document, section 12; integration notes, section 16).
+1.2 of `conger_mpe` from a clean checkout (run R18;
+`runs/release_2_0.rst`). The derivative is not signed off: its bench fails
+the acquisition run on a false user (design review DR-26), so its verdict
+is SIGNOFF OPEN with that miss listed, as the next section explains. The
+derivative has release 1.2's function: its top (`rtl/conger_mpe3.sv`)
+sets `ENGINE_COUNT` to 3 on the frozen RTL with ECO 1's patch, and no unit
+is copied or edited (specification, section 16; floorplan document, section
+12; integration notes, section 16).
 
 Release 1.2 is release 1.1 with ECO 2, which moves the clock and reset pins
 of ECO 1's flops onto the trees as the trees were built, so that the
@@ -46,11 +49,31 @@ wiring is [doc/layout.png](doc/layout.png).
 ## Targets and measured results of conger_mpe3
 
 The derivative's figures come from run R18, `make signoff` from a clean
-checkout of commit `06c9642`, which gave SIGNOFF PASS for `conger_mpe3`
+checkout of commit `06c9642`, which printed SIGNOFF PASS for `conger_mpe3`
 beside releases 1.0, 1.1 and 1.2, with every own check passing on all four
 layouts (`runs/r18_clean_signoff.rst`). The limits are the specification's
 for the derivative; the outline is a goal of its own configuration until
 the limits take it.
+
+Correction of 2026-12-25: the derivative's SIGNOFF PASS in R18 and in its
+release run stood only because its bench expected three users in slot 4 of
+the acquisition case, where two bursts lie, and so accepted the false user
+at start 50 (P 18,614 against `THRESHOLD` 16,384, design review DR-26).
+The correction of the derivative's acquisition counts
+(`designs/conger_mpe3/0001-acquisition-counts.patch`) expects the real
+bursts: two users in slot 4 and three in slot 8. With it the acquisition
+run fails at slot 4, and `signoff run signoff/conger_mpe3.toml --only
+design,bench` gives SIGNOFF PARTIAL with that run open (15 of 16 bench
+items pass). The miss is listed in `signoff/pending`, with the same run on
+both netlists in gate simulation and the coverage and mutant checks, which
+need every run to pass and cannot measure. The derivative's verdict is
+therefore SIGNOFF OPEN, and `signoff run --release` cannot pass on it,
+since nothing may be open there. `make signoff` takes SIGNOFF OPEN for the
+derivative, reports its listed misses and goes on to its own checks. The
+count check of the derivative's case generator (`scripts/engine_cases.py`)
+expects the real bursts too, and fails at the same slot (CI step
+`mpe3_cases`, listed). The table keeps R18's figures as printed; the rows that the correction
+changes say so.
 
 | Item | Target | `conger_mpe3` (R18, 06c9642) | `conger_mpe` 1.2 (R14, 3657677) | Status |
 |---|---|---|---|---|
@@ -67,14 +90,15 @@ the limits take it.
 | R1 slice placement | every scripted register within 10 um, a slice group per engine | 1,916 registers in three engine groups, memories and ports, 0.00 um | 1,260, 0.00 um | closed |
 | DRC and LVS | clean, no waiver | clean (R18); the kit's extra rules not completed, latch-up deck 0 markers (R19) | clean, extra rules clean (R15) | main rules closed; extra rules open |
 | Size | about 142,000 cells, ceiling 284,000 | 142,474 synthesized cells, seven SRAMs | 103,012, six SRAMs | closed |
-| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | closed |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 | 29 of 30 and 20 of 20 | closed |
+| Bench | every run passes | 16 of 16 in R18 with the false user accepted; 15 of 16 with the real counts, the acquisition run fails at slot 4 (3 users seeded where 2 bursts lie, DR-26) | 16 of 16 | open, listed |
+| Coverage | 90% lines and branches | 100% and 100% in R18; cannot run while the acquisition run fails | 100% and 100% | open, listed |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 in R18; cannot run while the acquisition run fails | 29 of 30 and 20 of 20 | open, listed |
 | Equivalence, routed netlist against the RTL | proof | two steps, 43 s and 2 s | 29 s and 2 s | closed |
 | Scan | every chain shifts | 16 chains, 16,782 flops | 12,916 flops | closed |
 | Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode | `make mpe3_handoff`, parasitics from sign-off's extraction; committed in `views/conger_mpe3/` | `views/eco2/` | closed |
 | Power at the workload | no target | 127.3 mW | 101.6 mW | recorded |
 | Three colliding users | no target; model figures in the specification | all three seeded in 84% to 87% of slots up to 3 dB; no burst of a three-burst slot converges (DR-27) | two of three seeded | open, see below |
-| Release | `signoff run --release` passes | SIGNOFF PASS, 31 checks, on R18's build (`runs/release_2_0.rst`) | SIGNOFF PASS, 32 checks, again on R18's build | closed |
+| Release | `signoff run --release` passes | SIGNOFF PASS, 31 checks, on R18's build (`runs/release_2_0.rst`), with the false user accepted; cannot pass with the real counts, since the acquisition miss is open | SIGNOFF PASS, 32 checks, again on R18's build | open |
 | CI | passes, about 30 minutes | 25 passed, 0 failed, 1 listed miss (`arc_compare`), 18 min 9 s (CI dry run of a3227e3, alone; 22 min 33 s for b0deb1c beside the extra DRC rules) | 21 passed, 22 min 28 s (b70b15d) | closed |
 
 ## Targets and measured results of conger_mpe at release 1.2
@@ -116,11 +140,14 @@ and 1.2 with every own check passing on all three layouts
 
 ## Status
 
-Closed: every sign-off check of the command on the four configurations
-(`conger_mpe` 1.0, 1.1, 1.2 and `conger_mpe3`), R1's check and every own
-script on the four layouts, from one clean checkout (R18). The committed
-views of release 1.0 (`views/`), 1.1 (`views/eco1/`), 1.2 (`views/eco2/`)
-and the derivative (`views/conger_mpe3/`) equal those that R18 built.
+Closed: every sign-off check of the command on `conger_mpe` 1.0, 1.1 and
+1.2, R1's check and every own script on the four layouts, from one clean
+checkout (R18). The derivative `conger_mpe3` is not signed off. Its
+verdict is SIGNOFF OPEN, because its acquisition run fails on the false
+user of DR-26 (correction of 2026-12-25 above), and it has no release
+pass. The committed views of release 1.0 (`views/`), 1.1 (`views/eco1/`),
+1.2 (`views/eco2/`) and the derivative (`views/conger_mpe3/`) equal those
+that R18 built.
 
 CI runs the bench, mutants and coverage of release 1.0, of ECO 1's patched
 tree and of the derivative; release 1.0's flow through detailed routing
@@ -137,6 +164,13 @@ release 1.0 in the same run and would run beside it. The CI row of release
 
 Open items and known weaknesses:
 
+- The derivative's acquisition run fails (listed in `signoff/pending`):
+  slot 4 of its case holds two bursts, at starts 20 and 55, and the
+  acquisition seeds a third, false user at start 50 (P 18,614 against
+  `THRESHOLD` 16,384), where the unique word of the burst at 20 meets its
+  own payload (DR-26). Gate simulation fails in the same run on both
+  netlists, and coverage and mutants cannot run, so they are listed with
+  it. At two engines the start ranks third and is not seeded.
 - The kit's extra DRC rules were not run to completion on the derivative
   (R19): its deck 0 ran over 2 h 50 min without finishing beside other
   runs, and the set needs about 20 GB beside a sign-off run's 28 GB. Its
@@ -149,9 +183,9 @@ Open items and known weaknesses:
   at two or at three engines, and a single clean burst converges in 268 of
   500 slots, limited by the frequency seed. The third engine of
   `conger_mpe3` takes a false user in 0.8% of three-burst slots at 0 dB
-  and 35% at 10 dB, and in slot 4 of the acquisition case. The bench holds
-  the RTL bit-exact to the model and does not judge convergence. This
-  release changes no algorithm.
+  and 35% at 10 dB, and in slot 4 of the acquisition case, where its bench
+  fails (first item above). The bench holds the RTL bit-exact to the model
+  and does not judge convergence. This release changes no algorithm.
 - One port arc of release 1.2 differs from 1.0's by more than 20 ps:
   `res_tdata[4]` clock to output, +39.9 ps at the slow corner (listed in
   `signoff/pending`). Its long output net crosses the peak filter beside
