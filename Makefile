@@ -743,6 +743,38 @@ mpe3_tree:
 	done
 	@! find $(PROJECT_DIR)/$(MPE3_TREE) -name '*.rej' | grep . || { echo "mpe3_tree: rejected hunks"; exit 1; }
 
+# Version 3 of the function, a change set on a copy of ECO 1's patched tree
+V3_TREE    = build/v3/tree
+V3_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/designs/v3/*.patch))
+
+.PHONY: v3_tree convergence_study convergence_diagnosis
+v3_tree:
+	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
+	rm -rf $(PROJECT_DIR)/$(V3_TREE)
+	mkdir -p $(PROJECT_DIR)/$(V3_TREE)
+	cd $(PROJECT_DIR)/$(ECO1_TREE) && cp -r model rtl tb tests $(PROJECT_DIR)/$(V3_TREE)/
+	find $(PROJECT_DIR)/$(V3_TREE) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(V3_PATCHES); do \
+	    echo "v3_tree: $$(basename $$patch)"; \
+	    patch -p1 -s -N --no-backup-if-mismatch -d $(PROJECT_DIR)/$(V3_TREE) < $$patch || \
+	        { echo "v3_tree: $$(basename $$patch) does not apply"; exit 1; }; \
+	done
+	@! find $(PROJECT_DIR)/$(V3_TREE) -name '*.rej' | grep . || { echo "v3_tree: rejected hunks"; exit 1; }
+
+# Convergence of release 1.2's model and of version 3's, 500 slots a row
+STUDY_DIR = $(PROJECT_DIR)/build/study
+convergence_study: v3_tree
+	mkdir -p $(STUDY_DIR)
+	$(PYTHON) scripts/convergence_study.py --model-root $(ECO1_TREE) > $(STUDY_DIR)/release_1_2.txt
+	$(PYTHON) scripts/convergence_study.py --model-root $(V3_TREE) > $(STUDY_DIR)/v3.txt
+	cat $(STUDY_DIR)/release_1_2.txt $(STUDY_DIR)/v3.txt
+
+convergence_diagnosis:
+	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
+	mkdir -p $(STUDY_DIR)
+	$(PYTHON) scripts/convergence_study.py --model-root $(ECO1_TREE) --diagnosis > $(STUDY_DIR)/diagnosis.txt
+	cat $(STUDY_DIR)/diagnosis.txt
+
 # Expected-response cases of the derivative, written by ECO 1's model at
 # three engines; the check compares the committed ones with a fresh set
 .PHONY: mpe3_cases mpe3_cases_check
