@@ -447,3 +447,60 @@ unmapped. They read 0 and ignore writes, with an OKAY response after the
 handshake, as section 3 gives. Within 0x100 to 0x1FC, bits 7:4 of the
 offset select the engine and bits 3:2 the register, so the offsets of
 engines 3 to 15 are unmapped too.
+
+7. Version 3 of the function
+============================
+
+The levels ``conger_mpe_v3`` and ``conger_mpe3_v3`` have the ports, streams,
+bus and register map of ``conger_mpe`` and ``conger_mpe3``. Their LEF pins
+equal those of the released blocks, so a chip top places them where it
+placed release 1.2 or 2.0. The registers below differ from section 4 and
+are the only ones that do. Offsets 0x034 and 0x038 are taken from the
+unmapped range; 0x03C to 0x0FC stay unmapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x018
+     - ``LOOP_GAIN``
+     - RW
+     - 0x00000004
+     - [4:0] ``TIMING_SHIFT``, [12:8] ``FREQUENCY_SHIFT``: right shift of
+       the measured frequency step
+   * - 0x01C
+     - ``AMPLITUDE_GAIN``
+     - RW
+     - 0x0000004D
+     - [15:0] ``VALUE``: gain on the unique-word amplitude sum
+   * - 0x034
+     - ``QUALITY``
+     - RW
+     - 0x003F0104
+     - [7:0] ``UPDATE_LEVEL``, [15:8] ``DROP_LEVEL``, [23:16]
+       ``CLEAN_LEVEL``, each an SINR over the unique word in units of 1/4
+   * - 0x038
+     - ``SEED``
+     - RW
+     - 0
+     - [7:0] ``FREQUENCY_LIMIT``: largest seed frequency, in 2^-16 turn per
+       sample
+
+Fields not listed read 0 and ignore writes. ``QUALITY`` and ``LOOP_GAIN``
+are sampled when a slot's processing starts, and ``SEED`` with
+``THRESHOLD`` at position 0 of the slot, so a write takes effect from the
+next slot. ``USERS`` and the ``USER`` registers report the users of the
+final pass. A user taken off its engine by the drop test reads with
+``ACTIVE`` 0 and its seed metric, and its lane carries no symbols, so
+``sym_tuser`` shows it inactive.
+
+Software sets ``FREQUENCY_LIMIT`` to the largest frequency offset that the
+system can present (the reset value 0 seeds every user at frequency 0 and
+suits offsets up to 10 units). ``CLEAN_LEVEL`` 255 keeps the frequency on
+the decided symbols alone, which gains a few percent on two bursts but
+loses lone bursts at the edge of the range (specification, section 17.8).
+The other fields are best left at reset.

@@ -1622,3 +1622,340 @@ section 10).
 
 These figures describe the function of release 1.2, which ``conger_mpe``
 shares. The derivative changes no algorithm.
+
+17. Version 3 of the function
+=============================
+
+Version 3 changes the estimator so that the parameter loop converges. It is
+built as two levels, ``conger_mpe_v3`` (top ``conger_mpe``, two engines, on
+the outline of release 1.0) and ``conger_mpe3_v3`` (top ``conger_mpe3``,
+three engines, on the outline of release 2.0). Ports, clocks, modes,
+resets, memories, units and engine counts are those of releases 1.2 and
+2.0, and sections 2 to 16 hold except where this section replaces them.
+The reference model of version 3 is ECO 1's model with the change set of
+``designs/v3/``, which ``make v3_tree`` applies in ``build/v3/tree``.
+
+17.1 Causes in release 1.2
+--------------------------
+
+The model of release 1.2 was run in stages that separate the causes of
+design review findings DR-26 to DR-29 (run record R20). The scoring and the
+cancellation are sound. With the true parameters and the transmitted
+symbols in the regeneration, every burst of every row converges. Three
+causes remain.
+
+* Cancellation. With true parameters and no update, the decided symbols
+  leave a slot of two bursts at 0 dB unresolved and converge 29% of the
+  bursts at 6 dB. The soft symbols of section 6.4 lie at 106 to 212 for a
+  unit symbol and saturate at 127, so the regeneration of section 6.1,
+  which clips at 64, is a hard decision. A user whose decisions are mostly
+  interference in pass 1 is cancelled at full weight in pass 2.
+* Update. The update of section 8.2 is applied to every user after every
+  pass. A weak user in pass 1 sees the stronger user uncancelled, and its
+  decision-directed amplitude, delay and frequency are moved far off, after
+  which its regeneration corrupts the stronger user. The frequency loop
+  has a gain of 0.125 to 0.25, so three updates remove about 45% of a seed
+  error. The lag-one frequency term of section 6.5 has an error that grows
+  as 1/SINR (about 24 units at 10 dB) and a bias under a delay error.
+* Seeds. The seed frequency of section 5.3 is measured over 32 samples of
+  raw samples. Its median error is 12 units for a lone burst and over 40
+  beside a second one, larger than the range of the stimulus (10 units).
+  The side-lobe level of 5/16 lies at the P of a burst 10 dB below a
+  stronger one and drops it in about half of those slots.
+
+17.2 Seeds and peak list
+------------------------
+
+The side-lobe level of section 5.2 becomes a quarter of P:
+
+::
+
+    L(P[m']) = P[m'] >> 2
+
+The level now admits some UW side lobes of bursts on the sample grid
+(up to 0.256 of their P at three samples, section 5.2). Such a start is
+seeded, and the quality test of section 17.5 takes it off its engine after
+the second pass, when the burst that it belongs to is cancelled.
+
+The seed frequency of section 5.3 is limited to the range that the system
+expects:
+
+::
+
+    f = clip(rshift_round(angle, 5), -FL, FL),   FL = SEED.FREQUENCY_LIMIT
+
+``FREQUENCY_LIMIT`` (8 bits, reset 0) is sampled with ``THRESHOLD`` at
+position 0 of the slot. At the reset value every user is seeded at
+frequency 0, and the first update measures the frequency (section 17.5).
+A seed sets the two new parameters ``cancel`` and ``weight`` to 0.
+
+17.3 User parameters and regeneration
+-------------------------------------
+
+The parameters of section 3.4 gain two fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Width
+     - Meaning
+   * - cancel
+     - 1
+     - the engine regenerates its user in the next pass
+   * - weight (W)
+     - 4 bits, signed, -7 to 1
+     - weight 2^W of the soft symbols in the next regeneration
+
+The parameter word becomes 84 bits, with cancel in bit 79 and W in bits
+83:80 above the fields of section 3.4. An engine regenerates zero when its
+user is inactive, when cancel is 0 and in pass 1. Otherwise the limited
+symbols of section 6.1 become
+
+::
+
+    b[j] = (clip(wt(s[j].re), -64, 64), clip(wt(s[j].im), -64, 64))
+    wt(x) = x << W                  for W >= 0
+    wt(x) = rshift_round(x, -W)     for W < 0
+
+and the rest of section 6.1 is unchanged.
+
+17.4 Error terms
+----------------
+
+The amplitude term A and the frequency term E_f of section 6.5 are removed.
+The timing term E_t stays. Over the addresses of the burst, with
+k = j - j0 (0 to 471), m_j = M[2j], q_j = m_j * conj(hat[j]) and the UW
+symbols u_k of section 3.1, the engine forms
+
+::
+
+    N      = max(0, bitlen(|a.re| + |a.im|) - 6)
+    A_u   += m_j * conj(u_k)                          k < 32
+    E_u   += m_j.re^2 + m_j.im^2                      k < 32
+    t_j    = (sat(rshift_round(m_j.re, N), 8), sat(rshift_round(m_j.im, N), 8))
+    w_j    = rshift_round(t_j^2, 6)                   each part
+    B     += q_j
+    B4    += w_j^2
+
+where z^2 is (z.re^2 - z.im^2, 2 z.re z.im). At the end of each block of
+eight symbols (k mod 8 = 7, block n = k >> 3, 0 to 58):
+
+::
+
+    b_n    = sat(rshift_round(B, N + 3), 16)          each part
+    c_n    = rshift_round(B4, 8)                      each part
+    z      = b_n * conj(b_{n-1})                      n > 0
+    D_b   += z                                        n > 0 and z.re > |z.im|
+    D_4   += c_n * conj(c_{n-1})                      n > 0
+    B      = B4 = 0
+
+All products and sums are exact. A_u fits in 22 bits, E_u in 37, D_b in 39
+and D_4 in 37, and the accumulators are cleared at the start of each pass.
+N scales the symbol sample to 19 to 53 for a unit symbol of amplitude a.
+D_b measures the phase step over 16 samples from the decisions, and drops a
+block pair whose step exceeds 45 degrees, where the decisions fold. D_4
+measures four times the step from the fourth powers, which need no
+decision and hold for a frequency error up to 511 units.
+
+17.5 Parameter update
+---------------------
+
+The quality of a user is its SINR over the unique word. With the level v of
+a register field, in units of 1/4, the test
+
+::
+
+    Q(v) = (4 + v) * |A_u|^2 >= 64 * v * E_u          (exact)
+
+holds when |A_u|^2 / (64 E_u - |A_u|^2) >= v / 4, since A_u is 64 times
+the symbol sample of a unit symbol and 64 E_u - |A_u|^2 is 4,096 times the
+noise and interference in each part. After pass p (1 to 3), for each active
+engine, in this order:
+
+1. If p >= 2 and Q(``DROP_LEVEL``) fails, the engine is loaded with the
+   inactive parameters of section 5.3 for the rest of the slot.
+2. Else if Q(``UPDATE_LEVEL``) fails, cancel and W become 0 and every other
+   parameter keeps its value.
+3. Otherwise, with a, R, f and S of the pass:
+
+::
+
+    a'     = sat(rshift_round(A_u * AMPLITUDE_GAIN, 12), 12)
+    R'     = min(max(R - rshift_round(E_t, b + TIMING_SHIFT), -32), 47),  b = bitlen(|a|^2)
+    f'     = sat(f + rshift_round(angle(D_4), 6 + FREQUENCY_SHIFT), 16)   if Q(CLEAN_LEVEL)
+    f'     = sat(f + rshift_round(angle(D_b), 4 + FREQUENCY_SHIFT), 16)   else if D_b.re > 0
+    f'     = f                                                            otherwise
+    theta' = (-f' * n_ref) mod 2^16
+    S'     = max(0, bitlen(a'.re^2 + a'.im^2) - 8)
+    cancel'= 1
+    W'     = 1                                            if 64 E_u - |A_u|^2 <= 0
+    W'     = clip(19 + S - bitlen(64 E_u - |A_u|^2), -7, 1)   otherwise
+    angle(D) = cordic_angle(D.re >> h, D.im >> h),  h = max(0, bitlen(max(|D.re|, |D.im|)) - 14)
+
+``cordic_angle`` is that of section 5.3. The amplitude is taken at the
+reference sample n_ref, the centre of the UW, where theta places the phase,
+so a frequency step leaves it valid. A_u is 53.2 a (the peak coefficient
+gives a matched-filter gain of 108,881 / 131,072 = 0.83, times 64), and
+77 / 4,096 is 1 / 53.2 within 0.02%. A frequency error of one unit turns
+the phase by 16 units of 2^-16 turn over 16 samples, and its fourth power
+by 64. W approximates 0.8 tanh'(0) of the posterior mean of a symbol at the
+measured SINR, as a power of two, so a user in interference is cancelled
+at a fraction of its weight. The last pass is not followed by an update.
+
+17.6 Registers
+--------------
+
+Register offsets keep their meaning. The table gives every register of
+version 3 that differs from section 4 of the interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x018
+     - ``LOOP_GAIN``
+     - RW
+     - 0x00000004
+     - [4:0] ``TIMING_SHIFT``, [12:8] ``FREQUENCY_SHIFT``, a right shift of
+       the measured frequency error (reset 0, the full step)
+   * - 0x01C
+     - ``AMPLITUDE_GAIN``
+     - RW
+     - 0x0000004D
+     - [15:0] ``VALUE``, the gain on A_u (section 17.5)
+   * - 0x034
+     - ``QUALITY``
+     - RW
+     - 0x003F0104
+     - [7:0] ``UPDATE_LEVEL`` (reset 4, 0 dB), [15:8] ``DROP_LEVEL``
+       (reset 1, -6 dB), [23:16] ``CLEAN_LEVEL`` (reset 63, 12 dB)
+   * - 0x038
+     - ``SEED``
+     - RW
+     - 0
+     - [7:0] ``FREQUENCY_LIMIT``
+
+``QUALITY`` and the loop gains are sampled at the start of a slot's
+processing, as in section 8.2. ``USERS`` and the ``USER`` registers show
+the users of the final pass, so a dropped user reads as inactive with its
+seed metric.
+
+17.7 Slot schedule
+------------------
+
+Each update may take up to 64 cycles for each active engine, against 8 in
+release 1.2 (section 16.2), for the quality products, the CORDIC and the
+amplitude product. At three engines the slot then takes at most
+4,436 + 3 x 3 x 56 = 4,940 cycles, 180 below the limit of 5,120, and at
+two engines 4,399 + 3 x 2 x 56 = 4,735 cycles. ``FIGURE slot_cycles`` of
+the workload run stays the measure.
+
+17.8 Convergence
+----------------
+
+The study of run record R21 runs the reference models of release 1.2 and
+version 3 on 500 slots for each row, with the stimulus of section 16.3 and
+two changes: the weakest burst has an amplitude of 300 at the pulse peak,
+whose P clears ``THRESHOLD`` alone, and a slot that reaches full scale is
+drawn again, so that no sample clips. Every register keeps its reset value.
+The row at the edge holds one burst at a frequency of plus or minus 10
+units. The table gives the bursts that converge (at most 4 payload symbol
+errors of 440), the bursts that are not seeded or lose their user, and the
+false users for each slot, at two and three engines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Bursts
+     - Converged, 1.2
+     - Converged, v3
+     - Not seeded, 1.2
+     - Not seeded, v3
+     - False users per slot, 1.2
+     - False users per slot, v3
+   * - one
+     - 56.8%, 56.8%
+     - 100%, 100%
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - one at the edge
+     - 55.2%, 55.2%
+     - 100%, 100%
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - two at 0 dB
+     - 0, 0
+     - 0, 0
+     - 3.0%, 3.0%
+     - 5.4%, 5.4%
+     - 0.010, 0.012
+     - 0.002, 0.002
+   * - two at 3 dB
+     - 0, 0
+     - 0, 0
+     - 5.3%, 5.2%
+     - 3.6%, 3.6%
+     - 0.056, 0.086
+     - 0.002, 0.006
+   * - two at 6 dB
+     - 0, 0
+     - 10.4%, 10.3%
+     - 16.1%, 15.5%
+     - 6.8%, 6.1%
+     - 0.258, 0.468
+     - 0.026, 0.028
+   * - two at 10 dB
+     - 4.0%, 4.0%
+     - 53.3%, 54.2%
+     - 39.9%, 39.4%
+     - 22.1%, 16.6%
+     - 0.566, 0.892
+     - 0.036, 0.048
+   * - three at 0 dB
+     - 0, 0
+     - 0, 0
+     - 35.0%, 8.6%
+     - 35.7%, 11.2%
+     - 0.026, 0.084
+     - 0.006, 0.014
+   * - three at 3 dB
+     - 0, 0
+     - 0, 0
+     - 35.6%, 10.7%
+     - 36.4%, 17.3%
+     - 0.054, 0.192
+     - 0.004, 0.014
+   * - three at 6 dB
+     - 0, 0
+     - 0, 0
+     - 37.3%, 19.8%
+     - 38.1%, 26.1%
+     - 0.112, 0.466
+     - 0.008, 0.028
+
+A single burst converges in every slot, at the edge of the range too. Of
+two bursts at 10 dB, the stronger converges in 87% of slots and the weaker
+in 19% to 22%, so 53% to 54% of the bursts converge against a goal of 90%.
+At 6 dB 10% do. False users fall by a factor of 5 to 20. Two bursts at 0
+and 3 dB and every slot of three bursts still converge no burst.
+
+Two limits stand behind the misses. The acquisition sees each slot once,
+before any cancellation, and the payload of a burst 10 dB stronger
+correlates with the UW at a level near the weaker burst's P. The weaker
+burst is then seeded in 322 of 500 slots (R21), which bounds the row at
+82% of its bursts. Four passes of parallel cancellation then leave pairs of
+wrong decisions of the two users: with the true parameters as seeds and
+the updates of version 3, two bursts at 6 dB converge in 47.6% and at
+10 dB in 78.1% (R21). A re-acquisition on the residual of a later pass, or
+more passes, would lift both limits, and both lie outside the units and
+the slot schedule that version 3 keeps.

@@ -28,9 +28,11 @@ SAME_BURST = 1.0                # samples between a user's start and its burst
 
 # Name, bursts and spread in dB from the strongest to the weakest burst.
 # The weakest burst has the amplitude WEAKEST, the middle one lies halfway
-# in dB.
+# in dB. Three bursts 10 dB apart reach full scale in every slot. The burst
+# at the edge lies at plus or minus FREQUENCY_LIMIT.
 ROWS = [
     ("one burst", 1, 0.0),
+    ("one at edge", 1, 0.0),
     ("two 0 dB", 2, 0.0),
     ("two 3 dB", 2, 3.0),
     ("two 6 dB", 2, 6.0),
@@ -38,7 +40,6 @@ ROWS = [
     ("three 0 dB", 3, 0.0),
     ("three 3 dB", 3, 3.0),
     ("three 6 dB", 3, 6.0),
-    ("three 10 dB", 3, 10.0),
 ]
 ENGINE_COUNTS = (2, 3)
 
@@ -64,7 +65,7 @@ class Unmeasured(Exception):
 MODEL = {}
 
 
-def load_model(model_root):
+def load_model(model_root, changes=()):
     sys.path.insert(0, model_root)
     try:
         from model import engine, slot
@@ -75,16 +76,21 @@ def load_model(model_root):
     except Exception as error:
         MODEL["error"] = "cannot import the model under %s: %s" % (model_root, error)
         return
+    try:
+        settings = Settings(**dict(changes))
+    except TypeError as error:
+        MODEL["error"] = "the model's registers take no such setting: %s" % error
+        return
     MODEL.update(engine=engine, slot=slot, acquire=acquire, Parameters=Parameters, phase_for=phase_for,
-                 soft_shift_for=soft_shift_for, settings=Settings(), make_burst=make_burst, make_slot=make_slot,
+                 soft_shift_for=soft_shift_for, settings=settings, make_burst=make_burst, make_slot=make_slot,
                  rng_for=rng_for)
 
 
-def run_workers(model_root, worker, items, processes):
+def run_workers(model_root, worker, items, processes, changes):
     if not os.path.isfile(os.path.join(model_root, "model", "slot.py")):
         raise Unmeasured("no model under %s" % model_root)
     with multiprocessing.get_context("spawn").Pool(processes, initializer=load_model,
-                                                   initargs=(model_root,)) as pool:
+                                                   initargs=(model_root, changes)) as pool:
         results = pool.map(worker, items, chunksize=4)
     for result in results:
         if isinstance(result, Unmeasured):
@@ -108,7 +114,7 @@ def full_scale(samples):
 # A slot that reaches full scale is drawn again from the next seed, so that
 # every slot of a row stays below full scale; the number of redraws is
 # reported. Burst 0 is the strongest.
-def draw_slot(seed, count, spread):
+def draw_slot(seed, count, spread, edge=False):
     for attempt in range(SEARCH_LIMIT):
         rng = MODEL["rng_for"](seed * SEARCH_LIMIT + attempt)
         bursts = []
@@ -116,6 +122,8 @@ def draw_slot(seed, count, spread):
             start = rng.uniform(*START_RANGE)
             phase = rng.uniform(0, 2 * math.pi)
             frequency = rng.uniform(-FREQUENCY_LIMIT, FREQUENCY_LIMIT)
+            if edge:
+                frequency = math.copysign(FREQUENCY_LIMIT, frequency)
             bursts.append(MODEL["make_burst"](rng, start, frequency / 65536, level * cmath.exp(1j * phase)))
         samples = MODEL["make_slot"](rng, bursts, NOISE_SIGMA)
         if not full_scale(samples):
@@ -217,6 +225,14 @@ def run_stage(samples, bursts, seeds, source, updates):
     return symbols, final
 
 
+# Release 1.2's acquisition takes no frequency limit
+def acquire(samples, engine_count):
+    settings = MODEL["settings"]
+    if hasattr(settings, "frequency_limit"):
+        return MODEL["acquire"](samples, settings.threshold, engine_count, settings.frequency_limit)
+    return MODEL["acquire"](samples, settings.threshold, engine_count)
+
+
 # Release 1.2's update takes no pass number
 def update(parameters, demodulation, settings, pass_number):
     if len(inspect.signature(MODEL["slot"].update).parameters) == 4:
@@ -250,7 +266,7 @@ def study_worker(item):
         return Unmeasured(MODEL["error"])
     seed, name, count, spread = item
     try:
-        bursts, samples, redraws = draw_slot(seed, count, spread)
+        bursts, samples, redraws = draw_slot(seed, count, spread, name == "one at edge")
     except Unmeasured as error:
         return error
     return {"row": name, "redraws": redraws,
@@ -262,7 +278,7 @@ def stage_worker(item):
         return Unmeasured(MODEL["error"])
     seed, name, count, spread = item
     try:
-        bursts, samples, _ = draw_slot(seed, count, spread)
+        bursts, samples, _ = draw_slot(seed, count, spread, name == "one at edge")
     except Unmeasured as error:
         return error
     engine_count = max(2, count)
@@ -283,7 +299,7 @@ def stage_worker(item):
             errors = [payload_errors(symbols[k], parameters[k].start, b) if parameters[k].active else None
                       for k, b in enumerate(bursts)]
         else:
-            acquisition = MODEL["acquire"](samples, MODEL["settings"].threshold, engine_count)
+            acquisition = acquire(samples, engine_count)
             seeds_found = list(acquisition.seeds)
             symbols, parameters = run_stage(samples, bursts, seeds_found, source, updates)
             taken, _ = match_users(parameters, bursts)
@@ -374,6 +390,8 @@ def main():
     parser.add_argument("--processes", type=int, default=PROCESSES, help="worker processes")
     parser.add_argument("--rows", help="comma-separated row names, default all")
     parser.add_argument("--diagnosis", action="store_true", help="run the stages of the diagnosis instead")
+    parser.add_argument("--set", action="append", default=[], metavar="FIELD=VALUE",
+                        help="register setting other than its reset value, such as drop_level=0")
     options = parser.parse_args()
     model_root = os.path.abspath(options.model_root)
     seeds = list(range(options.first_seed, options.first_seed + options.slots))
@@ -382,16 +400,23 @@ def main():
         print("convergence_study: no row named %s" % options.rows, file=sys.stderr)
         return 2
 
+    try:
+        changes = [(field, int(value, 0)) for field, value in (item.split("=", 1) for item in options.set)]
+    except ValueError:
+        print("convergence_study: --set takes FIELD=VALUE with an integer value", file=sys.stderr)
+        return 2
+
     items = [(seed, name, count, spread) for name, count, spread in rows for seed in seeds]
     try:
         results = run_workers(model_root, stage_worker if options.diagnosis else study_worker, items,
-                              options.processes)
+                              options.processes, changes)
     except Unmeasured as error:
         print("convergence_study: not measured: %s" % error, file=sys.stderr)
         return 2
 
-    print("Model %s, seeds %d to %d, registers at reset values" % (
-        os.path.relpath(model_root, ROOT), seeds[0], seeds[-1]))
+    print("Model %s, seeds %d to %d, registers at reset values%s" % (
+        os.path.relpath(model_root, ROOT), seeds[0], seeds[-1],
+        "".join(" except %s = %d" % change for change in changes)))
     print("Weakest burst %g at the pulse peak, starts %d to %d, frequencies within %d units," % (
         WEAKEST, START_RANGE[0], START_RANGE[1], FREQUENCY_LIMIT))
     print("random phases and payloads, noise %d in I and Q, no sample at full scale" % NOISE_SIGMA)
