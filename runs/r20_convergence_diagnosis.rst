@@ -17,14 +17,15 @@ each add one real element to an ideal receiver:
     make convergence_diagnosis
     python3 scripts/convergence_study.py --model-root build/eco1/tree --diagnosis
 
-The stimulus is that of the study of section 16.3, with two changes. The
-weakest burst has an amplitude of 300 at the pulse peak, whose P of 19,200
-or more clears ``THRESHOLD`` alone, and a slot whose samples reach full
-scale is drawn again from the next seed, so that no slot of a row clips.
-Rows of two bursts join those of three. Each row holds 500 slots, run at
-two engines, or three for three bursts, with the registers at reset. A
-burst converges when its lane's final soft symbols hold at most 4 payload
-symbol errors of 440. The run takes about 5 minutes on 8 processes.
+The run was made at commit bf187db. The stimulus is that of the study of
+section 16.3, with two changes. The weakest burst has an amplitude of 300 at
+the pulse peak, whose P of 19,200 or more clears ``THRESHOLD`` alone, and a
+slot whose samples reach full scale is drawn again from the next seed, so
+that no slot of a row clips. Rows of two bursts join those of three. Each
+row holds 500 slots, run at two engines, or three for three bursts, with the
+registers at reset. A burst converges when its lane's final soft symbols
+hold at most 4 payload symbol errors of 440. The run takes about 5 minutes
+on 8 processes.
 
 1. Stages
 =========

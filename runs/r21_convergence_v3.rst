@@ -10,7 +10,7 @@ Version 3 of the function (specification, section 17) answers the three
 causes of run record R20. Its reference model is ECO 1's model with
 ``designs/v3/0001-estimator-model.patch``, built by ``make v3_tree``. This
 run measures it against release 1.2's model with the stimulus of R20, 500
-slots a row, at two and three engines:
+slots a row, at two and three engines, at commit bf187db:
 
 ::
 

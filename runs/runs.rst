@@ -206,7 +206,7 @@ figure does not apply. Each run has a short record in this folder.
      - -
      - 4.77
    * - R20
-     - 1480ef6
+     - bf187db
      - model of release 1.2: causes of the estimator's divergence, in
        stages from true parameters to acquired seeds (no layout)
      - -
@@ -216,7 +216,7 @@ figure does not apply. Each run has a short record in this folder.
      - -
      - -
    * - R21
-     - 1480ef6
+     - bf187db
      - model of version 3 against release 1.2: one burst 100%, two bursts
        at 6 and 10 dB 10.4% and 53.3% against goals of 90% (no layout)
      - -
