@@ -511,3 +511,122 @@ stays open and is stated in the specification.
      - None in this job. The integration notes tell the chip's software
        to treat users by their metric.
      - ``scripts/collision_study.py``
+
+6. Version 3 of the function
+============================
+
+The change of version 3 (specification, section 17, and its reference
+model) was reviewed before its RTL was merged, by a reading that had no
+part in it and got the statement of work and the change. The reading
+worked through a single burst at the edge of the frequency range and
+beyond it, two bursts at 0 and 10 dB, false and weak users, the register
+defaults and field widths, the slot budget and the cell count of the added
+arithmetic against each outline's utilization limits, and recomputed the
+derivations. The angle scalings (shifts 6, 4 and 5), the reach of D_4 (511
+units), the gain 77/4,096, the quality test's products and the sampling of
+the new registers held. A single burst converged at every frequency tried
+from 10 to 100 units at an amplitude of 300, and up to 200 at 1,500. The
+findings follow. DR-26 to DR-29 are answered by version 3 in part: false
+users fall 5 to 20 times, a single burst converges in every slot, and the
+two-burst rows stay below their goals (R21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 26 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - DR-30
+     - Two bursts at 0 dB and 3 dB converge no burst (0 of 200, 0 of 80).
+       A burst whose UW lies clear of the other burst reads a high quality
+       and is cancelled at full weight though its payload SINR is below
+       0 dB; 7 of 100 slots at 0 dB hold no user above the update level,
+       so passes 2 to 4 repeat pass 1.
+     - high
+     - None in this job. Decided symbols at 0 dB fail from true
+       parameters too (R20); section 17.8 states the rows. Open.
+     - ``make convergence_study`` (R21)
+   * - DR-31
+     - The side-lobe level P/4 lets a payload or side-lobe peak of the
+       stronger burst outrank the weaker burst for the last engine: at
+       10 dB the weaker burst is not seeded in 47 of 120 slots, 41 of them
+       so. The drop frees the engine after pass 2, but nothing reseeds it.
+     - high
+     - None in this job: loading a freed engine from a ranked spare of the
+       peak list would change the slot sequence. Open, listed with the
+       10 dB goal.
+     - study row two at 10 dB, column not seeded (R21)
+   * - DR-32
+     - The added arithmetic may not fit the outlines' utilization limits:
+       an estimate of +5,700 cells and +75,000 um2 for each engine puts the
+       engine slices near 73% against 66%, and ``conger_mpe3_v3`` near
+       160,000 cells.
+     - high
+     - The RTL shares each product between the two cycles of a symbol and
+       the block products over 16 cycles: one engine synthesizes to 37,999
+       cells (33,423 in release 1.2, +14%) and the update to 5,981 (6,532).
+       The placed utilization is judged by the floorplan check of each
+       level. Open until placed.
+     - ``make v3_check_floorplan``, ``make v3mpe3_check_floorplan``
+   * - DR-33
+     - A weak user with a clean UW takes its delay step from the
+       uncancelled stronger burst (E_t of -86,229,198 moves R from 16 to
+       the clamp at 47) and is dropped after pass 2.
+     - medium
+     - None in this job. A delay step limited to 8 sixteenths saved 1 of
+       120 bursts in the review. Open.
+     - study row two at 10 dB (R21)
+   * - DR-34
+     - The drop test removes real users in three-burst slots: 49 of 269 at
+       6 dB, a user whose interferer was not cancelled in pass 2.
+     - medium
+     - None in this job. No burst of three converges either way (R21),
+       and without the drop false users rise 11 to 20 times. Open.
+     - acquisition, users and collision runs of the bench at three
+       engines, which fail on it (listed)
+   * - DR-35
+     - A user held below the update level from pass 1 is never updated
+       and never dropped; 3 of 49 false users stay to the end, against the
+       text of section 17.2.
+     - medium
+     - Section 17.2 now states that most, not all, such users are taken
+       off. The behaviour stays. Open.
+     - study column false users per slot (R21)
+   * - DR-36
+     - Any FREQUENCY_LIMIT above 0 makes two bursts worse (73/21 strong
+       and weak converged of 80 at 0, 56/10 at 10, 31/1 at 255).
+     - medium
+     - Section 17.2 states the effect and that 0 is the value for offsets
+       up to 10 units; the field serves larger offsets. Fixed in the text.
+     - ``convergence_study.py --set frequency_limit=127`` (R21)
+   * - DR-37
+     - The interface document had no version 3 map; USERS.COUNT is the
+       count of the final mask, not of the seeded users, and a drop leaves
+       a gap in sym_tuser (101 at three engines).
+     - medium
+     - Interface document, section 7, gives the registers, the counts,
+       USERS and the masks. Fixed.
+     - registers run and the dropped-user check of the bench
+   * - DR-38
+     - The model's parameter word had no cancel and W, so a trace of the
+       parameters could not show them.
+     - medium
+     - ``designs/v3/0004-parameter-word.patch`` packs bits 83:79 and
+       prints both fields. Fixed.
+     - model test ``test_parameter_word_holds_cancel_and_weight``
+   * - DR-39
+     - The text of W did not match its formula, which lies one to two
+       steps above the stated slope.
+     - low
+     - Section 17.5 restated. Fixed.
+     - study (R21)
+   * - DR-40
+     - Section 10's budget was not restated for version 3, and the drain
+       of the block terms was not counted.
+     - low
+     - Section 17.7 gives the budget with the drain and the measured
+       slots. Fixed.
+     - ``bench_slot_cycles`` of the workload run at two and three engines

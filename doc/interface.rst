@@ -492,11 +492,18 @@ unmapped range; 0x03C to 0x0FC stay unmapped.
 
 Fields not listed read 0 and ignore writes. ``QUALITY`` and ``LOOP_GAIN``
 are sampled when a slot's processing starts, and ``SEED`` with
-``THRESHOLD`` at position 0 of the slot, so a write takes effect from the
-next slot. ``USERS`` and the ``USER`` registers report the users of the
-final pass. A user taken off its engine by the drop test reads with
-``ACTIVE`` 0 and its seed metric, and its lane carries no symbols, so
-``sym_tuser`` shows it inactive.
+``THRESHOLD`` at position 0 of the slot, so a write that meets a slot in
+progress takes effect from the next slot, as for the registers of section
+5. The register map of ``conger_mpe_v3`` therefore holds 15 registers from
+0x000 to 0x038 and 23 in all, and that of ``conger_mpe3_v3`` 27.
+
+``USERS`` and the ``USER`` registers report the users of the final pass.
+``USERS.COUNT`` is the number of bits set in ``USERS.ACTIVE``, the mask of
+the final pass. A user taken off its engine by the drop test reads with
+``ACTIVE`` 0, its seed metric and all other fields 0, and its lane carries
+no symbols. The mask on ``sym_tuser`` can therefore have a gap (for
+example 101 at three engines), unlike the seeded masks of sections 2.3
+and 6.2.
 
 Software sets ``FREQUENCY_LIMIT`` to the largest frequency offset that the
 system can present (the reset value 0 seeds every user at frequency 0 and

@@ -1674,8 +1674,10 @@ The side-lobe level of section 5.2 becomes a quarter of P:
 
 The level now admits some UW side lobes of bursts on the sample grid
 (up to 0.256 of their P at three samples, section 5.2). Such a start is
-seeded, and the quality test of section 17.5 takes it off its engine after
-the second pass, when the burst that it belongs to is cancelled.
+seeded, and the quality test of section 17.5 takes most of them off their
+engines after the second pass, when the burst that they belong to is
+cancelled (46 of 49 in a review of 150 slots at 10 dB, design review
+DR-35).
 
 The seed frequency of section 5.3 is limited to the range that the system
 expects:
@@ -1687,6 +1689,10 @@ expects:
 ``FREQUENCY_LIMIT`` (8 bits, reset 0) is sampled with ``THRESHOLD`` at
 position 0 of the slot. At the reset value every user is seeded at
 frequency 0, and the first update measures the frequency (section 17.5).
+A larger limit lets the seed's own error through: with 127, two bursts at
+10 dB converge in 19.0% of bursts instead of 53.3% (run record R21), so 0
+is the value for offsets up to 10 units, and a larger one serves only
+offsets beyond the reach of the first update (511 units for a clean user).
 A seed sets the two new parameters ``cancel`` and ``weight`` to 0.
 
 17.3 User parameters and regeneration
@@ -1750,7 +1756,7 @@ eight symbols (k mod 8 = 7, block n = k >> 3, 0 to 58):
     D_4   += c_n * conj(c_{n-1})                      n > 0
     B      = B4 = 0
 
-All products and sums are exact. A_u fits in 22 bits, E_u in 37, D_b in 39
+All products and sums are exact. A_u fits in 23 bits, E_u in 37, D_b in 39
 and D_4 in 37, and the accumulators are cleared at the start of each pass.
 N scales the symbol sample to 19 to 53 for a unit symbol of amplitude a.
 D_b measures the phase step over 16 samples from the decisions, and drops a
@@ -1795,13 +1801,17 @@ engine, in this order:
 
 ``cordic_angle`` is that of section 5.3. The amplitude is taken at the
 reference sample n_ref, the centre of the UW, where theta places the phase,
-so a frequency step leaves it valid. A_u is 53.2 a (the peak coefficient
+so a frequency step leaves it valid. A_u is 53.16 a (the peak coefficient
 gives a matched-filter gain of 108,881 / 131,072 = 0.83, times 64), and
-77 / 4,096 is 1 / 53.2 within 0.02%. A frequency error of one unit turns
+77 / 4,096 is 1 / 53.16 within 0.06%. A frequency error of one unit turns
 the phase by 16 units of 2^-16 turn over 16 samples, and its fourth power
-by 64. W approximates 0.8 tanh'(0) of the posterior mean of a symbol at the
+by 64. W follows the slope of the posterior mean of a QPSK part at the
 measured SINR, as a power of two, so a user in interference is cancelled
-at a fraction of its weight. The last pass is not followed by an update.
+at a fraction of its weight. The constant 19 sets it one to two steps above
+0.8 times that slope. Constants of 15 to 19 gave the same result on two
+bursts at 0 dB (design review DR-39), and a weight of 2^0 or more makes
+the regeneration hard. The last pass is not
+followed by an update.
 
 17.6 Registers
 --------------
@@ -1848,12 +1858,42 @@ seed metric.
 17.7 Slot schedule
 ------------------
 
-Each update may take up to 64 cycles for each active engine, against 8 in
-release 1.2 (section 16.2), for the quality products, the CORDIC and the
-amplitude product. At three engines the slot then takes at most
-4,436 + 3 x 3 x 56 = 4,940 cycles, 180 below the limit of 5,120, and at
-two engines 4,399 + 3 x 2 x 56 = 4,735 cycles. ``FIGURE slot_cycles`` of
-the workload run stays the measure.
+The update of an active engine takes 58 cycles, against 8 in release 1.2
+(section 16.2), for the quality products, the amplitude product and the
+CORDIC, which share one 13 x 13 multiplier. An inactive engine takes 1
+cycle. Each update then lasts 86 cycles more than in release 1.2 at two
+engines and 136 more at three. A pass ends when D_4 of the last block is
+final, 8 cycles later at two engines and 7 at three, since D_4 trails the
+last symbol by 19 cycles. From release 1.2's measured slots (4,399 and
+4,436 cycles, section 16.2) the slot takes about
+
+::
+
+    2 engines:  4,399 + 3 x 86 + 4 x 8   = 4,689 cycles
+    3 engines:  4,436 + 3 x 136 + 4 x 7  = 4,872 cycles
+
+both below the limit of 5,120. The budget of section 10 becomes the
+following for version 3, with N active engines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Budget (cycles)
+   * - Acquisition tail after the slot's last sample
+     - 128 at most
+   * - One pass
+     - 1,024 + latency + drain of the block terms (19)
+   * - Parameter update between passes
+     - 64 at most for each active engine, 58 as built
+   * - Four passes and tail
+     - 5,120 less the slot's input margin, measured by the workload run
+
+The workload run of the version 3 bench measured 4,681 cycles at two
+engines and 4,865 at three, and 5,049 and 5,176 at four and five engines,
+where five engines exceed the limit, as the verification of other engine
+counts reports. ``FIGURE slot_cycles`` of the workload run stays the
+measure.
 
 17.8 Convergence
 ----------------
