@@ -58,9 +58,12 @@ PORT_REGISTERS   = $(call flow_value,PORT_REGISTERS)
 SLICE_SITES      = $(FLOW_WORK)/slice_sites.tcl
 SLICE_CSV        = $(FLOW_WORK)/slice_sites.csv
 
+# A hook that the settings put ahead of the floorplan's repair is an input of
+# that stage too
+FLOORPLAN_HOOK   = $(subst $$(FLOW_DIR),$(PROJECT_DIR)/flow,$(call flow_value,PRE_FLOORPLAN_TCL))
 FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC) $(PROJECT_DIR)/tools/tools.mk \
                    $(addprefix $(PROJECT_DIR)/flow/,layer_rc.tcl make_tracks.tcl pin_placement.tcl \
-                   scan_replace.tcl macro_placement.tcl tapcell.tcl pdn.tcl)
+                   scan_replace.tcl macro_placement.tcl tapcell.tcl pdn.tcl) $(FLOORPLAN_HOOK)
 SLICES_INPUTS    = $(FLOW_WORK)/floorplan.sha256 $(PROJECT_DIR)/scripts/slice_placement.py
 PLACE_INPUTS     = $(FLOW_WORK)/floorplan.sha256 $(FLOW_WORK)/slices.sha256 $(SLICE_SITES) \
                    $(PROJECT_DIR)/tools/tools.mk \
@@ -158,7 +161,8 @@ cts: place
 
 # Global route and the repairs on its parasitics. The router writes a
 # congestion report only where it leaves overflow, and detailed routing does
-# not start on one.
+# not start on one. The snapshots that it writes every fifth extra iteration
+# (congestion-N.rpt) do not count, since the later iterations may clear them.
 grt: cts
 	$(call run_stage,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,\
 	    rm -f $(wordlist 3,4,$(STAGE_DEFS)) $(FLOW_REPORTS)/congestion*.rpt && \
@@ -168,7 +172,7 @@ grt: cts
 route: grt
 	$(call run_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,\
 	    rm -f $(wordlist 4,4,$(STAGE_DEFS)) && \
-	    { ! ls $(FLOW_REPORTS)/congestion*.rpt 2>/dev/null || \
+	    { ! find $(FLOW_REPORTS) -maxdepth 1 -name 'congestion*.rpt' ! -name 'congestion-[0-9]*.rpt' | grep -q . || \
 	      { echo "route: the global route overflowed"; exit 1; } } && \
 	    $(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	    $(call export_def,5_route.odb,route),,\
@@ -200,7 +204,7 @@ floorplan_picture:
 	@test -f "$(PICTURE_DEF)" || { echo "floorplan_picture: no $(PICTURE_DEF)"; exit 1; }
 	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 \
 	$(KLAYOUT_PYTHON) $(PROJECT_DIR)/scripts/floorplan_picture.py --def $(PICTURE_DEF) \
-	    --lef $(CELL_LEFS) $(SRAM_LEFS) --settings $(FLOW_CONFIG) --png $(PICTURE_PNG)
+	    --lef $(CELL_LEFS) $(SRAM_LEFS) --settings $(FLOW_SETTINGS_FILES) --png $(PICTURE_PNG)
 
 # Every scripted register against its planned site, in the DEF of the latest
 # stage that was built
@@ -213,10 +217,11 @@ check_slices:
 # The project's own check of the placed design against the floorplan
 FLOORPLAN_CHECK_DEF     ?= $(FLOW_WORK)/$(DESIGN_TOP)_place.def
 FLOORPLAN_CHECK_OPTIONS ?=
+LIMITS_FILE             ?= $(PROJECT_DIR)/signoff/$(DESIGN_TOP).limits.toml
 
 check_floorplan:
 	$(PYTHON) $(PROJECT_DIR)/scripts/floorplan_check.py --def $(FLOORPLAN_CHECK_DEF) $(FLOORPLAN_CHECK_OPTIONS) \
-	    --settings $(FLOW_SETTINGS_FILES) --limits $(PROJECT_DIR)/signoff/$(DESIGN_TOP).limits.toml \
+	    --settings $(FLOW_SETTINGS_FILES) --limits $(LIMITS_FILE) \
 	    --lef $(CELL_LEFS) $(SRAM_LEFS)
 
 # Cell area of each region in the synthesized netlist, every flop as its
@@ -792,6 +797,122 @@ mpe3_%:
 	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
 	test -f $(PROJECT_DIR)/$(MPE3_TREE)/tb/conger_mpe_tb.sv || $(MAKE) mpe3_tree
 	$(MAKE) $* $(MPE3_VARIABLES)
+
+# ============================================================================
+# Version 3 of the function
+# ============================================================================
+
+# The two blocks of version 3 are built by the targets above with their own
+# design, settings and folders. make v3_TARGET runs TARGET for conger_mpe_v3
+# (two engines, release 1.0's outline), and make v3mpe3_TARGET for
+# conger_mpe3_v3 (three engines, the derivative's outline). Their RTL and
+# bench come from the change set's tree.
+V3_DIR       = $(PROJECT_DIR)/build/conger_mpe_v3
+V3_CONFIG    = $(PROJECT_DIR)/signoff/conger_mpe_v3.toml
+V3_CASES     = tests/cases/conger_mpe_v3
+V3_VARIABLES = DESIGN_JSON=designs/conger_mpe_v3/design.json \
+               FLOW_CONFIG=$(PROJECT_DIR)/flow/conger_mpe_v3.mk \
+               FLOW_SETTINGS_FILES="$(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/conger_mpe_v3.mk" \
+               LIMITS_FILE=$(PROJECT_DIR)/signoff/conger_mpe_v3.limits.toml \
+               SYNTH_DIR=$(V3_DIR)/synth FLOW_WORK=$(V3_DIR)/flow \
+               HANDOFF_DIR=$(V3_DIR)/handoff HANDOFF_EXTRACTOR=signoff \
+               VIEWS_DIR=$(PROJECT_DIR)/views/conger_mpe_v3 MODE_TIMING_DIR=$(V3_DIR)/mode_timing \
+               LAYOUT_PNG=$(V3_DIR)/layout.png PICTURE_PNG=$(V3_DIR)/floorplan.png \
+               EQUIV_WORK=$(V3_DIR)/equivalence SCAN_WORK=$(V3_DIR)/scan \
+               SIM_WORK=$(V3_DIR)/simulation \
+               EXTRA_RULES_DIR=$(V3_DIR)/extra_rules EXTRA_RULES_CONFIG=$(V3_CONFIG) \
+               MODE_TIMING_SPEF_slow=$(V3_DIR)/handoff/conger_mpe_$(CORNER_slow).spef \
+               MODE_TIMING_SPEF_fast=$(V3_DIR)/handoff/conger_mpe_$(CORNER_fast).spef \
+               SIGNOFF_OUT=$(PROJECT_DIR)/build/signoff/conger_mpe_v3 \
+               TESTBENCH=$(V3_TREE)/tb/conger_mpe_tb.sv GATE_CASES=$(V3_CASES)
+
+V3MPE3_DIR       = $(PROJECT_DIR)/build/conger_mpe3_v3
+V3MPE3_CONFIG    = $(PROJECT_DIR)/signoff/conger_mpe3_v3.toml
+V3MPE3_TREE      = build/conger_mpe3_v3/tree
+V3MPE3_CASES     = tests/cases/conger_mpe3_v3
+V3MPE3_VARIABLES = DESIGN_TOP=conger_mpe3 DESIGN_JSON=designs/conger_mpe3_v3/design.json \
+                   FLOW_CONFIG=$(PROJECT_DIR)/flow/conger_mpe3_v3.mk \
+                   FLOW_SETTINGS_FILES="$(addprefix $(PROJECT_DIR)/flow/,config.mk conger_mpe3.mk conger_mpe3_v3.mk)" \
+                   LIMITS_FILE=$(PROJECT_DIR)/signoff/conger_mpe3_v3.limits.toml \
+                   SYNTH_DIR=$(V3MPE3_DIR)/synth FLOW_WORK=$(V3MPE3_DIR)/flow \
+                   HANDOFF_DIR=$(V3MPE3_DIR)/handoff HANDOFF_EXTRACTOR=signoff \
+                   VIEWS_DIR=$(PROJECT_DIR)/views/conger_mpe3_v3 MODE_TIMING_DIR=$(V3MPE3_DIR)/mode_timing \
+                   LAYOUT_PNG=$(V3MPE3_DIR)/layout.png PICTURE_PNG=$(V3MPE3_DIR)/floorplan.png \
+                   EQUIV_WORK=$(V3MPE3_DIR)/equivalence SCAN_WORK=$(V3MPE3_DIR)/scan \
+                   SIM_WORK=$(V3MPE3_DIR)/simulation \
+                   EXTRA_RULES_DIR=$(V3MPE3_DIR)/extra_rules EXTRA_RULES_CONFIG=$(V3MPE3_CONFIG) \
+                   MODE_TIMING_SPEF_slow=$(V3MPE3_DIR)/handoff/conger_mpe3_$(CORNER_slow).spef \
+                   MODE_TIMING_SPEF_fast=$(V3MPE3_DIR)/handoff/conger_mpe3_$(CORNER_fast).spef \
+                   SIGNOFF_OUT=$(PROJECT_DIR)/build/signoff/conger_mpe3_v3 \
+                   TESTBENCH=$(V3MPE3_TREE)/tb/conger_mpe_tb.sv GATE_CASES=$(V3MPE3_CASES)
+
+# $(1) tree target, $(2) files that the tree is made from, $(3) a file of the
+# tree, $(4) hash of the sources at the last build. The tree is made again
+# when that file is missing or the sources changed, so that a new patch of
+# the change set reaches the flow without a manual step.
+define fresh_tree
+	@hash=$$(for file in $(2); do echo "$$file"; cat "$$file"; done | sha256sum | cut -d' ' -f1); \
+	if [ ! -f $(3) ] || [ "$$hash" != "$$(cat $(4) 2>/dev/null)" ]; then \
+	    $(MAKE) --no-print-directory $(1) && mkdir -p $(dir $(4)) && echo "$$hash" > $(4); \
+	fi
+endef
+
+V3_TREE_FILE     = $(PROJECT_DIR)/$(V3_TREE)/rtl/conger_mpe.sv
+V3MPE3_SOURCES   = $$(find $(PROJECT_DIR)/$(V3_TREE)/tb -type f | sort) $(V3MPE3_PATCHES)
+V3MPE3_TREE_FILE = $(PROJECT_DIR)/$(V3MPE3_TREE)/tb/conger_mpe_tb.sv
+
+v3_fresh_tree     = $(call fresh_tree,v3_tree,$(V3_PATCHES),$(V3_TREE_FILE),$(V3_DIR)/tree.sha256)
+v3mpe3_fresh_tree = $(call fresh_tree,v3mpe3_tree,$(V3MPE3_SOURCES),$(V3MPE3_TREE_FILE),$(V3MPE3_DIR)/tree.sha256)
+
+# The derivative's bench of version 3 is a copy of the change set's bench
+# with the patches of designs/conger_mpe3_v3/ applied. The change set's
+# bench counts the real users at every engine count, so release 2.0's
+# acquisition patch of designs/conger_mpe3/ is left out: it rewrites the
+# same check and no longer applies.
+V3MPE3_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/designs/conger_mpe3_v3/*.patch))
+
+.PHONY: v3mpe3_tree v3_checks v3mpe3_checks
+v3mpe3_tree:
+	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
+	$(v3_fresh_tree)
+	rm -rf $(PROJECT_DIR)/$(V3MPE3_TREE)
+	mkdir -p $(PROJECT_DIR)/$(V3MPE3_TREE)
+	cp -r $(PROJECT_DIR)/$(V3_TREE)/tb $(PROJECT_DIR)/$(V3MPE3_TREE)/
+	@for patch in $(V3MPE3_PATCHES); do \
+	    echo "v3mpe3_tree: $$(basename $$patch)"; \
+	    patch -p1 -s -N --no-backup-if-mismatch -d $(PROJECT_DIR)/$(V3MPE3_TREE) < $$patch || \
+	        { echo "v3mpe3_tree: $$(basename $$patch) does not apply"; exit 1; }; \
+	done
+	@! find $(PROJECT_DIR)/$(V3MPE3_TREE) -name '*.rej' | grep . || { echo "v3mpe3_tree: rejected hunks"; exit 1; }
+
+# The project's own checks on each layout and RTL of version 3, as on the
+# released blocks
+v3_checks:
+	$(MAKE) v3_check_floorplan v3_check_slices v3_check_topmetal2 v3_equivalence v3_scan_shift
+	$(MAKE) v3_xcheck
+	DESIGN=designs/conger_mpe_v3/design.json WORK=$(V3_DIR)/random_start $(PROJECT_DIR)/scripts/random_start.sh
+	$(MAKE) v3_clock_gates
+	$(MAKE) v3_mode_timing
+	$(MAKE) v3_clock_report
+
+v3mpe3_checks:
+	$(MAKE) v3mpe3_check_floorplan v3mpe3_check_slices v3mpe3_check_topmetal2 v3mpe3_equivalence v3mpe3_scan_shift
+	$(MAKE) v3mpe3_xcheck
+	DESIGN=designs/conger_mpe3_v3/design.json WORK=$(V3MPE3_DIR)/random_start $(PROJECT_DIR)/scripts/random_start.sh
+	$(MAKE) v3mpe3_clock_gates
+	$(MAKE) v3mpe3_mode_timing
+	$(MAKE) v3mpe3_clock_report
+
+v3_%:
+	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
+	$(v3_fresh_tree)
+	$(MAKE) $* $(V3_VARIABLES)
+
+v3mpe3_%:
+	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
+	$(v3_fresh_tree)
+	$(v3mpe3_fresh_tree)
+	$(MAKE) $* $(V3MPE3_VARIABLES)
 
 # ============================================================================
 # Continuous integration

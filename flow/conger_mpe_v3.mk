@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------------
+# conger_mpe_v3.mk : layout flow settings of conger_mpe, version 3
+# ----------------------------------------------------------------------------
+
+# Release 1.0's settings hold, on its outline and regions, and the lines
+# below replace those that differ.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# ============================================================================
+# Netlist, constraints and views
+# ============================================================================
+
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/conger_mpe_v3/synth/conger_mpe.v
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Registers of the AXI4-Stream ports, in one column at their pins, as in the
+# derivative: port patterns, edge and the column's centre as a fraction of
+# the core height. Each west column stands in the middle of its pin region.
+export PORT_REGISTERS = smp_*:west:0.75 res_*:west:0.25 sym_*:east:0.5
+
+# The flow's setup repair after the floorplan times wire-load models before
+# the reset and scan-enable trees exist, so it chases thousands of reset pins
+# and gains nothing at placement. A margin far below every slack ends it
+# before its first move.
+export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/floorplan_repair.tcl
+export FLOORPLAN_SETUP_MARGIN = -1000
