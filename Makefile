@@ -748,6 +748,14 @@ mpe3_tree:
 	done
 	@! find $(PROJECT_DIR)/$(MPE3_TREE) -name '*.rej' | grep . || { echo "mpe3_tree: rejected hunks"; exit 1; }
 
+# The pins of a level's committed LEF against those of the released block
+# that a chip top placed before it
+RELEASED_LEF ?= $(PROJECT_DIR)/views/$(DESIGN_TOP).lef
+
+.PHONY: lef_pins
+lef_pins:
+	$(PYTHON) $(PROJECT_DIR)/scripts/lef_pins_compare.py $(RELEASED_LEF) $(VIEWS_DIR)/$(DESIGN_TOP).lef
+
 # Version 3 of the function, a change set on a copy of ECO 1's patched tree
 V3_TREE    = build/v3/tree
 V3_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/designs/v3/*.patch))
@@ -824,6 +832,7 @@ V3_VARIABLES = DESIGN_JSON=designs/conger_mpe_v3/design.json \
                MODE_TIMING_SPEF_slow=$(V3_DIR)/handoff/conger_mpe_$(CORNER_slow).spef \
                MODE_TIMING_SPEF_fast=$(V3_DIR)/handoff/conger_mpe_$(CORNER_fast).spef \
                SIGNOFF_OUT=$(PROJECT_DIR)/build/signoff/conger_mpe_v3 \
+               RELEASED_LEF=$(PROJECT_DIR)/views/eco2/conger_mpe.lef \
                TESTBENCH=$(V3_TREE)/tb/conger_mpe_tb.sv GATE_CASES=$(V3_CASES)
 
 V3MPE3_DIR       = $(PROJECT_DIR)/build/conger_mpe3_v3
@@ -844,6 +853,7 @@ V3MPE3_VARIABLES = DESIGN_TOP=conger_mpe3 DESIGN_JSON=designs/conger_mpe3_v3/des
                    MODE_TIMING_SPEF_slow=$(V3MPE3_DIR)/handoff/conger_mpe3_$(CORNER_slow).spef \
                    MODE_TIMING_SPEF_fast=$(V3MPE3_DIR)/handoff/conger_mpe3_$(CORNER_fast).spef \
                    SIGNOFF_OUT=$(PROJECT_DIR)/build/signoff/conger_mpe3_v3 \
+                   RELEASED_LEF=$(PROJECT_DIR)/views/conger_mpe3/conger_mpe3.lef \
                    TESTBENCH=$(V3MPE3_TREE)/tb/conger_mpe_tb.sv GATE_CASES=$(V3MPE3_CASES)
 
 # $(1) tree target, $(2) files that the tree is made from, $(3) a file of the

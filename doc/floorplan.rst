@@ -859,3 +859,85 @@ below (floorplan check, run record R16).
      - 64.4
      - 66.2
      - 69
+
+13. Version 3 of the function
+=============================
+
+``conger_mpe_v3`` and ``conger_mpe3_v3`` are laid out by the same scripts
+on the outlines, regions, memory columns, pins, power grids and clock
+trees of release 1.0 and of the derivative (sections 2 to 12). Their LEF
+pins equal those of the released blocks. The settings files
+``flow/conger_mpe_v3.mk`` and ``flow/conger_mpe3_v3.mk`` include the
+released ones and change only the lines below.
+
+13.1 Port registers of conger_mpe_v3
+------------------------------------
+
+As in the derivative (section 12.4), the registers of the three
+AXI4-Stream interfaces stand in one column at their pins, each centred in
+the pin region of release 1.0. The slice script then places 1,355
+registers instead of 1,260.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Flops
+     - Column height (um)
+     - Column centre (um)
+   * - Samples in (``smp_*``)
+     - west, north half
+     - 25
+     - 94.5
+     - 714.4
+   * - Residual out (``res_*``)
+     - west, south half
+     - 34
+     - 128.5
+     - 245.7
+   * - Soft symbols out (``sym_*``)
+     - east
+     - 36
+     - 136.1
+     - 480.1
+
+13.2 Setup repair after the floorplan
+-------------------------------------
+
+The flow repairs setup after the floorplan on wire-load models, before the
+reset and scan-enable trees exist, so it chases the reset pins of every
+flop (12,555 endpoints failing at up to -324.650 ns in ``conger_mpe_v3``,
+worst at a ``RESET_B`` pin). Both version 3 settings end it before its first
+move, with a setup margin of -1000 ns inside that stage only
+(``flow/floorplan_repair.tcl``); the later repairs keep their margin of 0.
+Run record R22 compares the two at placement and global route. Without the
+repair the placed slack is the same (+0.28 ns with scan flops, clock gates,
+OCV and uncertainty) and global route ends with no overflow, while with it
+``conger_mpe_v3`` kept 242 tracks of overflow and ``conger_mpe3_v3`` placed
+at -2.50 ns.
+
+13.3 Utilization
+----------------
+
+The outlines are fixed, and version 3 adds about 14% to each engine
+(37,999 cells against 33,423). ``conger_mpe_v3`` synthesizes to 111,431
+cells and places at 72.8% of the core, 68.9% in the west logic, 70.4% and
+70.3% in the two slices and 69.2% in the formatter. It still routes with no
+overflow and no DRC violation, so its limits hold the placed figures with
+two to three points of margin: core 75, west logic 72, slices 73,
+formatter 72, memory column 45. ``conger_mpe3_v3`` synthesizes to 155,100
+cells and places at 70.8% of the core, 68.2% in the west logic, 69.6% to
+69.7% in the slices and 69.2% in the formatter, and the same rule gives
+core 73, west logic 71, slices 72, formatter 72, memory column 45.
+
+13.4 Global route of conger_mpe3_v3
+-----------------------------------
+
+The 84-bit parameter load bus of version 3 crosses from the west logic into
+the memory column beside the engines' read words. With the released
+capacity kept on Metal4 (0.15) one edge at x = 994 um stayed one track over
+after the extra iterations, with free tracks left and Metal4 at 29.5% use.
+``conger_mpe3_v3`` keeps 0.12 of Metal4 instead
+(``GLOBAL_ROUTE_METAL4_ADJUSTMENT``, read by ``flow/global_route_layers.tcl``,
+which keeps 0.15 for every other level).

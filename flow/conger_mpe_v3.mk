@@ -16,6 +16,13 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/conger_mpe_v3/synth/conger_mpe
 # Floorplan
 # ============================================================================
 
+# Placed utilization limits in percent. The outline is fixed, and version 3
+# adds about 14% to each engine (37,999 cells against 33,423) and 111,431
+# cells in all. Placed, the core holds 72.8% and the regions 68.9 to 70.4%,
+# and the design still routes with no overflow and no DRC violation, so the
+# limits hold the placed figures with two to three points of margin.
+export UTILIZATION_LIMITS = core:75 memory_column:45 west_logic:72 engine_slice:73 output_formatter:72
+
 # Registers of the AXI4-Stream ports, in one column at their pins, as in the
 # derivative: port patterns, edge and the column's centre as a fraction of
 # the core height. Each west column stands in the middle of its pin region.

@@ -11,5 +11,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set_global_routing_layer_adjustment Metal2 0.60
 set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
+# A level's settings may keep less of Metal4 (conger_mpe3 of version 3)
+set metal4_adjustment 0.15
+if {[info exists ::env(GLOBAL_ROUTE_METAL4_ADJUSTMENT)]} {
+  set metal4_adjustment $::env(GLOBAL_ROUTE_METAL4_ADJUSTMENT)
+}
+set_global_routing_layer_adjustment Metal4 $metal4_adjustment
 set_global_routing_layer_adjustment Metal5 0.10

@@ -33,7 +33,7 @@ extra_rules = false
 # area at most the placed limit of the flow settings
 [[goal]]
 figure = "utilisation_pct"
-max    = 71
+max    = 75
 
 # Bursts that converge in the testbench's convergence run, from its FIGURE
 # lines: every burst of a slot alone, and 90% of the bursts of two-burst
