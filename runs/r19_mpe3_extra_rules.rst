@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 ==================================================
-R19: the kit's extra DRC rules on conger_mpe3, not completed
+R19: the kit's extra DRC rules on conger_mpe3
 ==================================================
 
 ``make mpe3_extra_rules`` runs the sign-off command's DRC check with the
@@ -59,3 +59,46 @@ alone. Deck 0 is the longest at the derivative's 4.77 mm2, and the set
 needs a machine free of other sign-off runs for about three hours. The main
 rules of the kit pass in every sign-off run of the derivative (R16, R18),
 so only the extra rules are open.
+
+Third attempt: completed, clean
+===============================
+
+A later session ran ``make mpe3_extra_rules`` in the clean clone of commit
+06c9642, on the GDS of R18's build, with no sign-off run beside it (the
+flows, simulations and model runs of version 3 ran beside it, using at
+most 20 GB together). It passed:
+
+::
+
+    PASS  drc          3 of 3 items passed, 10403 s
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 2:53:27
+    Maximum resident set size (kbytes): 8752036
+
+Every deck reported no marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Markers
+     - Time (s)
+   * - 0
+     - 0
+     - 10,019
+   * - 1 (latch-up)
+     - 0
+     - 1,011
+   * - 2
+     - 0
+     - 1,531
+   * - 3
+     - 0
+     - 1,471
+   * - 4
+     - 0
+     - 7,037
+   * - 5
+     - 0
+     - 805
+
+The derivative's extra rules are closed on the GDS of release 2.0.

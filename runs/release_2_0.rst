@@ -45,8 +45,9 @@ Later commits on main add run records, documents, the recorded figures in
        committed views equal those built (rebuilt, 6 of 6)
    * - The kit's extra DRC rules on the ``conger_mpe3`` layout (R19)
      - 06c9642
-     - not completed: the latch-up deck finished with 0 markers, the other
-       decks were stopped for memory or ran past the session (open)
+     - not completed in the release session (latch-up deck 0 markers);
+       completed alone in a later session: PASS, 0 markers in all six
+       decks, 2 h 53 min
    * - CI, ``.ci/run`` in a fresh clone with an empty HOME
      - b0deb1c, and a3227e3 with the records
      - 25 passed, 0 failed, 1 listed miss (``arc_compare``) both times;
@@ -98,8 +99,10 @@ chip top changes to place it.
 
 What is closed and open in release 2.0 stands in the README. In short:
 every sign-off check passes on ``conger_mpe`` 1.0, 1.1 and 1.2 and on
-``conger_mpe3``, with every own check on all four layouts. Open are the
-derivative's extra DRC rules, the port arc ``res_tdata[4]`` of release 1.2
+``conger_mpe3``, with every own check on all four layouts, except the
+derivative's acquisition run (correction below). The derivative's extra
+DRC rules were completed clean later (R19). Open are the port arc
+``res_tdata[4]`` of release 1.2
 (+39.9 ps, listed), the users run at five engines (listed), and the
 function's known weaknesses, which the derivative shares and the review
 records as DR-15, DR-16 and DR-26 to DR-29.

@@ -197,8 +197,9 @@ figure does not apply. Each run has a short record in this folder.
      - 4.77
    * - R19
      - 06c9642
-     - conger_mpe3: the kit's extra DRC rules, not completed (deck 1:
-       0 markers)
+     - conger_mpe3: the kit's extra DRC rules, not completed at first
+       (deck 1: 0 markers); completed alone later, 0 markers in every
+       deck, 2 h 53 min
      - -
      - -
      - -

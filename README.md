@@ -88,7 +88,7 @@ changes say so.
 | Layers | Metal1 to TopMetal1 | signals on Metal2 to Metal5, no TopMetal2 shape | same | closed |
 | Static IR drop | 3% per rail | 0.12% | 0.09% | closed |
 | R1 slice placement | every scripted register within 10 um, a slice group per engine | 1,916 registers in three engine groups, memories and ports, 0.00 um | 1,260, 0.00 um | closed |
-| DRC and LVS | clean, no waiver | clean (R18); the kit's extra rules not completed, latch-up deck 0 markers (R19) | clean, extra rules clean (R15) | main rules closed; extra rules open |
+| DRC and LVS | clean, no waiver | clean (R18); the kit's extra rules clean, 0 markers in all six decks (R19, 2 h 53 min alone) | clean, extra rules clean (R15) | closed |
 | Size | about 142,000 cells, ceiling 284,000 | 142,474 synthesized cells, seven SRAMs | 103,012, six SRAMs | closed |
 | Bench | every run passes | 16 of 16 in R18 with the false user accepted; 15 of 16 with the real counts, the acquisition run fails at slot 4 (3 users seeded where 2 bursts lie, DR-26) | 16 of 16 | open, listed |
 | Coverage | 90% lines and branches | 100% and 100% in R18; cannot run while the acquisition run fails | 100% and 100% | open, listed |
@@ -171,12 +171,6 @@ Open items and known weaknesses:
   own payload (DR-26). Gate simulation fails in the same run on both
   netlists, and coverage and mutants cannot run, so they are listed with
   it. At two engines the start ranks third and is not seeded.
-- The kit's extra DRC rules were not run to completion on the derivative
-  (R19): its deck 0 ran over 2 h 50 min without finishing beside other
-  runs, and the set needs about 20 GB beside a sign-off run's 28 GB. Its
-  latch-up deck finished with 0 markers. `make mpe3_extra_rules` runs them
-  alone, in about three hours. The kit's main rules pass in every sign-off
-  run of the derivative.
 - Colliding users (design review DR-26 to DR-29, specification, section
   16.3): in the model of release 1.2, which both blocks share, no burst of
   a slot of three bursts converges at any power spread from 0 to 10 dB,
