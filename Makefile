@@ -65,10 +65,12 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(SDC) $(PROJECT_DIR)/tools/tools.mk \
                    $(addprefix $(PROJECT_DIR)/flow/,layer_rc.tcl make_tracks.tcl pin_placement.tcl \
                    scan_replace.tcl macro_placement.tcl tapcell.tcl pdn.tcl) $(FLOORPLAN_HOOK)
 SLICES_INPUTS    = $(FLOW_WORK)/floorplan.sha256 $(PROJECT_DIR)/scripts/slice_placement.py
+# So is the LEF whose pins a level keeps
+PLACE_HOOK       = $(subst $$(PROJECT_DIR),$(PROJECT_DIR),$(call flow_value,RELEASED_PINS_LEF))
 PLACE_INPUTS     = $(FLOW_WORK)/floorplan.sha256 $(FLOW_WORK)/slices.sha256 $(SLICE_SITES) \
                    $(PROJECT_DIR)/tools/tools.mk \
                    $(addprefix $(PROJECT_DIR)/flow/,slice_placement.tcl scan_stitch.tcl \
-                   global_place_setup.tcl fanout_trees.tcl release_channels.tcl)
+                   global_place_setup.tcl fanout_trees.tcl release_channels.tcl released_pins.tcl) $(PLACE_HOOK)
 CTS_INPUTS       = $(FLOW_WORK)/place.sha256 $(PROJECT_DIR)/flow/post_cts.tcl
 GRT_INPUTS       = $(FLOW_WORK)/cts.sha256 $(PROJECT_DIR)/flow/global_route_layers.tcl
 ROUTE_INPUTS     = $(FLOW_WORK)/grt.sha256
@@ -284,14 +286,16 @@ mode_timing:
 # Every level from the committed files, the hand-off views, then the sign-off
 # command and the project's own checks, for release 1.0, then for ECO 1 on
 # its routed database and for ECO 2 on ECO 1's, whose port arcs must stay
-# within 20 ps of release 1.0's. The views are built ahead of the
+# within 20 ps of release 1.0's, then the derivative and the two levels of
+# version 3, whose LEF pins must equal those of releases 1.2 and 2.0. The views are built ahead of the
 # sign-off run, which holds the committed ones to them. A failing step stops
 # the rest, and a check that signoff/pending lists is reported as a miss.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
-	rm -rf $(PROJECT_DIR)/build/flow $(SYNTH_DIR) $(HANDOFF_DIR) $(ECO1_DIR) $(ECO2_DIR) $(MPE3_DIR)
+	rm -rf $(PROJECT_DIR)/build/flow $(SYNTH_DIR) $(HANDOFF_DIR) $(ECO1_DIR) $(ECO2_DIR) $(MPE3_DIR) \
+	    $(PROJECT_DIR)/$(V3_TREE) $(V3_DIR) $(V3MPE3_DIR)
 	$(MAKE) final
 	$(MAKE) handoff
 	signoff run $(SIGNOFF_FLAGS) $(PROJECT_DIR)/signoff/conger_mpe.toml | tee $(PROJECT_DIR)/build/signoff.log
@@ -317,6 +321,20 @@ signoff:
 	@grep -q '^SIGNOFF OPEN' $(PROJECT_DIR)/build/signoff_conger_mpe3.log && \
 	    echo "conger_mpe3: SIGNOFF OPEN, listed misses of signoff/pending stand" || true
 	$(MAKE) mpe3_checks
+	$(MAKE) v3_final
+	$(MAKE) v3_handoff
+	signoff run $(SIGNOFF_FLAGS) $(V3_CONFIG) | tee $(PROJECT_DIR)/build/signoff_conger_mpe_v3.log
+	grep -Eq '^SIGNOFF (PASS|OPEN)' $(PROJECT_DIR)/build/signoff_conger_mpe_v3.log
+	@grep -q '^SIGNOFF OPEN' $(PROJECT_DIR)/build/signoff_conger_mpe_v3.log && \
+	    echo "conger_mpe_v3: SIGNOFF OPEN, listed misses of signoff/pending stand" || true
+	$(MAKE) v3_checks v3_lef_pins
+	$(MAKE) v3mpe3_final
+	$(MAKE) v3mpe3_handoff
+	signoff run $(SIGNOFF_FLAGS) $(V3MPE3_CONFIG) | tee $(PROJECT_DIR)/build/signoff_conger_mpe3_v3.log
+	grep -Eq '^SIGNOFF (PASS|OPEN)' $(PROJECT_DIR)/build/signoff_conger_mpe3_v3.log
+	@grep -q '^SIGNOFF OPEN' $(PROJECT_DIR)/build/signoff_conger_mpe3_v3.log && \
+	    echo "conger_mpe3_v3: SIGNOFF OPEN, listed misses of signoff/pending stand" || true
+	$(MAKE) v3mpe3_checks v3mpe3_lef_pins
 
 # The kit's extra DRC rules on the final GDS, which sign-off leaves out at
 # this size. They take over an hour on one core, so they run outside CI and

@@ -870,37 +870,48 @@ pins equal those of the released blocks. The settings files
 ``flow/conger_mpe_v3.mk`` and ``flow/conger_mpe3_v3.mk`` include the
 released ones and change only the lines below.
 
-13.1 Port registers of conger_mpe_v3
-------------------------------------
+13.1 Pins and port registers
+----------------------------
+
+A chip top must be able to place a version 3 level where it placed
+release 1.2 or 2.0, so each level keeps the pins of that release. After the
+flow's own pin placement, ``flow/global_place_setup.tcl`` puts every signal
+pin back where the released LEF has it (``flow/released_pins.tcl``, reading
+``RELEASED_PINS_LEF``), ahead of the timing-driven global placement and the
+port buffers, and fails on a port that the LEF does not place. ``make
+v3_lef_pins`` and ``make v3mpe3_lef_pins`` compare the committed LEFs with
+the released ones (run record R22).
 
 As in the derivative (section 12.4), the registers of the three
-AXI4-Stream interfaces stand in one column at their pins, each centred in
-the pin region of release 1.0. The slice script then places 1,355
-registers instead of 1,260.
+AXI4-Stream interfaces of ``conger_mpe_v3`` stand in one column at their
+pins. Each column is centred on the span of its released pins, over a core
+from 11.34 to 948.78 um, and the slice script then places 1,355 registers
+instead of 1,260.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Edge
-     - Flops
-     - Column height (um)
-     - Column centre (um)
+     - Pins of release 1.2 (um)
+     - Column centre, fraction of the core height
    * - Samples in (``smp_*``)
-     - west, north half
-     - 25
-     - 94.5
-     - 714.4
+     - west
+     - 710.2 to 769.9
+     - 0.777
    * - Residual out (``res_*``)
-     - west, south half
-     - 34
-     - 128.5
-     - 245.7
+     - west
+     - 107.1 to 346.5
+     - 0.230
    * - Soft symbols out (``sym_*``)
      - east
-     - 36
-     - 136.1
-     - 480.1
+     - 607.7 to 908.5
+     - 0.797
+
+With the columns centred on the pin regions of section 5 instead (0.75,
+0.25 and 0.5), the soft-symbol registers lay up to 430 um below their
+release 1.2 pins, and global route left 6 tracks of overflow in the
+formatter. The derivative's columns already sit on its pins.
 
 13.2 Setup repair after the floorplan
 -------------------------------------

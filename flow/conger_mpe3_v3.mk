@@ -39,3 +39,12 @@ export FLOORPLAN_SETUP_MARGIN = -1000
 # use of Metal4). Keeping 0.12 of Metal4 for the detailed router instead of
 # 0.15 gives that edge its track.
 export GLOBAL_ROUTE_METAL4_ADJUSTMENT = 0.12
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# A chip top places this level where it placed release 2.0, so ahead of the
+# global placement every pin goes back to its place in that release's LEF
+# (flow/global_place_setup.tcl).
+export RELEASED_PINS_LEF = $(PROJECT_DIR)/views/conger_mpe3/conger_mpe3.lef

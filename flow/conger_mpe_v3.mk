@@ -25,8 +25,11 @@ export UTILIZATION_LIMITS = core:75 memory_column:45 west_logic:72 engine_slice:
 
 # Registers of the AXI4-Stream ports, in one column at their pins, as in the
 # derivative: port patterns, edge and the column's centre as a fraction of
-# the core height. Each west column stands in the middle of its pin region.
-export PORT_REGISTERS = smp_*:west:0.75 res_*:west:0.25 sym_*:east:0.5
+# the core height. The pins are release 1.2's (Placement below), and each
+# column is centred on the span of its pins: samples 710.2 to 769.9 um,
+# residual 107.1 to 346.5 um, soft symbols 607.7 to 908.5 um, over a core
+# from 11.34 to 948.78 um.
+export PORT_REGISTERS = smp_*:west:0.777 res_*:west:0.230 sym_*:east:0.797
 
 # The flow's setup repair after the floorplan times wire-load models before
 # the reset and scan-enable trees exist, so it chases thousands of reset pins
@@ -34,3 +37,12 @@ export PORT_REGISTERS = smp_*:west:0.75 res_*:west:0.25 sym_*:east:0.5
 # before its first move.
 export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/floorplan_repair.tcl
 export FLOORPLAN_SETUP_MARGIN = -1000
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# A chip top places this level where it placed release 1.2, so ahead of the
+# global placement every pin goes back to its place in that release's LEF
+# (flow/global_place_setup.tcl).
+export RELEASED_PINS_LEF = $(PROJECT_DIR)/views/eco2/conger_mpe.lef

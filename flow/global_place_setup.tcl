@@ -8,3 +8,8 @@
 set_opt_config -keep_port_buffers 1
 
 source [file join [file dirname [info script]] fanout_trees.tcl]
+
+# A level that replaces a released block keeps that block's pins
+if {[info exists ::env(RELEASED_PINS_LEF)]} {
+    source [file join [file dirname [info script]] released_pins.tcl]
+}

@@ -89,26 +89,73 @@ if [ -f build/conger_mpe3/tree/tb/conger_mpe_tb.sv ]; then
     mpe3_chain=$!
 fi
 
+# The two levels of version 3: their benches, mutants and coverage, and
+# their flows at full size through detailed routing with their own floorplan,
+# slice and pin checks, the early sign-off on the placed DEF and the
+# equivalence of the last netlist with the RTL, each chain writing its
+# verdicts to a file of its own
+V3_CONFIG=signoff/conger_mpe_v3.toml
+V3MPE3_CONFIG=signoff/conger_mpe3_v3.toml
+V3_VERDICTS=$CI_DIR/v3_verdicts.txt
+V3MPE3_VERDICTS=$CI_DIR/v3mpe3_verdicts.txt
+v3_job=
+v3mpe3_job=
+v3_chain=
+v3mpe3_chain=
+step v3_tree        make v3_tree
+step v3mpe3_tree    make v3mpe3_tree
+if [ -f build/v3/tree/tb/conger_mpe_tb.sv ]; then
+    signoff run "$V3_CONFIG" --only lock,design,bench,mutants,coverage --out "$CI_DIR/signoff_function_v3" \
+        > "$CI_DIR/function_v3.log" 2>&1 &
+    v3_job=$!
+    (
+        step v3_flow          make v3_final NUM_CORES=6
+        step v3_floorplan     make v3_check_floorplan
+        step v3_slices        make v3_check_slices
+        step v3_lef_pins      make v3_lef_pins
+        step v3_early         signoff run "$V3_CONFIG" --early build/conger_mpe_v3/flow/conger_mpe_place.def \
+                                  --out "$CI_DIR/signoff_early_v3"
+        step v3_equivalence   make v3_equivalence EQUIV_WALL_S=900
+    ) > "$V3_VERDICTS" 2>&1 &
+    v3_chain=$!
+fi
+if [ -f build/conger_mpe3_v3/tree/tb/conger_mpe_tb.sv ]; then
+    signoff run "$V3MPE3_CONFIG" --only lock,design,bench,mutants,coverage --out "$CI_DIR/signoff_function_v3mpe3" \
+        > "$CI_DIR/function_v3mpe3.log" 2>&1 &
+    v3mpe3_job=$!
+    (
+        step v3mpe3_flow        make v3mpe3_final NUM_CORES=6
+        step v3mpe3_floorplan   make v3mpe3_check_floorplan
+        step v3mpe3_slices      make v3mpe3_check_slices
+        step v3mpe3_lef_pins    make v3mpe3_lef_pins
+        step v3mpe3_early       signoff run "$V3MPE3_CONFIG" --early build/conger_mpe3_v3/flow/conger_mpe3_place.def \
+                                    --out "$CI_DIR/signoff_early_v3mpe3"
+        step v3mpe3_equivalence make v3mpe3_equivalence EQUIV_WALL_S=900
+    ) > "$V3MPE3_VERDICTS" 2>&1 &
+    v3mpe3_chain=$!
+fi
+
 # Model and project simulations
 step model          python3 -m pytest -q tests --ignore=tests/test_engine_cases.py
 step mpe3_cases     python3 -m pytest -q tests/test_engine_cases.py
 step model_eco1     bash -c 'cd build/eco1/tree && python3 -m pytest -q -p no:cacheprovider tests'
+step model_v3       env CONGER_CASES="$PWD/tests/cases" bash -c \
+                        'cd build/v3/tree && python3 -m pytest -q -p no:cacheprovider tests -k "not real_bursts"'
+step model_v3_real_bursts env CONGER_CASES="$PWD/tests/cases" bash -c \
+                        'cd build/v3/tree && python3 -m pytest -q -p no:cacheprovider tests -k "real_bursts"'
 step random_start   scripts/random_start.sh
 step xcheck         make xcheck
 
-# Layout flow at full size through detailed routing and the GDS
-step flow           make final NUM_CORES=8
+# Release 1.0's flow at full size through detailed routing and the GDS. Its
+# inputs are locked, so its placed and final DEFs must equal the recorded
+# ones; its layout checks of sign-off, equivalence, scan shift, clock gates,
+# TopMetal2 check and views run in make signoff only, which keeps CI near 30
+# minutes beside the two levels of version 3.
+step flow           make final NUM_CORES=6
+step release_defs   sha256sum -c runs/release_1_0_defs.sha256
 step floorplan      make check_floorplan
 step slices         make check_slices
-step topmetal2      make check_topmetal2
 step early          signoff run "$CONFIG" --early "$PLACED_DEF" --out "$CI_DIR/signoff_early"
-step layout         signoff run "$CONFIG" --only lock,placement,macros,grid,routing,sdc,constrained,exceptions,slack \
-                        --out "$CI_DIR/signoff_layout"
-step equivalence    make equivalence EQUIV_WALL_S=900
-step scan_shift     make scan_shift
-step clock_gates    make clock_gates
-step handoff        make handoff
-step views          signoff run "$CONFIG" --only rebuilt --out "$CI_DIR/signoff_views"
 
 # ECO 1's layout stage, its checks and its frozen check (about 8 minutes)
 # run in make signoff only, so that CI with the derivative stays near 30
@@ -135,6 +182,29 @@ if [ -n "$mpe3_chain" ]; then
         grep -Eq "^(PASS|FAIL|MISS)  $name " "$MPE3_VERDICTS" || { echo "FAIL  $name: no verdict"; failed=$((failed + 1)); failures+=("$name"); }
     done
 fi
+
+for chain in v3 v3mpe3; do
+    pid_name=${chain}_chain
+    verdicts=$CI_DIR/${chain}_verdicts.txt
+    if [ -n "${!pid_name}" ]; then
+        wait "${!pid_name}"
+        cat "$verdicts"
+        passed=$((passed + $(grep -c '^PASS ' "$verdicts")))
+        listed=$((listed + $(grep -c '^MISS ' "$verdicts")))
+        for name in $(grep '^FAIL ' "$verdicts" | awk '{ print $2 }'); do
+            failed=$((failed + 1))
+            failures+=("$name")
+        done
+        for name in flow floorplan slices lef_pins early equivalence; do
+            grep -Eq "^(PASS|FAIL|MISS)  ${chain}_$name " "$verdicts" || \
+                { echo "FAIL  ${chain}_$name: no verdict"; failed=$((failed + 1)); failures+=("${chain}_$name"); }
+        done
+    else
+        echo "FAIL  ${chain}: its tree was not made"
+        failed=$((failed + 1))
+        failures+=("$chain")
+    fi
+done
 
 if wait "$function_job"; then
     echo "PASS  function (bench, mutants and coverage)"
@@ -173,6 +243,26 @@ else
     failed=$((failed + 1))
     failures+=("function_mpe3")
 fi
+
+for job in v3 v3mpe3; do
+    pid_name=${job}_job
+    log=$CI_DIR/function_$job.log
+    if [ -n "${!pid_name}" ] && wait "${!pid_name}"; then
+        if grep -q '^SIGNOFF PARTIAL.*; open: ' "$log"; then
+            echo "MISS  function_$job (bench, mutants and coverage), listed in signoff/pending:"
+            grep '^SIGNOFF PARTIAL' "$log" | sed 's/^/      /'
+            listed=$((listed + 1))
+        else
+            echo "PASS  function_$job (bench, mutants and coverage)"
+            passed=$((passed + 1))
+        fi
+    else
+        echo "FAIL  function_$job (bench, mutants and coverage), last lines of $log:"
+        tail -15 "$log" 2>/dev/null | sed 's/^/      /'
+        failed=$((failed + 1))
+        failures+=("function_$job")
+    fi
+done
 
 echo
 if [ "$failed" -gt 0 ]; then
