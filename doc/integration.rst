@@ -1188,3 +1188,103 @@ A chip top that placed ``conger_mpe`` takes the following steps to place
   address.
 - Carry the derivative's 16 scan chains, chain 15 on ``hclk``, as those of
   ``conger_mpe``.
+
+17. Version 3 of the function
+=============================
+
+``conger_mpe_v3`` and ``conger_mpe3_v3`` are the two blocks with version 3
+of the function (specification, section 17). They keep the module names,
+ports, pins, outlines, clocks, modes, resets and SRAMs of release 1.2
+(``conger_mpe``) and release 2.0 (``conger_mpe3``), so a chip top places
+and connects them where it placed those releases. Their views are
+committed under ``views/conger_mpe_v3/`` and ``views/conger_mpe3_v3/``.
+The figures below come from their sign-off runs (run record R23).
+
+17.1 Pins and outline
+---------------------
+
+Every signal pin lies where the released LEF has it, on the same layer and
+with the same shape, and the macro size is the same. ``make v3_lef_pins``
+and ``make v3mpe3_lef_pins`` compare the committed LEFs with
+``views/eco2/conger_mpe.lef`` and ``views/conger_mpe3/conger_mpe3.lef``
+and report ``LEF PINS EQUAL`` for both (run record R22).
+
+17.2 Timing models
+------------------
+
+The layouts are new, so the Liberty arcs differ from the released ones,
+while every port meets the budgets of the specification's limits in every
+mode (sign-off's slack check). Against release 1.2, the comparison of the
+slow- and fast-corner models (``make arc_compare ARC_BASE=views/eco2
+ARC_NEW=views/conger_mpe_v3``) finds these changes by port group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - Change against release 1.2 (ps)
+   * - ``res_*``
+     - clock to output
+     - -565 to +2,226 (``res_tdata[2]`` 3.95 ns at the slow corner)
+   * - ``sym_*``
+     - clock to output
+     - +37 to +450
+   * - ``smp_*``
+     - setup, hold
+     - -867 to +72, -71 to +543
+   * - ``ahb_*``
+     - clock to output, setup, hold
+     - -340 to +268, -142 to +483, -337 to +126
+   * - ``scan_*``, ``test_mode``, ``rst_n``
+     - all
+     - -623 to +360
+   * - ``clk``
+     - insertion delay
+     - +59 to +222
+
+The residual outputs lose most, up to 0.41 ns of margin left against the
+output budget of 3.1 ns at 130 MHz; a chip top that timed release 1.2's
+residual path with little slack must time it again with these models.
+
+17.3 Area, power and IR drop
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``conger_mpe_v3``
+     - ``conger_mpe`` 1.2
+   * - Synthesized cells
+     - 111,425
+     - 103,012
+   * - Utilization, placed, west logic
+     - 68.9% (limit 72%)
+     - 64.4% (limit 66%)
+   * - Power at the workload, slow corner
+     - 102.1 mW
+     - 101.6 mW
+   * - Static IR drop
+     - 0.09%
+     - 0.09%
+   * - Setup slack, slow corner, and hold slack, fast corner, functional
+       mode
+     - +0.397 ns, +0.055 ns
+     - +0.390 ns, +0.039 ns
+
+17.4 Registers and software
+---------------------------
+
+The register changes are those of the interface document, section 7:
+``LOOP_GAIN`` resets to 0x00000004, ``AMPLITUDE_GAIN`` to 0x0000004D, and
+``QUALITY`` (0x034) and ``SEED`` (0x038) are new. Software that wrote
+release 1.2's reset values into ``LOOP_GAIN`` and ``AMPLITUDE_GAIN`` must
+stop doing so, since they mean other gains in version 3. It sets
+``SEED.FREQUENCY_LIMIT`` to the largest frequency offset that its
+channelizer can present, or leaves it at 0 for offsets up to 10 units of
+2^-16 turn per sample, and leaves ``QUALITY`` at reset. ``USERS`` counts
+the users of the final pass, and a user dropped by the quality test reads
+inactive with its seed metric, so software that treated a seeded user as
+a burst must use the final mask. The soft symbols of a converged user
+keep release 1.2's scale, so the FEC decoder needs no change.
