@@ -226,6 +226,27 @@ figure does not apply. Each run has a short record in this folder.
      - -
      - -
      - -
+   * - R22
+     - 02eccef
+     - conger_mpe_v3 and conger_mpe3_v3: first layouts; floorplan repair
+       off, utilization limits from the placed figures, released pins,
+       routed with 0 violations (conger_mpe_v3, flow's own figures)
+     - +0.44
+     - 0
+     - -
+     - 0
+     - 0
+     - 3.63
+   * - R23
+     - 4b9fabc
+     - conger_mpe_v3 and conger_mpe3_v3: first sign-off runs, every layout
+       check passed, function misses listed (conger_mpe_v3 figures)
+     - +0.397
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 3.63
 
 Slacks of R1 and R3 are synthesis figures with ideal clocks and wire loads
 by fanout, before any repair, and R2's is the placed design with ideal

@@ -15,7 +15,8 @@ in IHP SG13G2 at 130 MHz, built by the same scripts:
   three colliding users in a slot, about 142,000 cells and seven SRAMs (four
   512x64, three 512x16), with its own outline, floorplan, sign-off and views.
 
-This is release 2.0. It holds `conger_mpe` at release 1.2, unchanged, and
+This is release 2.0, with version 3 of the function under way (next
+section). Release 2.0 holds `conger_mpe` at release 1.2, unchanged, and
 `conger_mpe3`. `make signoff` rebuilds and signs off releases 1.0, 1.1 and
 1.2 of `conger_mpe` from a clean checkout (run R18;
 `runs/release_2_0.rst`). The derivative is not signed off: its bench fails
@@ -45,6 +46,67 @@ registers that the slice script places, among them the port registers at
 the west and east edges. The same picture of release 1.2 is
 [doc/floorplan.png](doc/floorplan.png), and the routed 1.0 layout with its
 wiring is [doc/layout.png](doc/layout.png).
+
+## Version 3 of the function (work in progress, not released)
+
+Version 3 changes the estimator so that the parameter loop converges
+(specification, section 17; run records R20 to R23). Its change set in
+`designs/v3/` (model, RTL, testbench and cases) is applied by `make v3_tree`
+to a copy of ECO 1's patched tree, and two levels are built from it by the
+released scripts on the released outlines, with the pins of the released
+blocks: `conger_mpe_v3` (top `conger_mpe`, two engines, release 1.0's
+outline, release 1.2's pins) and `conger_mpe3_v3` (top `conger_mpe3`, three
+engines, release 2.0's outline and pins). Release 3.0 is not made: both
+levels are SIGNOFF OPEN, with the misses below listed in `signoff/pending`,
+so `signoff run --release` cannot pass on them, and no clean `make signoff`
+of all six levels has been run yet.
+
+The model study of R21 (500 slots a row, stimulus kept below full scale
+and above `THRESHOLD`, registers at reset) gave these convergence figures
+at two engines, against release 1.2's.
+
+| Bursts in the slot | Release 1.2 | Version 3 | Goal |
+|---|---|---|---|
+| one | 56.8% | 100% | 99%, met |
+| one, at the edge of the frequency range | 55.2% | 100% | stated |
+| two at 6 dB | 0% | 10.4% | 90%, missed |
+| two at 10 dB | 4.0% | 53.3% | 90%, missed |
+| two at 0 and 3 dB, three at 0, 3 and 6 dB | 0% | 0% | stated |
+| false users per slot, worst row | 0.892 | 0.048 | stated |
+
+The two-burst goals are missed after the attempts of R21: the acquisition
+sees a slot once before any cancellation, which seeds the weaker burst at
+10 dB in only 64% of slots, and four passes of parallel cancellation leave
+pairs of wrong decisions (47.6% and 78.1% from true parameters).
+
+The two levels' targets against their measured results, from their sign-off
+runs of R23 (commit `4b9fabc`; `conger_mpe3_v3` with `--record`):
+
+| Item | Target | `conger_mpe_v3` | `conger_mpe3_v3` | Status |
+|---|---|---|---|---|
+| Setup, slow corner, functional mode | >= 0 ns | +0.397 ns | +0.298 ns | closed |
+| Hold, fast corner, functional mode | >= 0 ns | +0.055 ns | +0.062 ns | closed |
+| Outline | release 1.0's and 2.0's | 3,781.92 x 960.12 um | 4,367.52 x 1,092.42 um | closed |
+| Pins | those of releases 1.2 and 2.0 | LEF pins equal (`make v3_lef_pins`) | LEF pins equal | closed |
+| Size | ceiling 224,000 and 284,000 cells | 111,425 synthesized cells | 155,093 | closed |
+| Utilization (sign-off) | at most the flow's limit | 73.9% (limit 75%) | 72.0% (limit 73%) | closed |
+| Static IR drop | 3% | 0.09% | 0.09% | closed |
+| Power at the workload | no target | 102.1 mW | 128.0 mW | recorded |
+| Slot cycles (workload run) | 5,120 | 4,681 | 4,865 | closed |
+| DRC, LVS, antennas, routing | clean | clean | clean | closed |
+| Equivalence, routed netlist | proof | passes | passes | closed |
+| Register correspondence (sign-off `rtl`) | passes | passes | failed in a run that the disk filled; rerun in R23 | open |
+| Bench | every run passes | 15 of 16: acquisition drops a real user (DR-34) | 13 of 16: acquisition, collision, users (DR-26, DR-34) | open, listed |
+| Coverage and mutants | 90%; 26/30 and 14/20 | cannot run while a bench run fails | same | open, listed |
+| Convergence in the bench | one burst 0.99, two bursts 0.90 | 12 of 12; 19 of 48 (0.396) | 12 of 12; 19 of 48 | two-burst open, listed |
+| Own checks on the layout | pass | floorplan, R1 (1,355 registers at 0.00 um), TopMetal2, equivalence, 16 scan chains, four-state, clock gates, timing by mode, clock report pass; random start fails as the bench | see R23 | open, listed |
+| Kit's extra DRC rules | clean | not run | not run | open |
+| Release | `signoff run --release` passes | cannot pass while items are open | same | open |
+
+![Floorplan of conger_mpe_v3](doc/conger_mpe_v3_floorplan.png)
+
+The routed `conger_mpe_v3` (`make v3_floorplan_picture`), on release 1.0's
+outline, with the port-register columns at release 1.2's pins.
 
 ## Targets and measured results of conger_mpe3
 
@@ -149,20 +211,46 @@ pass. The committed views of release 1.0 (`views/`), 1.1 (`views/eco1/`),
 1.2 (`views/eco2/`) and the derivative (`views/conger_mpe3/`) equal those
 that R18 built.
 
-CI runs the bench, mutants and coverage of release 1.0, of ECO 1's patched
-tree and of the derivative; release 1.0's flow through detailed routing
-with its checks, early and layout sign-off, equivalence, scan shift, clock
-gates and views; the derivative's flow through detailed routing with its
-floorplan and R1 checks, early sign-off and equivalence; and the
-comparison of release 1.2's committed port arcs with 1.0's. To keep CI near
-30 minutes with the derivative, three parts run in `make signoff` only:
-ECO 1's layout stage, its checks and frozen check (223 s, 84 s and 161 s
-in the CI dry run of release 1.2), ECO 2's layout, and the derivative's
-layout checks of sign-off (placement to slack), which took 685 s for
-release 1.0 in the same run and would run beside it. The CI row of release
-2.0's record gives its time.
+CI runs the bench, mutants and coverage of every tree (release 1.0, ECO
+1's patched tree, the derivative and both version 3 levels) and the model
+tests of each; release 1.0's flow through detailed routing, whose placed
+and final DEFs must equal the checksums recorded in
+`runs/release_1_0_defs.sha256`, with its floorplan and R1 checks and early
+sign-off; the derivative's flow with its floorplan and R1 checks, early
+sign-off and equivalence; each version 3 level's flow with its floorplan,
+R1 and pin checks, early sign-off and equivalence; and the comparison of
+release 1.2's committed port arcs with 1.0's. To keep CI near 30 minutes
+with the two version 3 levels, these parts run in `make signoff` only:
+release 1.0's layout checks of sign-off (685 s in the CI dry run of
+release 1.2), equivalence, scan shift, clock gates, TopMetal2 check,
+hand-off and views, whose inputs are locked and whose DEFs CI still
+rebuilds and holds to their checksums; ECO 1's layout stage, its checks
+and frozen check (223 s, 84 s and 161 s in the same run); ECO 2's layout;
+and the layout checks of sign-off of every other level. The CI row of the
+records gives its time.
 
 Open items and known weaknesses:
+
+- Version 3 is not released. Its two-burst convergence goals are missed
+  (10.4% and 53.3% of the bursts at 6 and 10 dB against 90%, R21), its
+  bench fails where the model drops a real user in a collision (DR-34) or
+  seeds a false one at three engines (DR-26), so coverage and mutants
+  cannot be measured, and the random-start runs fail the same way. All are
+  listed in `signoff/pending`. The kit's extra DRC rules have not been run
+  on either version 3 GDS, and no clean `make signoff` of all six levels
+  has been run.
+- The version 3 layouts move port arcs against releases 1.2 and 2.0: the
+  residual outputs' clock to output rises by up to 2.23 ns
+  (`res_tdata[2]`, 3.95 ns at the slow corner, inside the 3.1 ns output
+  budget), integration notes, section 17.2.
+- `conger_mpe3_v3` synthesizes to 155,093 cells, above the 150,000 to which
+  sign-off fits one level on this machine at 130 nm; its sign-off run took
+  36 min 45 s.
+- Design review DR-30 to DR-36 (version 3) stay open: no burst of two at 0
+  or 3 dB converges, the weaker burst's engine goes to a false user at
+  10 dB, a weak user takes its delay step from an uncancelled interferer,
+  the drop test removes real users in three-burst slots, users held below
+  the update level never recover.
 
 - The derivative's acquisition run fails (listed in `signoff/pending`):
   slot 4 of its case holds two bursts, at starts 20 and 55, and the
@@ -221,7 +309,9 @@ pytest.
 |---|---|
 | `make ci` | the checks of every landing (the test command; `.ci/run` calls it) |
 | `make final` | synthesis, floorplan, slice placement, placement, clock tree, routing, GDS |
-| `make signoff` | release 2.0 from a clean checkout: `conger_mpe` 1.0, ECO 1 on its routed database, ECO 2 on ECO 1's, and `conger_mpe3`, each with the sign-off command and the project's own checks |
+| `make signoff` | every level from a clean checkout: `conger_mpe` 1.0, ECO 1 on its routed database, ECO 2 on ECO 1's, `conger_mpe3`, `conger_mpe_v3` and `conger_mpe3_v3`, each with the sign-off command and the project's own checks; a listed miss is reported as such |
+| `make v3_TARGET`, `make v3mpe3_TARGET` | any target for `conger_mpe_v3` or `conger_mpe3_v3` (for example `v3_final`, `v3_handoff`, `v3_checks`, `v3_lef_pins`); `make v3_tree` applies the change set of `designs/v3/` |
+| `make convergence_study`, `make convergence_diagnosis` | burst convergence of release 1.2's and version 3's models (R21); the stages of the diagnosis (R20) |
 | `make mpe3_TARGET` | any target below for the derivative, in `build/conger_mpe3` (for example `mpe3_final`, `mpe3_handoff`, `mpe3_views`, `mpe3_check_floorplan`) |
 | `make mpe3_checks`, `make mpe3_cases`, `make mpe3_region_area` | the derivative's own checks; its cases at three engines; the cell area by region behind its outline |
 | `make eco1`, `make eco1_checks` | ECO 1: patched tree, synthesis, cone plan, layout stage and figures; the own checks on its layout |
