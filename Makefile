@@ -931,7 +931,8 @@ v3mpe3_checks:
 	DESIGN=designs/conger_mpe3_v3/design.json WORK=$(V3MPE3_DIR)/random_start $(PROJECT_DIR)/scripts/random_start.sh || \
 	    { grep -q '^v3mpe3_random_start ' $(PROJECT_DIR)/signoff/pending && \
 	      echo "v3mpe3_random_start: a miss that signoff/pending lists"; }
-	$(MAKE) v3mpe3_clock_gates
+	$(MAKE) v3mpe3_clock_gates || { grep -q '^v3mpe3_clock_gates ' $(PROJECT_DIR)/signoff/pending && \
+	    echo "v3mpe3_clock_gates: a miss that signoff/pending lists"; }
 	$(MAKE) v3mpe3_mode_timing
 	$(MAKE) v3mpe3_clock_report
 

@@ -95,3 +95,11 @@ The own checks of ``conger_mpe_v3`` passed on its layout (floorplan, R1
 with 1,355 registers at 0.00 um, TopMetal2, equivalence in 31 s, 16 scan
 chains, four-state, clock gates, timing by mode, clock report); its
 random-start runs failed in the acquisition run only, as the bench does.
+
+The own checks of ``conger_mpe3_v3`` passed on its layout as well
+(floorplan, R1 with 1,916 registers at 0.00 um, TopMetal2, equivalence in
+50 s, 16 scan chains, four-state, timing by mode: +0.298 ns setup and
++0.059 ns hold in the functional mode, clock report). Its clock-gate runs
+found every idle engine's clock gated (3 of 3 and 5 of 5 slots), but the
+users run among them fails on the bench's own count, and its random-start
+runs fail in the acquisition, collision and users runs; both are listed.
