@@ -36,7 +36,15 @@ the function: the acquisition run publishes one user in slot 4, where two
 bursts lie (DR-34), on RTL and both netlists, so coverage and mutants
 cannot measure, and the two-burst convergence goal reads 0.396. The record
 check failed because ``runs/signoff.csv`` held no figures of the level, so
-a second run with ``--record`` wrote them (section 3).
+a second run with ``--record`` wrote them (21 min). It ended
+
+::
+
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN conger_mpe_v3 (not signed off): 25 passed; open: bench, coverage,
+        mutants, gatesim, goals
+
+with the same figures.
 
 2. conger_mpe3_v3
 =================

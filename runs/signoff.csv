@@ -77,3 +77,25 @@ conger_mpe_eco2,setup_slack_ns,0.390375
 conger_mpe_eco2,synth_cells,103012
 conger_mpe_eco2,timed_endpoints,116262
 conger_mpe_eco2,wire_length_um,4.74378e+06
+conger_mpe_v3,bench_burst_count,60
+conger_mpe_v3,bench_converged_bursts,31
+conger_mpe_v3,bench_converged_pair_bursts,19
+conger_mpe_v3,bench_converged_single_bursts,12
+conger_mpe_v3,bench_pair_burst_count,48
+conger_mpe_v3,bench_single_burst_count,12
+conger_mpe_v3,bench_slot_cycles,4681
+conger_mpe_v3,cell_area_um2,1.91441e+06
+conger_mpe_v3,core_area_um2,3.52642e+06
+conger_mpe_v3,die_area_um2,3.6311e+06
+conger_mpe_v3,excepted_endpoints,55112
+conger_mpe_v3,exceptions,12
+conger_mpe_v3,hold_slack_ns,0.054867
+conger_mpe_v3,max_delays_ns,47.692
+conger_mpe_v3,pair_burst_convergence,0.395833
+conger_mpe_v3,period_ns,7.692
+conger_mpe_v3,power_mw,102.098
+conger_mpe_v3,setup_slack_ns,0.396581
+conger_mpe_v3,single_burst_convergence,1
+conger_mpe_v3,synth_cells,111425
+conger_mpe_v3,timed_endpoints,126315
+conger_mpe_v3,wire_length_um,5.07945e+06
