@@ -63,7 +63,23 @@ DR-34), and the register correspondence failed:
 The disk of the machine filled during that check (a CI dry run beside it
 stopped with ``No space left on device``), and the equivalence check of
 the same run, and of the project's own script, passed on the same
-netlist. The check was run again alone (section 3).
+netlist. The check was run again alone, with no other run beside it, and
+failed the same way (36 min):
+
+::
+
+    FAIL  rtl          ...
+        fail registers: 1597 of 9642 registers' next states differ from the RTL
+        note: 8822 registers of the RTL have no partner: u_core.u_iteration_controller.tag_word[8], ...
+        note: 8822 registers of the final netlist have no partner:
+              u_core.gen_engine[0].u_engine.regenerated_delay_register[0][0], ...
+
+Both sides hold the names that it leaves unpaired, and both equivalence
+checks pass on the same netlist, while the check passes on
+``conger_mpe_v3`` and passed on release 2.0's ``conger_mpe3``. The level
+holds 155,093 cells, above the 150,000 to which sign-off fits one level at
+130 nm. The cause was not found in this session; the item stays open in
+``signoff/pending``.
 
 3. Figures
 ==========

@@ -80,7 +80,7 @@ sees a slot once before any cancellation, which seeds the weaker burst at
 pairs of wrong decisions (47.6% and 78.1% from true parameters).
 
 The two levels' targets against their measured results, from their sign-off
-runs of R23 (commit `4b9fabc`; `conger_mpe3_v3` with `--record`):
+runs of R23 (design inputs of commit `4b9fabc`, both with `--record`):
 
 | Item | Target | `conger_mpe_v3` | `conger_mpe3_v3` | Status |
 |---|---|---|---|---|
@@ -95,11 +95,12 @@ runs of R23 (commit `4b9fabc`; `conger_mpe3_v3` with `--record`):
 | Slot cycles (workload run) | 5,120 | 4,681 | 4,865 | closed |
 | DRC, LVS, antennas, routing | clean | clean | clean | closed |
 | Equivalence, routed netlist | proof | passes | passes | closed |
-| Register correspondence (sign-off `rtl`) | passes | passes | failed in a run that the disk filled; rerun in R23 | open |
+| Register correspondence (sign-off `rtl`) | passes | passes | 820 of 9,642 registers paired, run twice (equivalence passes); cause not found | open, listed |
 | Bench | every run passes | 15 of 16: acquisition drops a real user (DR-34) | 13 of 16: acquisition, collision, users (DR-26, DR-34) | open, listed |
 | Coverage and mutants | 90%; 26/30 and 14/20 | cannot run while a bench run fails | same | open, listed |
 | Convergence in the bench | one burst 0.99, two bursts 0.90 | 12 of 12; 19 of 48 (0.396) | 12 of 12; 19 of 48 | two-burst open, listed |
-| Own checks on the layout | pass | floorplan, R1 (1,355 registers at 0.00 um), TopMetal2, equivalence, 16 scan chains, four-state, clock gates, timing by mode, clock report pass; random start fails as the bench | see R23 | open, listed |
+| Own checks on the layout | pass | floorplan, R1 (1,355 registers at 0.00 um), TopMetal2, equivalence, 16 scan chains, four-state, clock gates, timing by mode, clock report pass; random start fails as the bench | the same pass (R1 1,916 registers at 0.00 um); random start and the clock-gate users run fail on the bench's counts | open, listed |
+| CI | passes, about 30 minutes | 33 passed, 0 failed, 6 listed misses, 9 min 14 s (CI dry run of `76373df`, fresh clone, empty HOME) | same run | closed |
 | Kit's extra DRC rules | clean | not run | not run | open |
 | Release | `signoff run --release` passes | cannot pass while items are open | same | open |
 
