@@ -1314,3 +1314,90 @@ converges in 268 of 500 slots, and that the third engine takes false users
 (design review DR-27 to DR-29). The bench does not judge convergence, since
 it compares the block with the model, so these findings stay open beside
 the false user of the acquisition case at three engines (DR-26).
+
+11. Version 3 of the function
+=============================
+
+The testbench, cases and model tests of version 3 come with its change set
+(``designs/v3/0003-bench-and-cases.patch``), and the cases are written by
+version 3's model into ``tests/cases/conger_mpe_v3`` (two engines) and
+``tests/cases/conger_mpe3_v3`` (three engines). The bench serves every
+engine count from 2 to 5 itself, so the three-engine level needs no patch
+of its own. It has twelve runs: those of release 1.2, with the two stall
+runs joined into ``stalls``, and ``convergence``.
+
+11.1 Runs and checks
+--------------------
+
+The table lists what version 3 adds to the runs of section 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``registers``
+     - reset values of ``LOOP_GAIN`` (0x00000004), ``AMPLITUDE_GAIN``
+       (0x0000004D), ``QUALITY`` (0x003F0104) and ``SEED`` (0), their field
+       masks, writes and read-back, after every reset sweep
+   * - every run with settings
+     - five settings words a slot (``THRESHOLD``, ``LOOP_GAIN``,
+       ``AMPLITUDE_GAIN``, ``QUALITY``, ``SEED``), written and read back;
+       ``gains`` adds a slot with ``FREQUENCY_LIMIT`` 12, one whose
+       ``DROP_LEVEL`` of 64 drops a real burst 10 dB down, and one whose
+       levels of 255 drop both users
+   * - ``acquisition``, ``users``, ``collision``
+     - the seeded users (non-zero metric) and the published users against
+       the real bursts of each slot, up to the engine count; a mismatch is
+       logged and the run fails at its end, after every output is compared
+   * - after a dropped user
+     - ``USERS`` and the engine's ``USER`` registers: inactive, seed metric
+       kept, other fields 0
+   * - ``convergence``
+     - 36 slots drawn as ``scripts/convergence_study.py`` draws them (12
+       single bursts, 12 slots of two at 6 dB and 12 at 10 dB); from the
+       beats on ``sym_tdata`` the bench counts the bursts whose lane holds
+       at most 4 payload errors of 440 against ``payload.hex``, checks the
+       count of each slot against the model's (``bursts.hex``) and prints
+       ``FIGURE converged_bursts``, ``burst_count`` and the single and pair
+       counts, on which the configurations hold their goals
+
+11.2 Results
+------------
+
+The bench matches the model on every beat, residual and published set in
+every run at two and three engines (runs R22 and R23). The runs that fail
+do so on the real-burst counts, where version 3's model itself loses a real
+user or seeds a false one, and stand as listed misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Runs passed
+     - Failing runs and first error
+   * - ``conger_mpe_v3``
+     - 11 of 12
+     - ``acquisition``: slot 4 publishes 1 user where two bursts lie (the
+       burst at 55 is dropped after pass 2, DR-34)
+   * - ``conger_mpe3_v3``
+     - 9 of 12
+     - ``acquisition`` (slot 4 seeds a false third user at start 50,
+       DR-26), ``collision`` (slot 2 publishes 2 of 3), ``users`` (slot 0
+       publishes 2 where three engines serve four bursts), DR-34
+
+The workload run measures 4,681 cycles at two engines and 4,865 at three,
+and 5,049 and 5,176 at four and five engines, so five engines exceed the
+slot. The convergence run counts 31 of 60 bursts at both engine counts:
+12 of 12 single bursts and 19 of 48 in two-burst slots (4 of 24 at 6 dB and
+15 of 24 at 10 dB). Coverage and mutants need every run to pass, so
+neither is measured for version 3 while the runs above fail. Gate
+simulation repeats the failures on both netlists and passes every other
+run.
+
+The model tests of the tree (``tests/test_model.py`` of the change set)
+pass except the check that every case seeds and publishes its real bursts,
+which fails at 2 to 5 engines for the same reasons (CI step
+``model_v3_real_bursts``, listed). A model test checks that the parameter
+word holds cancel and W (DR-38), and fails on a word that shifts W by one
+bit.
