@@ -56,9 +56,11 @@ to a copy of ECO 1's patched tree, and two levels are built from it by the
 released scripts on the released outlines, with the pins of the released
 blocks: `conger_mpe_v3` (top `conger_mpe`, two engines, release 1.0's
 outline, release 1.2's pins) and `conger_mpe3_v3` (top `conger_mpe3`, three
-engines, release 2.0's outline and pins). Release 3.0 is not made: both
-levels are SIGNOFF OPEN, with the misses below listed in `signoff/pending`,
-so `signoff run --release` cannot pass on them, and no clean `make signoff`
+engines, release 2.0's outline and pins). Release 3.0 is not made.
+`conger_mpe_v3` is SIGNOFF OPEN with the misses below listed in
+`signoff/pending`; the run of `conger_mpe3_v3` ended SIGNOFF FAIL on the
+register correspondence, which is now listed too, so it would read OPEN.
+`signoff run --release` cannot pass on either, and no clean `make signoff`
 of all six levels has been run yet.
 
 The model study of R21 (500 slots a row, stimulus kept below full scale
