@@ -583,10 +583,13 @@ two-burst rows stay below their goals (R21).
      - The drop test removes real users in three-burst slots: 49 of 269 at
        6 dB, a user whose interferer was not cancelled in pass 2.
      - medium
-     - None in this job. No burst of three converges either way (R21),
-       and without the drop false users rise 11 to 20 times. Open.
-     - acquisition, users and collision runs of the bench at three
-       engines, which fail on it (listed)
+     - Fixed by the change set's fifth patch: the drop test is made once,
+       after pass 3, at a level in units of 1/16 (reset 2, -9.0 dB), so
+       every real burst of the cases keeps its engine at two and three
+       engines. False users per slot rise by at most 0.04 in the study
+       (R24). Closed.
+     - acquisition run at two engines, collision and users runs at three,
+       which failed before the fix and pass (R24)
    * - DR-35
      - A user held below the update level from pass 1 is never updated
        and never dropped; 3 of 49 false users stay to the end, against the

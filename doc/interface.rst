@@ -480,9 +480,10 @@ unmapped range; 0x03C to 0x0FC stay unmapped.
    * - 0x034
      - ``QUALITY``
      - RW
-     - 0x003F0104
-     - [7:0] ``UPDATE_LEVEL``, [15:8] ``DROP_LEVEL``, [23:16]
-       ``CLEAN_LEVEL``, each an SINR over the unique word in units of 1/4
+     - 0x003F0204
+     - [7:0] ``UPDATE_LEVEL`` and [23:16] ``CLEAN_LEVEL``, each an SINR
+       over the unique word in units of 1/4, and [15:8] ``DROP_LEVEL``, an
+       SINR in units of 1/16 applied after the third pass
    * - 0x038
      - ``SEED``
      - RW

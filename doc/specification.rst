@@ -1776,10 +1776,16 @@ a register field, in units of 1/4, the test
 
 holds when |A_u|^2 / (64 E_u - |A_u|^2) >= v / 4, since A_u is 64 times
 the symbol sample of a unit symbol and 64 E_u - |A_u|^2 is 4,096 times the
-noise and interference in each part. After pass p (1 to 3), for each active
-engine, in this order:
+noise and interference in each part. The drop test counts its level d in
+units of 1/16:
 
-1. If p >= 2 and Q(``DROP_LEVEL``) fails, the engine is loaded with the
+::
+
+    Q16(d) = (16 + d) * |A_u|^2 >= 64 * d * E_u        (exact)
+
+After pass p (1 to 3), for each active engine, in this order:
+
+1. If p = 3 and Q16(``DROP_LEVEL``) fails, the engine is loaded with the
    inactive parameters of section 5.3 for the rest of the slot.
 2. Else if Q(``UPDATE_LEVEL``) fails, cancel and W become 0 and every other
    parameter keeps its value.
@@ -1813,6 +1819,16 @@ bursts at 0 dB (design review DR-39), and a weight of 2^0 or more makes
 the regeneration hard. The last pass is not
 followed by an update.
 
+The drop test is made once, after the third pass, when the other users
+have been cancelled for two passes. Made after the second pass at 1/4, it
+took real bursts off their engines while a stronger user was not yet
+cancelled, or cancelled with wrong decisions (design review DR-34). The
+side lobes and payload peaks that the acquisition seeds fall far below the
+reset level of 2 (-9.0 dB) once their burst is cancelled. Over the study's
+slots, the change costs up to 0.04 false users per slot (section 17.8).
+The parameter update forms 16 P - d N for the drop test on its shared
+multiplier, as 4 P - v N for the other levels, with no added cycle.
+
 17.6 Registers
 --------------
 
@@ -1841,9 +1857,10 @@ version 3 that differs from section 4 of the interface document.
    * - 0x034
      - ``QUALITY``
      - RW
-     - 0x003F0104
-     - [7:0] ``UPDATE_LEVEL`` (reset 4, 0 dB), [15:8] ``DROP_LEVEL``
-       (reset 1, -6 dB), [23:16] ``CLEAN_LEVEL`` (reset 63, 12 dB)
+     - 0x003F0204
+     - [7:0] ``UPDATE_LEVEL`` (reset 4, 0 dB), [15:8] ``DROP_LEVEL`` in
+       units of 1/16 (reset 2, -9.0 dB), [23:16] ``CLEAN_LEVEL`` (reset 63,
+       12 dB)
    * - 0x038
      - ``SEED``
      - RW
@@ -1898,8 +1915,8 @@ measure.
 17.8 Convergence
 ----------------
 
-The study of run record R21 runs the reference models of release 1.2 and
-version 3 on 500 slots for each row, with the stimulus of section 16.3 and
+The study of run records R21 and R24 runs the reference models of release
+1.2 and version 3 on 500 slots for each row, with the stimulus of section 16.3 and
 two changes: the weakest burst has an amplitude of 300 at the pulse peak,
 whose P clears ``THRESHOLD`` alone, and a slot that reaches full scale is
 drawn again, so that no sample clips. Every register keeps its reset value.
@@ -1937,57 +1954,63 @@ false users for each slot, at two and three engines.
      - 0, 0
      - 0, 0
      - 3.0%, 3.0%
-     - 5.4%, 5.4%
+     - 3.0%, 3.0%
      - 0.010, 0.012
-     - 0.002, 0.002
+     - 0.004, 0.006
    * - two at 3 dB
      - 0, 0
      - 0, 0
      - 5.3%, 5.2%
-     - 3.6%, 3.6%
+     - 2.9%, 2.9%
      - 0.056, 0.086
-     - 0.002, 0.006
+     - 0.006, 0.020
    * - two at 6 dB
      - 0, 0
-     - 10.4%, 10.3%
+     - 10.2%, 10.0%
      - 16.1%, 15.5%
-     - 6.8%, 6.1%
+     - 6.4%, 5.6%
      - 0.258, 0.468
-     - 0.026, 0.028
+     - 0.032, 0.048
    * - two at 10 dB
      - 4.0%, 4.0%
      - 53.3%, 54.2%
      - 39.9%, 39.4%
-     - 22.1%, 16.6%
+     - 22.0%, 16.3%
      - 0.566, 0.892
-     - 0.036, 0.048
+     - 0.052, 0.094
    * - three at 0 dB
      - 0, 0
      - 0, 0
      - 35.0%, 8.6%
-     - 35.7%, 11.2%
+     - 34.5%, 6.7%
      - 0.026, 0.084
-     - 0.006, 0.014
+     - 0.008, 0.020
    * - three at 3 dB
      - 0, 0
      - 0, 0
      - 35.6%, 10.7%
-     - 36.4%, 17.3%
+     - 34.3%, 7.3%
      - 0.054, 0.192
-     - 0.004, 0.014
+     - 0.006, 0.036
    * - three at 6 dB
      - 0, 0
      - 0, 0
      - 37.3%, 19.8%
-     - 38.1%, 26.1%
+     - 35.1%, 13.1%
      - 0.112, 0.466
-     - 0.008, 0.028
+     - 0.018, 0.074
 
 A single burst converges in every slot, at the edge of the range too. Of
-two bursts at 10 dB, the stronger converges in 87% of slots and the weaker
-in 19% to 22%, so 53% to 54% of the bursts converge against a goal of 90%.
-At 6 dB 10% do. False users fall by a factor of 5 to 20. Two bursts at 0
-and 3 dB and every slot of three bursts still converge no burst.
+two bursts at 10 dB, the stronger converges in 86% to 87% of slots and the
+weaker in 19% to 22%, so 53% to 54% of the bursts converge against a goal
+of 90%. At 6 dB 10% do. False users fall by a factor of 2 to 11 against
+release 1.2. Two bursts at 0 and 3 dB and every slot of three bursts still
+converge no burst. The version 3 columns are those of R24, with the drop
+test of section 17.5 made after the third pass. Made after the second pass
+(R21), it converged the same bursts within 0.2 points, took more real
+users off their engines (11.2% to 26.1% not seeded or dropped at three
+engines in slots of three bursts, against 6.7% to 13.1%) and left fewer
+false users (0.048 at most, against 0.094).
 
 Two limits stand behind the misses. The acquisition sees each slot once,
 before any cancellation, and the payload of a burst 10 dB stronger

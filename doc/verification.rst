@@ -1338,14 +1338,15 @@ The table lists what version 3 adds to the runs of section 2.
      - What it checks
    * - ``registers``
      - reset values of ``LOOP_GAIN`` (0x00000004), ``AMPLITUDE_GAIN``
-       (0x0000004D), ``QUALITY`` (0x003F0104) and ``SEED`` (0), their field
+       (0x0000004D), ``QUALITY`` (0x003F0204) and ``SEED`` (0), their field
        masks, writes and read-back, after every reset sweep
    * - every run with settings
      - five settings words a slot (``THRESHOLD``, ``LOOP_GAIN``,
        ``AMPLITUDE_GAIN``, ``QUALITY``, ``SEED``), written and read back;
-       ``gains`` adds a slot with ``FREQUENCY_LIMIT`` 12, one whose
-       ``DROP_LEVEL`` of 64 drops a real burst 10 dB down, and one whose
-       levels of 255 drop both users
+       ``gains`` adds a slot with ``FREQUENCY_LIMIT`` 12, one with
+       ``DROP_LEVEL`` 64 (an SINR of 4) whose real burst 10 dB down passes
+       the drop test at 15.3 dB, and one whose levels of 255 drop both
+       users
    * - ``acquisition``, ``users``, ``collision``
      - the seeded users (non-zero metric) and the published users against
        the real bursts of each slot, up to the engine count; a mismatch is
