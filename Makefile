@@ -918,9 +918,7 @@ v3mpe3_tree:
 v3_checks:
 	$(MAKE) v3_check_floorplan v3_check_slices v3_check_topmetal2 v3_equivalence v3_scan_shift
 	$(MAKE) v3_xcheck
-	DESIGN=designs/conger_mpe_v3/design.json WORK=$(V3_DIR)/random_start $(PROJECT_DIR)/scripts/random_start.sh || \
-	    { grep -q '^v3_random_start ' $(PROJECT_DIR)/signoff/pending && \
-	      echo "v3_random_start: a miss that signoff/pending lists"; }
+	DESIGN=designs/conger_mpe_v3/design.json WORK=$(V3_DIR)/random_start $(PROJECT_DIR)/scripts/random_start.sh
 	$(MAKE) v3_clock_gates
 	$(MAKE) v3_mode_timing
 	$(MAKE) v3_clock_report
@@ -931,8 +929,7 @@ v3mpe3_checks:
 	DESIGN=designs/conger_mpe3_v3/design.json WORK=$(V3MPE3_DIR)/random_start $(PROJECT_DIR)/scripts/random_start.sh || \
 	    { grep -q '^v3mpe3_random_start ' $(PROJECT_DIR)/signoff/pending && \
 	      echo "v3mpe3_random_start: a miss that signoff/pending lists"; }
-	$(MAKE) v3mpe3_clock_gates || { grep -q '^v3mpe3_clock_gates ' $(PROJECT_DIR)/signoff/pending && \
-	    echo "v3mpe3_clock_gates: a miss that signoff/pending lists"; }
+	$(MAKE) v3mpe3_clock_gates
 	$(MAKE) v3mpe3_mode_timing
 	$(MAKE) v3mpe3_clock_report
 

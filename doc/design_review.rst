@@ -556,8 +556,9 @@ two-burst rows stay below their goals (R21).
        so. The drop frees the engine after pass 2, but nothing reseeds it.
      - high
      - None in this job: loading a freed engine from a ranked spare of the
-       peak list would change the slot sequence. Open, listed with the
-       10 dB goal.
+       peak list would change the slot sequence, and since R24 the drop
+       frees an engine only after pass 3. Open, listed with the 10 dB
+       goal.
      - study row two at 10 dB, column not seeded (R21)
    * - DR-32
      - The added arithmetic may not fit the outlines' utilization limits:
@@ -568,13 +569,17 @@ two-burst rows stay below their goals (R21).
      - The RTL shares each product between the two cycles of a symbol and
        the block products over 16 cycles: one engine synthesizes to 37,999
        cells (33,423 in release 1.2, +14%) and the update to 5,981 (6,532).
-       The placed utilization is judged by the floorplan check of each
-       level. Open until placed.
-     - ``make v3_check_floorplan``, ``make v3mpe3_check_floorplan``
+       Placed, the engine slices hold 70.2% and 70.4% of their rows in
+       ``conger_mpe_v3`` (limit 73%) and 69.5% to 69.8% in
+       ``conger_mpe3_v3`` (limit 72%), with the core at 72.8% and 70.7%
+       (R24). Closed.
+     - ``make v3_check_floorplan``, ``make v3mpe3_check_floorplan`` (R22,
+       R24)
    * - DR-33
      - A weak user with a clean UW takes its delay step from the
        uncancelled stronger burst (E_t of -86,229,198 moves R from 16 to
-       the clamp at 47) and is dropped after pass 2.
+       the clamp at 47) and was dropped after pass 2 (the drop test comes
+       after pass 3 since R24).
      - medium
      - None in this job. A delay step limited to 8 sixteenths saved 1 of
        120 bursts in the review. Open.

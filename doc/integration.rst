@@ -1198,7 +1198,8 @@ ports, pins, outlines, clocks, modes, resets and SRAMs of release 1.2
 (``conger_mpe``) and release 2.0 (``conger_mpe3``), so a chip top places
 and connects them where it placed those releases. Their views are
 committed under ``views/conger_mpe_v3/`` and ``views/conger_mpe3_v3/``.
-The figures below come from their sign-off runs (run record R23).
+The figures below come from their sign-off runs (run record R24, which
+follows the drop-test change of the specification, section 17.5).
 
 17.1 Pins and outline
 ---------------------
@@ -1214,41 +1215,52 @@ and report ``LEF PINS EQUAL`` for both (run record R22).
 
 The layouts are new, so the Liberty arcs differ from the released ones,
 while every port meets the budgets of the specification's limits in every
-mode (sign-off's slack check). Against release 1.2, the comparison of the
-slow- and fast-corner models (``make arc_compare ARC_BASE=views/eco2
-ARC_NEW=views/conger_mpe_v3``) finds these changes by port group.
+mode (sign-off's slack check). The comparison of the slow- and fast-corner
+models (``scripts/arc_compare.py``, release 1.2's views against
+``conger_mpe_v3``'s and release 2.0's against ``conger_mpe3_v3``'s) finds
+these changes by port group, from the layouts of run record R24.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Arc
-     - Change against release 1.2 (ps)
+     - ``conger_mpe_v3`` against 1.2 (ps)
+     - ``conger_mpe3_v3`` against 2.0 (ps)
    * - ``res_*``
      - clock to output
-     - -565 to +2,226 (``res_tdata[2]`` 3.95 ns at the slow corner)
+     - -936 to +1,823 (``res_tdata[17]`` 3.95 ns at the slow corner)
+     - -721 to +385 (``res_tdata[27]`` 4.19 ns)
    * - ``sym_*``
      - clock to output
-     - +37 to +450
+     - -188 to +164
+     - -246 to +150
    * - ``smp_*``
      - setup, hold
-     - -867 to +72, -71 to +543
+     - -550 to +288, -235 to +361
+     - -367 to +484, -336 to +153
    * - ``ahb_*``
      - clock to output, setup, hold
-     - -340 to +268, -142 to +483, -337 to +126
+     - -289 to +167, -50 to +251, -336 to +42
+     - -158 to +105, -386 to -28, -21 to +252
    * - ``scan_*``, ``test_mode``, ``rst_n``
-     - all
-     - -623 to +360
+     - clock to output, setup, hold
+     - -218 to +528, -266 to +414, -389 to +230
+     - -514 to +223, -477 to +491, -457 to +404
    * - ``clk``
      - insertion delay
-     - +59 to +222
+     - -74 to -23
+     - -69 to -25
 
-The residual outputs lose most, up to 0.41 ns of margin left against the
-output budget of 3.1 ns at 130 MHz; a chip top that timed release 1.2's
-residual path with little slack must time it again with these models.
+The residual outputs of ``conger_mpe_v3`` change most, by up to 1.82 ns
+on ``res_tdata[17]``. A chip top that timed release 1.2's residual path
+with little slack must time it again with these models.
 
 17.3 Area, power and IR drop
 ----------------------------
+
+The table gives the figures of both levels beside those of the released
+blocks whose outlines they take.
 
 .. list-table::
    :header-rows: 1
@@ -1256,29 +1268,42 @@ residual path with little slack must time it again with these models.
    * - Figure
      - ``conger_mpe_v3``
      - ``conger_mpe`` 1.2
+     - ``conger_mpe3_v3``
+     - ``conger_mpe3`` 2.0
    * - Synthesized cells
-     - 111,425
+     - 111,168
      - 103,012
+     - 154,178
+     - 142,474
    * - Utilization, placed, west logic
-     - 68.9% (limit 72%)
+     - 68.8% (limit 72%)
      - 64.4% (limit 66%)
+     - 68.2% (limit 71%)
+     - 62.0% (limit 66%)
    * - Power at the workload, slow corner
-     - 102.1 mW
+     - 104.8 mW
      - 101.6 mW
+     - 130.8 mW
+     - 127.3 mW
    * - Static IR drop
+     - 0.08%
      - 0.09%
      - 0.09%
+     - 0.12%
    * - Setup slack, slow corner, and hold slack, fast corner, functional
        mode
-     - +0.397 ns, +0.055 ns
+     - +0.398 ns, +0.059 ns
      - +0.390 ns, +0.039 ns
+     - +0.371 ns, +0.041 ns
+     - +0.355 ns, +0.057 ns
 
 17.4 Registers and software
 ---------------------------
 
 The register changes are those of the interface document, section 7:
 ``LOOP_GAIN`` resets to 0x00000004, ``AMPLITUDE_GAIN`` to 0x0000004D, and
-``QUALITY`` (0x034) and ``SEED`` (0x038) are new. Software that wrote
+``QUALITY`` (0x034, reset 0x003F0204, its ``DROP_LEVEL`` in units of 1/16)
+and ``SEED`` (0x038) are new. Software that wrote
 release 1.2's reset values into ``LOOP_GAIN`` and ``AMPLITUDE_GAIN`` must
 stop doing so, since they mean other gains in version 3. It sets
 ``SEED.FREQUENCY_LIMIT`` to the largest frequency offset that its

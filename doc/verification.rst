@@ -1319,7 +1319,8 @@ the false user of the acquisition case at three engines (DR-26).
 =============================
 
 The testbench, cases and model tests of version 3 come with its change set
-(``designs/v3/0003-bench-and-cases.patch``), and the cases are written by
+(``designs/v3/0003-bench-and-cases.patch``, with the gains slots of
+``0006-bench-mutants.patch``), and the cases are written by
 version 3's model into ``tests/cases/conger_mpe_v3`` (two engines) and
 ``tests/cases/conger_mpe3_v3`` (three engines). The bench serves every
 engine count from 2 to 5 itself, so the three-engine level needs no patch
@@ -1345,8 +1346,11 @@ The table lists what version 3 adds to the runs of section 2.
        ``AMPLITUDE_GAIN``, ``QUALITY``, ``SEED``), written and read back;
        ``gains`` adds a slot with ``FREQUENCY_LIMIT`` 12, one with
        ``DROP_LEVEL`` 64 (an SINR of 4) whose real burst 10 dB down passes
-       the drop test at 15.3 dB, and one whose levels of 255 drop both
-       users
+       the drop test at 15.3 dB, one whose levels of 255 drop both users,
+       one with ``FREQUENCY_LIMIT`` 255, whose seeds take the frequencies
+       that the seed CORDIC measures (-28 and -103 units), and one with
+       ``CLEAN_LEVEL`` 255 whose weaker user meets a block pair of D_b at
+       the boundary of its fold test (z.I + z.Q = 16,384)
    * - ``acquisition``, ``users``, ``collision``
      - the seeded users (non-zero metric) and the published users against
        the real bursts of each slot, up to the engine count; a mismatch is
@@ -1367,9 +1371,12 @@ The table lists what version 3 adds to the runs of section 2.
 ------------
 
 The bench matches the model on every beat, residual and published set in
-every run at two and three engines (runs R22 and R23). The runs that fail
-do so on the real-burst counts, where version 3's model itself loses a real
-user or seeds a false one, and stand as listed misses.
+every run at two and three engines (run R24). Since the drop test moved to
+the last update (design review DR-34, specification section 17.5), every
+run passes at two engines. At three engines the acquisition run fails on
+the seed count of slot 4, where the acquisition seeds a false third user
+at start 50 (DR-26); the drop test takes it off, so the slot publishes its
+two real bursts. The table gives the runs of sign-off's bench of run R24.
 
 .. list-table::
    :header-rows: 1
@@ -1378,27 +1385,63 @@ user or seeds a false one, and stand as listed misses.
      - Runs passed
      - Failing runs and first error
    * - ``conger_mpe_v3``
-     - 11 of 12
-     - ``acquisition``: slot 4 publishes 1 user where two bursts lie (the
-       burst at 55 is dropped after pass 2, DR-34)
+     - 12 of 12
+     - none
    * - ``conger_mpe3_v3``
-     - 9 of 12
-     - ``acquisition`` (slot 4 seeds a false third user at start 50,
-       DR-26), ``collision`` (slot 2 publishes 2 of 3), ``users`` (slot 0
-       publishes 2 where three engines serve four bursts), DR-34
+     - 11 of 12
+     - ``acquisition``: slot 4 seeds 3 users where two bursts lie (DR-26)
+
+Before the fix (run R23) the acquisition run failed at two engines, where
+the burst at 55 was dropped after pass 2, and the collision and users runs
+failed at three engines on users dropped in the same way.
 
 The workload run measures 4,681 cycles at two engines and 4,865 at three,
 and 5,049 and 5,176 at four and five engines, so five engines exceed the
 slot. The convergence run counts 31 of 60 bursts at both engine counts:
 12 of 12 single bursts and 19 of 48 in two-burst slots (4 of 24 at 6 dB and
-15 of 24 at 10 dB). Coverage and mutants need every run to pass, so
-neither is measured for version 3 while the runs above fail. Gate
-simulation repeats the failures on both netlists and passes every other
-run.
+15 of 24 at 10 dB). Gate simulation passes every run on both netlists of
+``conger_mpe_v3`` and repeats the acquisition failure on those of
+``conger_mpe3_v3``.
+
+Coverage and mutants of ``conger_mpe_v3`` are measured since every run
+passes. Coverage passes. The mutants first caught 24 of the 30 drawn over
+all modules (80%, against 26). Two survivors were answered by the gains
+slots of ``0006-bench-mutants.patch``: the CORDIC of the seed calculator
+with its subtracting carry stuck (slot 6, ``FREQUENCY_LIMIT`` 255) and bit
+14 of the D_b fold sum of engine 1 stuck at 0 (slot 7). The bench then
+catches 26 of 30, and 20 of 20 in control logic. Four survivors reach no
+output, as the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Survivor
+     - Why no output shows it
+   * - bit 47 of engine 1's term read port inverted
+     - the bit is a sign copy that the mux places at bit 21 of a high
+       word, and the parameter update reads bits 15:0 of each high word
+   * - ``real_held`` of engine 1's fourth-power square never reset
+   * - ``cosine_negative`` of engine 1's derotation oscillator never reset
+     - the engine's datapath clock runs during reset, so both registers
+       load 0 from reset values before they are read; without that edge
+       they would multiply or sign a value that is 0
+   * - engine 0's clock-gate enable stuck at 1
+     - every output of an engine is masked by its active flag on the free
+       clock, so the stuck gate costs only power; the clock-gate runs
+       (``make v3_clock_gates``) check the gated clock inside the block
+
+A copy of the bench that hashed every output on every ``clk`` and
+``hclk`` edge gave the unmutated hash for these four in all twelve runs,
+which supports the table but is no proof. Coverage and mutants of
+``conger_mpe3_v3`` need every run to pass and are not measured, since its
+acquisition run fails.
 
 The model tests of the tree (``tests/test_model.py`` of the change set)
 pass except the check that every case seeds and publishes its real bursts,
-which fails at 2 to 5 engines for the same reasons (CI step
+which passes at two engines and fails at 3 to 5, where the acquisition
+seeds false users (DR-26) and two slots of ``collision_4`` and
+``collision_5`` publish fewer users than bursts (CI step
 ``model_v3_real_bursts``, listed). A model test checks that the parameter
 word holds cancel and W (DR-38), and fails on a word that shifts W by one
 bit.

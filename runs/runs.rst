@@ -247,6 +247,17 @@ figure does not apply. Each run has a short record in this folder.
      - 0
      - 0
      - 3.63
+   * - R24
+     - d24c100
+     - version 3 with the drop test after pass 3: cases, bench, coverage
+       and mutants of conger_mpe_v3 pass; both levels laid out and signed
+       off again (conger_mpe_v3 figures; SIGNOFF OPEN on the pair goal)
+     - +0.398
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 3.63
 
 Slacks of R1 and R3 are synthesis figures with ideal clocks and wire loads
 by fanout, before any repair, and R2's is the placed design with ideal

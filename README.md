@@ -50,31 +50,37 @@ wiring is [doc/layout.png](doc/layout.png).
 ## Version 3 of the function (work in progress, not released)
 
 Version 3 changes the estimator so that the parameter loop converges
-(specification, section 17; run records R20 to R23). Its change set in
+(specification, section 17; run records R20 to R24). Its change set in
 `designs/v3/` (model, RTL, testbench and cases) is applied by `make v3_tree`
 to a copy of ECO 1's patched tree, and two levels are built from it by the
 released scripts on the released outlines, with the pins of the released
 blocks: `conger_mpe_v3` (top `conger_mpe`, two engines, release 1.0's
 outline, release 1.2's pins) and `conger_mpe3_v3` (top `conger_mpe3`, three
-engines, release 2.0's outline and pins). Release 3.0 is not made.
-`conger_mpe_v3` is SIGNOFF OPEN with the misses below listed in
-`signoff/pending`; the run of `conger_mpe3_v3` ended SIGNOFF FAIL on the
-register correspondence, which is now listed too, so it would read OPEN.
-`signoff run --release` cannot pass on either, and no clean `make signoff`
-of all six levels has been run yet.
+engines, release 2.0's outline and pins). Release 3.0 is not made: the
+two-burst convergence goal is missed, so `conger_mpe_v3` is SIGNOFF OPEN
+with that goal as its only open item, and `conger_mpe3_v3` is SIGNOFF OPEN
+with the goal and the false seed of its acquisition run (DR-26) listed. `signoff run --release` cannot pass on either,
+and no clean `make signoff` of all six levels has been run yet.
 
-The model study of R21 (500 slots a row, stimulus kept below full scale
-and above `THRESHOLD`, registers at reset) gave these convergence figures
-at two engines, against release 1.2's.
+Since R23 the drop test is made once, after the third pass, at a level in
+units of 1/16 (`designs/v3/0005-drop-test.patch`, DR-34 closed). Before,
+it took real bursts off their engines while a stronger user was not yet
+cancelled, so the acquisition run failed at two engines and the collision
+and users runs at three. Two more gains slots (`0006-bench-mutants.patch`)
+answer two mutants that survived once the runs passed (R24).
+
+The model study (500 slots a row, stimulus kept below full scale and above
+`THRESHOLD`, registers at reset; R24, with R21 before the drop change) gave
+these convergence figures at two engines, against release 1.2's.
 
 | Bursts in the slot | Release 1.2 | Version 3 | Goal |
 |---|---|---|---|
 | one | 56.8% | 100% | 99%, met |
 | one, at the edge of the frequency range | 55.2% | 100% | stated |
-| two at 6 dB | 0% | 10.4% | 90%, missed |
+| two at 6 dB | 0% | 10.2% | 90%, missed |
 | two at 10 dB | 4.0% | 53.3% | 90%, missed |
 | two at 0 and 3 dB, three at 0, 3 and 6 dB | 0% | 0% | stated |
-| false users per slot, worst row | 0.892 | 0.048 | stated |
+| false users per slot, worst row (either engine count) | 0.892 | 0.094 | stated |
 
 The two-burst goals are missed after the attempts of R21: the acquisition
 sees a slot once before any cancellation, which seeds the weaker burst at
@@ -82,28 +88,31 @@ sees a slot once before any cancellation, which seeds the weaker burst at
 pairs of wrong decisions (47.6% and 78.1% from true parameters).
 
 The two levels' targets against their measured results, from their sign-off
-runs of R23 (design inputs of commit `4b9fabc`, both with `--record`):
+runs of R24 (design inputs of commit `d24c100`, both with `--record`):
 
 | Item | Target | `conger_mpe_v3` | `conger_mpe3_v3` | Status |
 |---|---|---|---|---|
-| Setup, slow corner, functional mode | >= 0 ns | +0.397 ns | +0.298 ns | closed |
-| Hold, fast corner, functional mode | >= 0 ns | +0.055 ns | +0.062 ns | closed |
+| Verdict | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed, open: goals | SIGNOFF OPEN, 25 checks passed, open: bench, coverage, mutants, gatesim, goals | open |
+| Setup, slow corner, functional mode | >= 0 ns | +0.398 ns | +0.371 ns | closed |
+| Hold, fast corner, functional mode | >= 0 ns | +0.059 ns | +0.041 ns | closed |
 | Outline | release 1.0's and 2.0's | 3,781.92 x 960.12 um | 4,367.52 x 1,092.42 um | closed |
 | Pins | those of releases 1.2 and 2.0 | LEF pins equal (`make v3_lef_pins`) | LEF pins equal | closed |
-| Size | ceiling 224,000 and 284,000 cells | 111,425 synthesized cells | 155,093 | closed |
+| Size | ceiling 224,000 and 284,000 cells | 111,168 synthesized cells | 154,178 | closed |
 | Utilization (sign-off) | at most the flow's limit | 73.9% (limit 75%) | 72.0% (limit 73%) | closed |
-| Static IR drop | 3% | 0.09% | 0.09% | closed |
-| Power at the workload | no target | 102.1 mW | 128.0 mW | recorded |
+| Static IR drop | 3% | 0.08% | 0.09% | closed |
+| Power at the workload | no target | 104.8 mW | 130.8 mW | recorded |
 | Slot cycles (workload run) | 5,120 | 4,681 | 4,865 | closed |
 | DRC, LVS, antennas, routing | clean | clean | clean | closed |
 | Equivalence, routed netlist | proof | passes | passes | closed |
-| Register correspondence (sign-off `rtl`) | passes | passes | 820 of 9,642 registers paired, run twice (equivalence passes); cause not found | open, listed |
-| Bench | every run passes | 15 of 16: acquisition drops a real user (DR-34) | 13 of 16: acquisition, collision, users (DR-26, DR-34) | open, listed |
-| Coverage and mutants | 90%; 26/30 and 14/20 | cannot run while a bench run fails | same | open, listed |
+| Register correspondence (sign-off `rtl`) | passes | passes | passes (1,501 s; 3,132 of 57,080 points rest on 20,000 random cycles); in R23 it failed | closed |
+| Bench | every run passes | 12 of 12 runs | 11 of 12: acquisition seeds a false third user in slot 4 (DR-26) | open, listed |
+| Coverage | 90% lines and branches | 99.8% and 99.6% | cannot run while a bench run fails | open, listed |
+| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 20 of 20 | cannot run while a bench run fails | open, listed |
+| Gate simulation | every run on both netlists | passes | the acquisition run fails on both netlists | open, listed |
 | Convergence in the bench | one burst 0.99, two bursts 0.90 | 12 of 12; 19 of 48 (0.396) | 12 of 12; 19 of 48 | two-burst open, listed |
-| Own checks on the layout | pass | floorplan, R1 (1,355 registers at 0.00 um), TopMetal2, equivalence, 16 scan chains, four-state, clock gates, timing by mode, clock report pass; random start fails as the bench | the same pass (R1 1,916 registers at 0.00 um); random start and the clock-gate users run fail on the bench's counts | open, listed |
-| CI | passes, about 30 minutes | 33 passed, 0 failed, 6 listed misses, 9 min 14 s (CI dry run of `76373df`, fresh clone, empty HOME) | same run | closed |
-| Kit's extra DRC rules | clean | not run | not run | open |
+| Own checks on the layout | pass | floorplan, R1 (1,355 registers at 0.00 um), TopMetal2, equivalence (32 s), 16 scan chains, four-state, random start (36 of 36), clock gates, timing by mode, clock report pass | the same pass (R1 1,916 registers at 0.00 um, equivalence 48 s, clock gates 3 of 3 and 5 of 5 slots); random start fails 3 of 36 runs on the acquisition seed count | open, listed |
+| CI | passes, about 30 minutes | dry run of this state under way | same run | open |
+| Kit's extra DRC rules | clean | not run on R24's GDS yet | not run on R24's GDS yet | open |
 | Release | `signoff run --release` passes | cannot pass while items are open | same | open |
 
 ![Floorplan of conger_mpe_v3](doc/conger_mpe_v3_floorplan.png)
@@ -235,25 +244,32 @@ records gives its time.
 Open items and known weaknesses:
 
 - Version 3 is not released. Its two-burst convergence goals are missed
-  (10.4% and 53.3% of the bursts at 6 and 10 dB against 90%, R21), its
-  bench fails where the model drops a real user in a collision (DR-34) or
-  seeds a false one at three engines (DR-26), so coverage and mutants
-  cannot be measured, and the random-start runs fail the same way. All are
-  listed in `signoff/pending`. The kit's extra DRC rules have not been run
-  on either version 3 GDS, and no clean `make signoff` of all six levels
-  has been run.
+  (10.2% and 53.3% of the bursts at 6 and 10 dB against 90%, R24), and at
+  three engines its acquisition run fails where the acquisition seeds a
+  false user (DR-26), so coverage, mutants and gate simulation of
+  `conger_mpe3_v3` stay open and its random-start runs fail the same way.
+  At four and five engines the model still seeds false users and two
+  collision slots publish fewer users than bursts (CI step
+  `model_v3_real_bursts`). All are listed in `signoff/pending`. No clean
+  `make signoff` of all six levels has been run.
+- Sign-off's register correspondence of `conger_mpe3_v3` passes on the
+  layout of R24 but failed on that of R23, where the check read the RTL by
+  an optimised path that names the bits of two-dimensional registers by a
+  flat index while the netlist keeps both indices (8,822 registers
+  unpaired on each side). On R24's layout it read the RTL by its plain
+  path. What makes the check choose the optimised path was not found.
 - The version 3 layouts move port arcs against releases 1.2 and 2.0: the
-  residual outputs' clock to output rises by up to 2.23 ns
-  (`res_tdata[2]`, 3.95 ns at the slow corner, inside the 3.1 ns output
-  budget), integration notes, section 17.2.
-- `conger_mpe3_v3` synthesizes to 155,093 cells, above the 150,000 to which
-  sign-off fits one level on this machine at 130 nm; its sign-off run took
-  36 min 45 s.
-- Design review DR-30 to DR-36 (version 3) stay open: no burst of two at 0
-  or 3 dB converges, the weaker burst's engine goes to a false user at
-  10 dB, a weak user takes its delay step from an uncancelled interferer,
-  the drop test removes real users in three-burst slots, users held below
-  the update level never recover.
+  residual outputs' clock to output of `conger_mpe_v3` rises by up to
+  1.82 ns (`res_tdata[17]`, 3.95 ns at the slow corner), integration
+  notes, section 17.2. Every port still meets its budget in sign-off.
+- `conger_mpe3_v3` synthesizes to about 155,000 cells; its sign-off run
+  takes about 40 minutes, most of it in the register correspondence.
+- Design review DR-30, DR-31, DR-33, DR-35 and DR-36 (version 3) stay open: no
+  burst of two at 0 or 3 dB converges, the weaker burst's engine goes to a
+  false user at 10 dB, a weak user takes its delay step from an
+  uncancelled interferer, users held below the update level never recover.
+  With the drop test at the last update, false users per slot rise to at
+  most 0.094 (R24).
 
 - The derivative's acquisition run fails (listed in `signoff/pending`):
   slot 4 of its case holds two bursts, at starts 20 and 55, and the
