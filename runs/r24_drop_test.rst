@@ -61,9 +61,9 @@ at 2 to 5 engines and 200 slots of the study:
      - false users published at 4 and 5 engines
 
 The variants were run on a scratch copy of the model, so only the kept
-one rebuilds from the repository. The miss left at three engines is the false seed at start 50 (DR-26),
-which the acquisition seeds before any pass and the count check of the
-seeds counts. At four and five engines the acquisition also seeds false
+one rebuilds from the repository. The miss left at three engines is the
+false seed at start 50 (DR-26), which the acquisition seeds before any
+pass and the count check of the seeds counts. At four and five engines the acquisition also seeds false
 users where engines outnumber bursts, and two collision slots publish
 fewer users than bursts.
 
@@ -161,6 +161,108 @@ section 11.2).
 Both levels were laid out again by ``make v3_final`` and ``make
 v3mpe3_final`` with their settings unchanged, at eight threads, and their
 views rebuilt and committed (commit d24c100). The detailed router ended
-with 0 violations on both.
+with 0 violations on both. ``signoff run --record`` then judged each
+level on the sources of commit d24c100 with the cases of 0006. The run of
+``conger_mpe_v3`` took about 20 minutes and ended
 
-RESULTS
+::
+
+    PASS  bench        16 of 16 items passed, 47 s
+    PASS  coverage     4 of 4 items passed, 245 s
+    PASS  slack        63 of 63 items passed, 260 s
+    PASS  mutants      2 of 2 items passed, 311 s
+    PASS  gatesim      24 of 24 items passed
+    PASS  rtl          7 of 7 items passed, 1198 s
+    OPEN  goals        4 of 5 items passed, 0 s
+        fail pair_burst_convergence: 0.39583 (at least 0.9) [open: ...]
+    SIGNOFF OPEN conger_mpe_v3 (not signed off): 29 passed; open: goals
+
+and that of ``conger_mpe3_v3`` took 25 min 17 s and ended
+
+::
+
+    OPEN  bench        15 of 16 items passed, 54 s
+        fail run/test=acquisition,cases=conger_mpe3_v3: ... seeds 3 users in slot 4, not 2
+    OPEN  gatesim      22 of 24 items passed, 465 s
+    PASS  rtl          7 of 7 items passed, 1501 s
+        note: not a full proof: 3132 of 57080 compare points rest on 20000 random cycles
+    SIGNOFF OPEN conger_mpe3_v3 (not signed off): 25 passed; open: bench, coverage,
+        mutants, gatesim, goals
+
+Its register correspondence, which failed on R23's layout, passed. In R23
+the check had read the RTL by its optimised path (``read_slang-optimised``
+in its folder), which names each bit of a two-dimensional register by a
+flat index (``tag_word[8]``) while the netlist keeps both indices
+(``tag_word[0][0]``): all 8,822 unpaired registers of the RTL had flat
+names and all 8,822 of the netlist two indices. This time it read the RTL
+by its plain path, as for ``conger_mpe_v3``. That path reads the same RTL
+in 20 s and 1.2 GB when run alone. What made the check choose the
+optimised path in R23 was not found, and its pending row was removed
+because nothing fails under it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``conger_mpe_v3``, R23
+     - ``conger_mpe_v3``, R24
+     - ``conger_mpe3_v3``, R23
+     - ``conger_mpe3_v3``, R24
+   * - Setup slack, slow corner, functional mode
+     - +0.397 ns
+     - +0.398 ns
+     - +0.298 ns
+     - +0.371 ns
+   * - Hold slack, fast corner, functional mode
+     - +0.055 ns
+     - +0.059 ns
+     - +0.062 ns
+     - +0.041 ns
+   * - Synthesized cells
+     - 111,425
+     - 111,168
+     - 155,093
+     - 154,178
+   * - Utilization (sign-off)
+     - 73.9%
+     - 73.9%
+     - 72.0%
+     - 72.0%
+   * - Power at the workload
+     - 102.1 mW
+     - 104.8 mW
+     - 128.0 mW
+     - 130.8 mW
+   * - Static IR drop
+     - 0.09%
+     - 0.08%
+     - 0.09%
+     - 0.09%
+   * - Bench runs passed
+     - 11 of 12
+     - 12 of 12
+     - 9 of 12
+     - 11 of 12
+   * - Coverage, lines and branches
+     - not measured
+     - 99.8%, 99.6%
+     - not measured
+     - not measured
+   * - Mutants, all and control
+     - not measured
+     - 26 of 30, 20 of 20
+     - not measured
+     - not measured
+
+The own checks passed on both layouts (``make v3_checks v3_lef_pins``
+and ``make v3mpe3_checks v3mpe3_lef_pins``): floorplan (core 72.8% and
+70.7%, engine slices 70.2% to 70.4% and 69.5% to 69.8%), R1 (1,355 and
+1,916 registers at 0.00 um), TopMetal2, equivalence of the routed netlist
+with the RTL (32 s and 48 s), 16 scan chains each, four-state and
+two-state starts, clock gates (2 of 2 and 4 of 4 slots; 3 of 3 and 5 of 5),
+timing by mode (functional setup +0.398 and +0.362 ns, hold +0.059 and
++0.040 ns), the clock report and LEF pins equal to releases 1.2 and 2.0.
+The random-start runs passed 36 of 36 at two engines and 33 of 36 at
+three, where the acquisition run fails on its seed count at every seed
+(listed). The kit's extra DRC rules on the new GDS of both levels were run
+after this record (section 4).
