@@ -117,7 +117,7 @@ runs of R24 (design inputs of commit `d24c100`, both with `--record`):
 
 ![Floorplan of conger_mpe_v3](doc/conger_mpe_v3_floorplan.png)
 
-The routed `conger_mpe_v3` (`make v3_floorplan_picture`), on release 1.0's
+The routed `conger_mpe_v3` of R24 (`make v3_floorplan_picture`), on release 1.0's
 outline, with the port-register columns at release 1.2's pins.
 
 ## Targets and measured results of conger_mpe3
