@@ -1674,10 +1674,10 @@ The side-lobe level of section 5.2 becomes a quarter of P:
 
 The level now admits some UW side lobes of bursts on the sample grid
 (up to 0.256 of their P at three samples, section 5.2). Such a start is
-seeded, and the quality test of section 17.5 takes most of them off their
-engines after the second pass, when the burst that they belong to is
-cancelled (46 of 49 in a review of 150 slots at 10 dB, design review
-DR-35).
+seeded, and the drop test of section 17.5 takes most of them off their
+engines after the third pass, once the burst that they belong to is
+cancelled. With the test after the second pass, 46 of 49 went in a
+review of 150 slots at 10 dB (design review DR-35).
 
 The seed frequency of section 5.3 is limited to the range that the system
 expects:
