@@ -266,3 +266,20 @@ The random-start runs passed 36 of 36 at two engines and 33 of 36 at
 three, where the acquisition run fails on its seed count at every seed
 (listed). The kit's extra DRC rules on the new GDS of both levels were run
 after this record (section 4).
+
+4. Kit's extra DRC rules
+========================
+
+The kit's extra rules ran on the new GDS of both levels after the
+sign-off runs and the CI dry run, with no other run beside them but each
+other (``make v3_extra_rules`` and ``make v3mpe3_extra_rules``, four
+decks at a time on one thread each, with 5 GB of 47 GB free at the peak,
+with a guard that would have stopped the larger run below 3 GB free).
+A run started earlier on R23's GDS of ``conger_mpe_v3`` was stopped when
+the layout changed, and its result is not used.
+
+::
+
+    conger_mpe_v3:
+    PASS  drc          3 of 3 items passed, 4881 s
+        deck: ran 862 KLayout rules; 0 markers in every report
