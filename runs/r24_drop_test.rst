@@ -283,3 +283,11 @@ the layout changed, and its result is not used.
     conger_mpe_v3:
     PASS  drc          3 of 3 items passed, 4881 s
         deck: ran 862 KLayout rules; 0 markers in every report
+    conger_mpe3_v3:
+    PASS  drc          3 of 3 items passed, 9216 s
+        deck: ran 862 KLayout rules; 0 markers in every report
+
+Both GDS are clean under the extra rules: ``conger_mpe_v3`` in 81 min
+21 s and ``conger_mpe3_v3`` in 2 h 33 min 36 s, with 0 markers in every
+report (the six extra decks, front end, back end and wells). Density was
+not checked, and the SRAMs are black boxes, as in every sign-off run.
