@@ -778,7 +778,7 @@ lef_pins:
 V3_TREE    = build/v3/tree
 V3_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/designs/v3/*.patch))
 
-.PHONY: v3_tree convergence_study convergence_diagnosis
+.PHONY: v3_tree convergence_study convergence_diagnosis convergence_seeding
 v3_tree:
 	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
 	rm -rf $(PROJECT_DIR)/$(V3_TREE)
@@ -805,6 +805,13 @@ convergence_diagnosis:
 	mkdir -p $(STUDY_DIR)
 	$(PYTHON) scripts/convergence_study.py --model-root $(ECO1_TREE) --diagnosis > $(STUDY_DIR)/diagnosis.txt
 	cat $(STUDY_DIR)/diagnosis.txt
+
+# Where the one acquisition of version 3 leaves the weakest burst, with peak
+# lists longer than the engines: the bound of any reseeding from that list
+convergence_seeding: v3_tree
+	mkdir -p $(STUDY_DIR)
+	$(PYTHON) scripts/convergence_study.py --model-root $(V3_TREE) --seeding > $(STUDY_DIR)/seeding.txt
+	cat $(STUDY_DIR)/seeding.txt
 
 # Expected-response cases of the derivative, written by ECO 1's model at
 # three engines; the check compares the committed ones with a fresh set

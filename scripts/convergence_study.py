@@ -261,6 +261,35 @@ def score_slot(samples, bursts, engine_count):
     return {"bursts": outcome, "false_users": false_users}
 
 
+# Where the acquisition leaves the weakest burst of a slot: with a P at or
+# above THRESHOLD within one sample of its start, among the starts that the
+# ghost and neighbour rules keep, and seeded when the peak list has as many
+# places as each count of SEEDING_PLACES. A list longer than the engines
+# bounds what any reseeding from this one acquisition could reach.
+SEEDING_PLACES = (2, 3, 4, 6)
+
+
+def seeding_worker(item):
+    if "error" in MODEL:
+        return Unmeasured(MODEL["error"])
+    seed, name, count, spread = item
+    try:
+        bursts, samples, _ = draw_slot(seed, count, spread, name == "one at edge")
+    except Unmeasured as error:
+        return error
+    weakest = bursts[-1]
+    result = {"row": name}
+    for places in SEEDING_PLACES:
+        acquisition = acquire(samples, places)
+        taken, _ = match_users(acquisition.seeds, bursts)
+        result[places] = len(bursts) - 1 in taken
+    near = [m for m in range(len(acquisition.metric) - 1) if abs(m - weakest.start) < SAME_BURST]
+    threshold = MODEL["settings"].threshold
+    result["above threshold"] = any(acquisition.metric[m] >= threshold for m in near)
+    result["kept"] = any(abs(m - weakest.start) < SAME_BURST for m in acquisition.kept)
+    return result
+
+
 def study_worker(item):
     if "error" in MODEL:
         return Unmeasured(MODEL["error"])
@@ -319,6 +348,21 @@ def stage_worker(item):
 
 def percent(count, total):
     return "%.1f%%" % (100.0 * count / total) if total else "-"
+
+
+def print_seeding(results, rows):
+    print("Weakest burst of each slot after the one acquisition: P at or above THRESHOLD within one")
+    print("sample of its start, kept by the ghost and neighbour rules, and seeded by a peak list of")
+    print("as many places as the column says")
+    print("  %-13s %8s %9s" % ("row", "P >= thr", "kept") + "".join(" %8s" % ("%d places" % p) for p in SEEDING_PLACES))
+    for name, count, _ in rows:
+        row = [r for r in results if r["row"] == name]
+        if count < 2 or not row:
+            continue
+        line = "  %-13s %8s %9s" % (name, percent(sum(r["above threshold"] for r in row), len(row)),
+                                     percent(sum(r["kept"] for r in row), len(row)))
+        print(line + "".join(" %8s" % percent(sum(r[p] for r in row), len(row)) for p in SEEDING_PLACES))
+    print()
 
 
 def print_study(results, rows):
@@ -390,6 +434,8 @@ def main():
     parser.add_argument("--processes", type=int, default=PROCESSES, help="worker processes")
     parser.add_argument("--rows", help="comma-separated row names, default all")
     parser.add_argument("--diagnosis", action="store_true", help="run the stages of the diagnosis instead")
+    parser.add_argument("--seeding", action="store_true",
+                        help="count where the acquisition leaves the weakest burst instead")
     parser.add_argument("--set", action="append", default=[], metavar="FIELD=VALUE",
                         help="register setting other than its reset value, such as drop_level=0")
     options = parser.parse_args()
@@ -406,10 +452,13 @@ def main():
         print("convergence_study: --set takes FIELD=VALUE with an integer value", file=sys.stderr)
         return 2
 
+    if options.diagnosis and options.seeding:
+        print("convergence_study: --diagnosis and --seeding exclude each other", file=sys.stderr)
+        return 2
+    worker = stage_worker if options.diagnosis else seeding_worker if options.seeding else study_worker
     items = [(seed, name, count, spread) for name, count, spread in rows for seed in seeds]
     try:
-        results = run_workers(model_root, stage_worker if options.diagnosis else study_worker, items,
-                              options.processes, changes)
+        results = run_workers(model_root, worker, items, options.processes, changes)
     except Unmeasured as error:
         print("convergence_study: not measured: %s" % error, file=sys.stderr)
         return 2
@@ -423,6 +472,8 @@ def main():
     print()
     if options.diagnosis:
         print_stages(results, rows)
+    elif options.seeding:
+        print_seeding(results, rows)
     else:
         print_study(results, rows)
     return 0
