@@ -557,9 +557,13 @@ two-burst rows stay below their goals (R21).
      - high
      - None in this job: loading a freed engine from a ranked spare of the
        peak list would change the slot sequence, and since R24 the drop
-       frees an engine only after pass 3. Open, listed with the 10 dB
+       frees an engine only after pass 3. A list of 3, 4 or 6 places would
+       hold the weaker burst in 76.2%, 80.6% and 83.6% of slots, which
+       bounds the row at 88.1% to 91.8% only if every seeded burst
+       converged (R25), so no spare is added. Open, listed with the 10 dB
        goal.
-     - study row two at 10 dB, column not seeded (R21)
+     - study row two at 10 dB, column not seeded (R21);
+       ``make convergence_seeding`` (R25)
    * - DR-32
      - The added arithmetic may not fit the outlines' utilization limits:
        an estimate of +5,700 cells and +75,000 um2 for each engine puts the

@@ -258,6 +258,17 @@ figure does not apply. Each run has a short record in this folder.
      - 0
      - 0
      - 3.63
+   * - R25
+     - d36c2e7
+     - model only: the one acquisition seeds the weaker burst at 10 dB in
+       64.4% of slots, and a peak list of 6 places in 83.6%, which bounds
+       the 10 dB goal out of reach of any reseeding from that list (no layout)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Slacks of R1 and R3 are synthesis figures with ideal clocks and wire loads
 by fanout, before any repair, and R2's is the placed design with ideal

@@ -85,7 +85,14 @@ these convergence figures at two engines, against release 1.2's.
 The two-burst goals are missed after the attempts of R21: the acquisition
 sees a slot once before any cancellation, which seeds the weaker burst at
 10 dB in only 64% of slots, and four passes of parallel cancellation leave
-pairs of wrong decisions (47.6% and 78.1% from true parameters).
+pairs of wrong decisions (47.6% and 78.1% from true parameters). Run R25
+(`make convergence_seeding`) measured what a longer peak list would give:
+spares reseeded into freed engines would hold the weaker burst at 10 dB in
+76% to 84% of slots, which bounds the row at 88% to 92% only if every
+seeded burst converged. The 10 dB goal therefore needs an acquisition on a
+residual from which the stronger burst is cancelled, a second correlator
+or a longer slot schedule, which the architecture's bounds for version 3
+(section 11) rule out; it stays listed.
 
 The two levels' targets against their measured results, from their sign-off
 runs of R24 (design inputs of commit `d24c100`, both with `--record`):
