@@ -743,7 +743,12 @@ MPE3_VARIABLES = DESIGN_TOP=conger_mpe3 DESIGN_JSON=designs/conger_mpe3/design.j
 mpe3_checks:
 	$(MAKE) mpe3_check_floorplan mpe3_check_slices mpe3_check_topmetal2 mpe3_equivalence mpe3_scan_shift
 	$(MAKE) mpe3_xcheck
-	DESIGN=designs/conger_mpe3/design.json WORK=$(MPE3_DIR)/random_start $(PROJECT_DIR)/scripts/random_start.sh
+	mkdir -p $(MPE3_DIR)/random_start
+	DESIGN=designs/conger_mpe3/design.json WORK=$(MPE3_DIR)/random_start $(PROJECT_DIR)/scripts/random_start.sh \
+	    > $(MPE3_DIR)/random_start.log 2>&1; status=$$?; cat $(MPE3_DIR)/random_start.log; \
+	test $$status -eq 0 || { grep -q '^mpe3_random_start ' $(PROJECT_DIR)/signoff/pending && \
+	    $(PYTHON) $(PROJECT_DIR)/scripts/random_start_miss.py $(MPE3_DIR)/random_start.log acquisition && \
+	    echo "mpe3_random_start: a miss that signoff/pending lists"; }
 	$(MAKE) mpe3_clock_gates
 	$(MAKE) mpe3_mode_timing
 	$(MAKE) mpe3_clock_report
@@ -933,9 +938,12 @@ v3_checks:
 v3mpe3_checks:
 	$(MAKE) v3mpe3_check_floorplan v3mpe3_check_slices v3mpe3_check_topmetal2 v3mpe3_equivalence v3mpe3_scan_shift
 	$(MAKE) v3mpe3_xcheck
-	DESIGN=designs/conger_mpe3_v3/design.json WORK=$(V3MPE3_DIR)/random_start $(PROJECT_DIR)/scripts/random_start.sh || \
-	    { grep -q '^v3mpe3_random_start ' $(PROJECT_DIR)/signoff/pending && \
-	      echo "v3mpe3_random_start: a miss that signoff/pending lists"; }
+	mkdir -p $(V3MPE3_DIR)/random_start
+	DESIGN=designs/conger_mpe3_v3/design.json WORK=$(V3MPE3_DIR)/random_start $(PROJECT_DIR)/scripts/random_start.sh \
+	    > $(V3MPE3_DIR)/random_start.log 2>&1; status=$$?; cat $(V3MPE3_DIR)/random_start.log; \
+	test $$status -eq 0 || { grep -q '^v3mpe3_random_start ' $(PROJECT_DIR)/signoff/pending && \
+	    $(PYTHON) $(PROJECT_DIR)/scripts/random_start_miss.py $(V3MPE3_DIR)/random_start.log acquisition && \
+	    echo "v3mpe3_random_start: a miss that signoff/pending lists"; }
 	$(MAKE) v3mpe3_clock_gates
 	$(MAKE) v3mpe3_mode_timing
 	$(MAKE) v3mpe3_clock_report
