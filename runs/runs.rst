@@ -269,6 +269,18 @@ figure does not apply. Each run has a short record in this folder.
      - -
      - -
      - -
+   * - R26
+     - 2d0e993
+     - make signoff of all six levels from a clean checkout: 1.0, 1.1 and
+       1.2 pass, 2.0 and both version 3 levels open on their listed
+       misses; figures, DEFs and GDS equal to R24's (conger_mpe_v3
+       figures)
+     - +0.398
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 3.63
 
 Slacks of R1 and R3 are synthesis figures with ideal clocks and wire loads
 by fanout, before any repair, and R2's is the placed design with ideal

@@ -60,7 +60,9 @@ engines, release 2.0's outline and pins). Release 3.0 is not made: the
 two-burst convergence goal is missed, so `conger_mpe_v3` is SIGNOFF OPEN
 with that goal as its only open item, and `conger_mpe3_v3` is SIGNOFF OPEN
 with the goal and the false seed of its acquisition run (DR-26) listed. `signoff run --release` cannot pass on either,
-and no clean `make signoff` of all six levels has been run yet.
+and `make signoff` of all six levels from a clean checkout of commit
+`2d0e993` gives these verdicts with every own script passing or reporting
+its listed miss (run R26, 176 min at eight threads, figures equal to R24's).
 
 Since R23 the drop test is made once, after the third pass, at a level in
 units of 1/16 (`designs/v3/0005-drop-test.patch`, DR-34 closed). Before,
@@ -95,7 +97,9 @@ or a longer slot schedule, which the architecture's bounds for version 3
 (section 11) rule out; it stays listed.
 
 The two levels' targets against their measured results, from their sign-off
-runs of R24 (design inputs of commit `d24c100`, both with `--record`):
+runs of R24 (design inputs of commit `d24c100`, both with `--record`),
+repeated with equal figures, DEFs and GDS by `make signoff` from a clean
+checkout of commit `2d0e993` (R26):
 
 | Item | Target | `conger_mpe_v3` | `conger_mpe3_v3` | Status |
 |---|---|---|---|---|
@@ -174,6 +178,7 @@ changes say so.
 | Bench | every run passes | 16 of 16 in R18 with the false user accepted; 15 of 16 with the real counts, the acquisition run fails at slot 4 (3 users seeded where 2 bursts lie, DR-26) | 16 of 16 | open, listed |
 | Coverage | 90% lines and branches | 100% and 100% in R18; cannot run while the acquisition run fails | 100% and 100% | open, listed |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 in R18; cannot run while the acquisition run fails | 29 of 30 and 20 of 20 | open, listed |
+| Random start | every run passes | 36 of 36 in R18 with the false user accepted; 33 of 36 with the real counts, the three acquisition runs fail (R26, `make signoff` of `2d0e993`) | 36 of 36 | open, listed |
 | Equivalence, routed netlist against the RTL | proof | two steps, 43 s and 2 s | 29 s and 2 s | closed |
 | Scan | every chain shifts | 16 chains, 16,782 flops | 12,916 flops | closed |
 | Hand-off views | GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode | `make mpe3_handoff`, parasitics from sign-off's extraction; committed in `views/conger_mpe3/` | `views/eco2/` | closed |
@@ -262,8 +267,14 @@ Open items and known weaknesses:
   `conger_mpe3_v3` stay open and its random-start runs fail the same way.
   At four and five engines the model still seeds false users and two
   collision slots publish fewer users than bursts (CI step
-  `model_v3_real_bursts`). All are listed in `signoff/pending`. No clean
-  `make signoff` of all six levels has been run.
+  `model_v3_real_bursts`). All are listed in `signoff/pending`.
+- The 10 dB goal lies beyond the one acquisition that version 3 keeps: even
+  spares of a longer peak list would hold the weaker burst in at most 84%
+  of slots (R25). Reaching it needs an acquisition on a residual, which
+  the architecture's bounds for version 3 do not allow.
+- The derivative of release 2.0 fails its random-start runs on the same
+  acquisition run (3 of 36, R26); the first clean `make signoff` stopped
+  there because the miss was not listed.
 - Sign-off's register correspondence of `conger_mpe3_v3` passes on the
   layout of R24 but failed on that of R23, where the check read the RTL by
   an optimised path that names the bits of two-dimensional registers by a
