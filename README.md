@@ -122,7 +122,7 @@ checkout of commit `2d0e993` (R26):
 | Gate simulation | every run on both netlists | passes | the acquisition run fails on both netlists | open, listed |
 | Convergence in the bench | one burst 0.99, two bursts 0.90 | 12 of 12; 19 of 48 (0.396) | 12 of 12; 19 of 48 | two-burst open, listed |
 | Own checks on the layout | pass | floorplan, R1 (1,355 registers at 0.00 um), TopMetal2, equivalence (32 s), 16 scan chains, four-state, random start (36 of 36), clock gates, timing by mode, clock report pass | the same pass (R1 1,916 registers at 0.00 um, equivalence 48 s, clock gates 3 of 3 and 5 of 5 slots); random start fails 3 of 36 runs on the acquisition seed count | open, listed |
-| CI | passes, about 30 minutes | 34 passed, 0 failed, 5 listed misses, 10 min 48 s (CI dry run of `28e2b33`, fresh clone, empty HOME) | same run | closed |
+| CI | passes, about 30 minutes | 34 passed, 0 failed, 5 listed misses, 11 min 15 s (CI dry run of `b8902f1`, fresh clone, empty HOME) | same run | closed |
 | Kit's extra DRC rules | clean | clean, 862 rules, 0 markers, 81 min (R24 GDS) | clean, 862 rules, 0 markers, 2 h 34 min (R24 GDS) | closed |
 | Release | `signoff run --release` passes | cannot pass while items are open | same | open |
 
