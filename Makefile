@@ -76,6 +76,16 @@ GRT_INPUTS       = $(FLOW_WORK)/cts.sha256 $(PROJECT_DIR)/flow/global_route_laye
 ROUTE_INPUTS     = $(FLOW_WORK)/grt.sha256
 FINAL_INPUTS     = $(FLOW_WORK)/route.sha256
 
+# FLOW_LEAN=1 keeps in the results only what the next stage reads: each
+# stage removes its intermediate databases and the database of the stage
+# before, and the final stage keeps the netlists and the DEFs of placement
+# and final only. CI builds four layouts side by side on a disk of its own
+# and sets it; a stage then runs again from the netlist on the next build.
+# Without it every database stays, so that a stage can run again from the
+# one before.
+FLOW_LEAN ?=
+lean_remove = $(if $(FLOW_LEAN),rm -f $(addprefix $(FLOW_RESULTS)/,$(1)) $(2),true)
+
 # $(1) stage database, $(2) DEF. Sign-off, the checks and the picture read
 # the layout as DEF.
 define export_def
@@ -128,7 +138,9 @@ floorplan: synth
 	    cp $(SDC) $(FLOW_RESULTS)/1_2_yosys.sdc && \
 	    $(FLOW_MAKE) do-1_synth do-floorplan && \
 	    FLOW_DB=$(FLOW_RESULTS)/2_floorplan.odb FLOW_DEF=$(FLOW_WORK)/$(DESIGN_TOP)_floorplan.def \
-	    $(LAYOUT_CMD) $(PROJECT_DIR)/flow/export_def.tcl,,\
+	    $(LAYOUT_CMD) $(PROJECT_DIR)/flow/export_def.tcl && \
+	    $(call lean_remove,1_synth.odb 2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb \
+	    2_4_floorplan_pdn.odb),,\
 	    $(call flow_settings,Netlist|Floorplan|Scan))
 
 # Bit-ordered sites of the datapath registers, planned on the floorplan with
@@ -150,7 +162,9 @@ place: slices
 	    IMAGE_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" IMAGE_DEF=$(FLOW_WORK)/$(DESIGN_TOP)_place.def \
 	    IMAGE_PNG=$(FLOW_WORK)/$(DESIGN_TOP)_place.png IMAGE_WIDTH=3000 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(PROJECT_DIR)/flow/save_image.tcl \
-	    > $(FLOW_WORK)/save_image.log 2>&1,,\
+	    > $(FLOW_WORK)/save_image.log 2>&1 && \
+	    $(call lean_remove,2_floorplan.odb 3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb \
+	    3_4_place_resized.odb 3_5_place_dp.odb),,\
 	    $(call flow_settings,Scan|Placement))
 
 # Clock tree, with the timing repair behind it
@@ -158,7 +172,8 @@ cts: place
 	$(call run_stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,\
 	    rm -f $(wordlist 2,4,$(STAGE_DEFS)) && \
 	    $(FLOW_MAKE) do-cts && \
-	    $(call export_def,4_cts.odb,cts),,\
+	    $(call export_def,4_cts.odb,cts) && \
+	    $(call lean_remove,3_place.odb 4_1_cts.odb),,\
 	    $(call flow_settings,Clock))
 
 # Global route and the repairs on its parasitics. The router writes a
@@ -168,7 +183,8 @@ cts: place
 grt: cts
 	$(call run_stage,grt,$(GRT_INPUTS),$(FLOW_RESULTS)/5_1_grt.odb,\
 	    rm -f $(wordlist 3,4,$(STAGE_DEFS)) $(FLOW_REPORTS)/congestion*.rpt && \
-	    $(FLOW_MAKE) do-grt,,\
+	    $(FLOW_MAKE) do-grt && \
+	    $(call lean_remove,4_cts.odb),,\
 	    $(call flow_settings,Routing))
 
 route: grt
@@ -177,14 +193,18 @@ route: grt
 	    { ! find $(FLOW_REPORTS) -maxdepth 1 -name 'congestion*.rpt' ! -name 'congestion-[0-9]*.rpt' | grep -q . || \
 	      { echo "route: the global route overflowed"; exit 1; } } && \
 	    $(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
-	    $(call export_def,5_route.odb,route),,\
+	    $(call export_def,5_route.odb,route) && \
+	    $(call lean_remove,5_1_grt.odb 5_2_route.odb 5_3_fillcell.odb route.guide),,\
 	    $(call flow_settings,Routing))
 
 # Final database, GDS and the DEF that sign-off reads
 final: route
 	$(call run_stage,final,$(FINAL_INPUTS),$(FLOW_WORK)/$(DESIGN_TOP)_final.def,\
-	    $(FLOW_MAKE) do-finish do-gds && \
-	    cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/$(DESIGN_TOP)_final.def)
+	    $(FLOW_MAKE) do-finish && \
+	    $(call lean_remove,5_route.odb 6_1_fill.odb 6_final.odb 6_final.spef) && \
+	    $(FLOW_MAKE) do-gds && \
+	    cp $(FLOW_RESULTS)/6_final.def $(FLOW_WORK)/$(DESIGN_TOP)_final.def && \
+	    $(call lean_remove,6_1_merged.gds 6_final.gds 6_final.def,$(wordlist 2,3,$(STAGE_DEFS))))
 
 # Small picture of the routed block for the README
 LAYOUT_PNG ?= $(PROJECT_DIR)/doc/layout.png

@@ -16,6 +16,22 @@ failures=()
 
 listed=0
 
+# Four layouts are built side by side. Their flows keep only what the next
+# stage reads (FLOW_LEAN=1), and each chain removes its results and
+# equivalence folder when its last step is done. The free space of build/
+# is printed at the start and sampled every 10 s, so that a run that fills
+# the disk shows how much it had.
+LEAN=FLOW_LEAN=1
+free_gb() { df -Pk build/. | awk 'NR == 2 { printf "%.1f", $4 / 1048576 }'; }
+echo "disk: $(free_gb) GB free in build/ at the start"
+(
+    while :; do
+        df -Pk build/. | awk 'NR == 2 { print $4 }' >> "$CI_DIR/disk_free.txt"
+        sleep 10
+    done
+) &
+disk_job=$!
+
 # A step that fails while signoff/pending lists its name is a listed miss
 pending_reason() {
     awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' signoff/pending 2>/dev/null
@@ -80,11 +96,12 @@ if [ -f build/conger_mpe3/tree/tb/conger_mpe_tb.sv ]; then
         > "$CI_DIR/function_mpe3.log" 2>&1 &
     mpe3_job=$!
     (
-        step mpe3_flow        make mpe3_final NUM_CORES=8
+        step mpe3_flow        make mpe3_final NUM_CORES=8 $LEAN
         step mpe3_floorplan   make mpe3_check_floorplan
         step mpe3_slices      make mpe3_check_slices
         step mpe3_early       signoff run "$MPE3_CONFIG" --early "$MPE3_PLACED_DEF" --out "$CI_DIR/signoff_early_mpe3"
         step mpe3_equivalence make mpe3_equivalence EQUIV_WALL_S=900
+        rm -rf build/conger_mpe3/flow/results build/conger_mpe3/equivalence
     ) > "$MPE3_VERDICTS" 2>&1 &
     mpe3_chain=$!
 fi
@@ -109,13 +126,14 @@ if [ -f build/v3/tree/tb/conger_mpe_tb.sv ]; then
         > "$CI_DIR/function_v3.log" 2>&1 &
     v3_job=$!
     (
-        step v3_flow          make v3_final NUM_CORES=6
+        step v3_flow          make v3_final NUM_CORES=6 $LEAN
         step v3_floorplan     make v3_check_floorplan
         step v3_slices        make v3_check_slices
         step v3_lef_pins      make v3_lef_pins
         step v3_early         signoff run "$V3_CONFIG" --early build/conger_mpe_v3/flow/conger_mpe_place.def \
                                   --out "$CI_DIR/signoff_early_v3"
         step v3_equivalence   make v3_equivalence EQUIV_WALL_S=900
+        rm -rf build/conger_mpe_v3/flow/results build/conger_mpe_v3/equivalence
     ) > "$V3_VERDICTS" 2>&1 &
     v3_chain=$!
 fi
@@ -124,13 +142,14 @@ if [ -f build/conger_mpe3_v3/tree/tb/conger_mpe_tb.sv ]; then
         > "$CI_DIR/function_v3mpe3.log" 2>&1 &
     v3mpe3_job=$!
     (
-        step v3mpe3_flow        make v3mpe3_final NUM_CORES=6
+        step v3mpe3_flow        make v3mpe3_final NUM_CORES=6 $LEAN
         step v3mpe3_floorplan   make v3mpe3_check_floorplan
         step v3mpe3_slices      make v3mpe3_check_slices
         step v3mpe3_lef_pins    make v3mpe3_lef_pins
         step v3mpe3_early       signoff run "$V3MPE3_CONFIG" --early build/conger_mpe3_v3/flow/conger_mpe3_place.def \
                                     --out "$CI_DIR/signoff_early_v3mpe3"
         step v3mpe3_equivalence make v3mpe3_equivalence EQUIV_WALL_S=900
+        rm -rf build/conger_mpe3_v3/flow/results build/conger_mpe3_v3/equivalence
     ) > "$V3MPE3_VERDICTS" 2>&1 &
     v3mpe3_chain=$!
 fi
@@ -151,11 +170,12 @@ step xcheck         make xcheck
 # ones; its layout checks of sign-off, equivalence, scan shift, clock gates,
 # TopMetal2 check and views run in make signoff only, which keeps CI near 30
 # minutes beside the two levels of version 3.
-step flow           make final NUM_CORES=6
+step flow           make final NUM_CORES=6 $LEAN
 step release_defs   sha256sum -c runs/release_1_0_defs.sha256
 step floorplan      make check_floorplan
 step slices         make check_slices
 step early          signoff run "$CONFIG" --early "$PLACED_DEF" --out "$CI_DIR/signoff_early"
+rm -rf build/flow/results
 
 # ECO 1's layout stage, its checks and its frozen check (about 8 minutes)
 # run in make signoff only, so that CI with the derivative stays near 30
@@ -264,7 +284,10 @@ for job in v3 v3mpe3; do
     fi
 done
 
+kill "$disk_job" 2>/dev/null
 echo
+echo "disk: $(free_gb) GB free in build/ at the end, least $(sort -n "$CI_DIR/disk_free.txt" | head -1 | \
+    awk '{ printf "%.1f", $1 / 1048576 }') GB during the run"
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
 fi
