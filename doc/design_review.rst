@@ -560,10 +560,13 @@ two-burst rows stay below their goals (R21).
        frees an engine only after pass 3. A list of 3, 4 or 6 places would
        hold the weaker burst in 76.2%, 80.6% and 83.6% of slots, which
        bounds the row at 88.1% to 91.8% only if every seeded burst
-       converged (R25), so no spare is added. Open, listed with the 10 dB
-       goal.
+       converged (R25), so no spare is added. A second acquisition on the
+       residual after pass 2 with 8 passes lifts the row to 68.4%, and to
+       89.9% with frequency terms over four blocks (R27). Open, listed with
+       the 10 dB goal.
      - study row two at 10 dB, column not seeded (R21);
-       ``make convergence_seeding`` (R25)
+       ``make convergence_seeding`` (R25); ``make convergence_schedules``
+       (R27)
    * - DR-32
      - The added arithmetic may not fit the outlines' utilization limits:
        an estimate of +5,700 cells and +75,000 um2 for each engine puts the

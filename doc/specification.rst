@@ -2019,6 +2019,14 @@ burst is then seeded in 322 of 500 slots (R21), which bounds the row at
 82% of its bursts. Four passes of parallel cancellation then leave pairs of
 wrong decisions of the two users: with the true parameters as seeds and
 the updates of version 3, two bursts at 6 dB converge in 47.6% and at
-10 dB in 78.1% (R21). A re-acquisition on the residual of a later pass, or
-more passes, would lift both limits, and both lie outside the units and
-the slot schedule that version 3 keeps.
+10 dB in 78.1% (R21). Run R27 (``make convergence_schedules``) ran the
+model with a second acquisition on the residual after pass 1 or 2 and
+with 6 or 8 passes, all outside the units and the slot schedule that
+version 3 keeps: together they lift the 10 dB row to 68.4% and the 6 dB
+row to 12.3%. A stronger user's first update, made beside the uncancelled
+weaker burst, leaves its frequency 2 to 5 units off, because D_b and D_4
+of section 17.4 span one block pair; a study copy of the model that spans
+four blocks (64 samples) gives 60.5% and 14.6% with version 3's schedule,
+and 89.9% and 18.1% with a second acquisition after pass 2 and 8 passes.
+The 6 dB row stays far below its goal under every schedule tried, 70.3% at
+most from true seeds.

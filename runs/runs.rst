@@ -281,6 +281,17 @@ figure does not apply. Each run has a short record in this folder.
      - 0
      - 0
      - 3.63
+   * - R27
+     - 7a13442
+     - model only: a second acquisition and 8 passes lift the 10 dB row to
+       68.4% and the 6 dB row to 12.3%; with a frequency lag of four blocks
+       as well, 89.9% and 18.1% (no layout)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Slacks of R1 and R3 are synthesis figures with ideal clocks and wire loads
 by fanout, before any repair, and R2's is the placed design with ideal

@@ -91,10 +91,19 @@ pairs of wrong decisions (47.6% and 78.1% from true parameters). Run R25
 (`make convergence_seeding`) measured what a longer peak list would give:
 spares reseeded into freed engines would hold the weaker burst at 10 dB in
 76% to 84% of slots, which bounds the row at 88% to 92% only if every
-seeded burst converged. The 10 dB goal therefore needs an acquisition on a
-residual from which the stronger burst is cancelled, a second correlator
-or a longer slot schedule, which the architecture's bounds for version 3
-(section 11) rule out; it stays listed.
+seeded burst converged. Run R27 (`make convergence_schedules`) ran the
+model beyond version 3's bounds: a second acquisition on the residual
+after pass 2 and 8 passes lift the 10 dB row only to 68.4% and the 6 dB
+row to 12.3%. A stronger user's first update, made beside the uncancelled
+weaker burst, leaves its frequency 2 to 5 units off, since the frequency
+terms span one pair of blocks; a study copy of the model whose terms span
+four blocks (`designs/v3/study/`, built by no level) gives 60.5% and
+14.6% in version 3's schedule, and 89.9% and 18.1% with the second
+acquisition and 8 passes. The 10 dB goal therefore needs a second
+correlator, twice the passes of the slot schedule and the longer frequency
+terms together, and the 6 dB goal another cancellation scheme (70.3% at
+most from true seeds); the architecture's bounds for version 3 (section
+11) rule out the first two, so both goals stay listed.
 
 The two levels' targets against their measured results, from their sign-off
 runs of R24 (design inputs of commit `d24c100`, both with `--record`),
@@ -359,7 +368,7 @@ pytest.
 | `make final` | synthesis, floorplan, slice placement, placement, clock tree, routing, GDS |
 | `make signoff` | every level from a clean checkout: `conger_mpe` 1.0, ECO 1 on its routed database, ECO 2 on ECO 1's, `conger_mpe3`, `conger_mpe_v3` and `conger_mpe3_v3`, each with the sign-off command and the project's own checks; a listed miss is reported as such |
 | `make v3_TARGET`, `make v3mpe3_TARGET` | any target for `conger_mpe_v3` or `conger_mpe3_v3` (for example `v3_final`, `v3_handoff`, `v3_checks`, `v3_lef_pins`); `make v3_tree` applies the change set of `designs/v3/` |
-| `make convergence_study`, `make convergence_diagnosis` | burst convergence of release 1.2's and version 3's models (R21, R24); the stages of the diagnosis (R20) |
+| `make convergence_study`, `make convergence_diagnosis`, `make convergence_seeding`, `make convergence_schedules` | burst convergence of release 1.2's and version 3's models (R21, R24); the stages of the diagnosis (R20); where the one acquisition leaves the weakest burst (R25); schedules beyond version 3's bounds and the study's longer frequency terms (R27) |
 | `make mpe3_TARGET` | any target below for the derivative, in `build/conger_mpe3` (for example `mpe3_final`, `mpe3_handoff`, `mpe3_views`, `mpe3_check_floorplan`) |
 | `make mpe3_checks`, `make mpe3_cases`, `make mpe3_region_area` | the derivative's own checks; its cases at three engines; the cell area by region behind its outline |
 | `make eco1`, `make eco1_checks` | ECO 1: patched tree, synthesis, cone plan, layout stage and figures; the own checks on its layout |
