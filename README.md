@@ -285,8 +285,11 @@ Open items and known weaknesses:
   `model_v3_real_bursts`). All are listed in `signoff/pending`.
 - The 10 dB goal lies beyond the one acquisition that version 3 keeps: even
   spares of a longer peak list would hold the weaker burst in at most 84%
-  of slots (R25). Reaching it needs an acquisition on a residual, which
-  the architecture's bounds for version 3 do not allow.
+  of slots (R25). On the model it is reached, at 89.9%, only with a second
+  acquisition on the residual after pass 2, 8 passes and frequency terms
+  over four blocks together (R27); the architecture's bounds for version 3
+  allow none of the first two. The 6 dB goal stays at 18.1% or less under
+  every schedule tried (R27).
 - The derivative of release 2.0 fails its random-start runs on the same
   acquisition run (3 of 36, R26); the first clean `make signoff` stopped
   there because the miss was not listed.
