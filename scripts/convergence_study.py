@@ -406,6 +406,52 @@ def schedule_worker(item):
     return result
 
 
+# Which part of the seeds costs the passes: in slots where the acquisition
+# seeds every burst, the passes of version 3 run from the true parameters
+# with one part taken from the acquired seed, and from the acquired seeds
+# with the true frequency
+SEED_PARTS = ["true", "true, frequency 0 as seeded", "true, acquired amplitude", "true, acquired start and delay",
+              "acquired, true frequency", "acquired"]
+
+
+def seed_parts_worker(item):
+    if "error" in MODEL:
+        return Unmeasured(MODEL["error"])
+    seed, name, count, spread = item
+    try:
+        bursts, samples, _ = draw_slot(seed, count, spread, name == "one at edge")
+    except Unmeasured as error:
+        return error
+    engine_count = max(2, count)
+    acquired = list(acquire(samples, engine_count).seeds)
+    taken, _ = match_users(acquired, bursts)
+    result = {"row": name, "seeded": len(taken) == count, "parts": {}}
+    if not result["seeded"]:
+        return result
+    phase_for = MODEL["phase_for"]
+    truth = [true_parameters(b) for b in bursts]
+    mine = [acquired[taken[index]] for index in range(count)]
+    variants = {
+        "true": truth,
+        "true, frequency 0 as seeded": [t.replace(frequency=0, phase=phase_for(0, t.start)) for t in truth],
+        "true, acquired amplitude": [t.replace(amplitude=a.amplitude, soft_shift=a.soft_shift)
+                                     for t, a in zip(truth, mine)],
+        "true, acquired start and delay": [t.replace(start=a.start, delay=a.delay, phase=phase_for(t.frequency, a.start))
+                                           for t, a in zip(truth, mine)],
+        "acquired, true frequency": [a.replace(frequency=t.frequency, phase=phase_for(t.frequency, a.start))
+                                     for t, a in zip(truth, mine)],
+        "acquired": mine,
+    }
+    for part in SEED_PARTS:
+        seeds = variants[part] + [MODEL["Parameters"]()] * (engine_count - count)
+        symbols, parameters = run_schedule(samples, seeds, MODEL["slot"].PASSES, None)
+        found, _ = match_users(parameters, bursts)
+        result["parts"][part] = sum(
+            index in found and payload_errors(symbols[found[index]], parameters[found[index]].start, burst) <= ERROR_LIMIT
+            for index, burst in enumerate(bursts))
+    return result
+
+
 def study_worker(item):
     if "error" in MODEL:
         return Unmeasured(MODEL["error"])
@@ -524,6 +570,20 @@ def print_schedules(results, rows):
     print()
 
 
+def print_seed_parts(results, rows):
+    print("Bursts converged in the slots where the acquisition seeds every burst, with the passes")
+    print("started from the true parameters with one acquired part, or from the acquired seeds")
+    print("  %-13s %-32s %9s %12s" % ("row", "seeds", "converged", "slots"))
+    for name, count, _ in rows:
+        row = [r for r in results if r["row"] == name and r["seeded"]]
+        if count < 2 or not row:
+            continue
+        for part in SEED_PARTS:
+            print("  %-13s %-32s %9s %12s" % (name, part, percent(sum(r["parts"][part] for r in row), count * len(row)),
+                                            "%d of %d" % (len(row), len([r for r in results if r["row"] == name]))))
+    print()
+
+
 def print_stages(results, rows):
     print("Diagnosis at max(2, bursts) engines: bursts converged at each stage")
     print("  %-13s %9s %11s %9s %11s %11s %11s" % (
@@ -573,6 +633,8 @@ def main():
                         help="count where the acquisition leaves the weakest burst instead")
     parser.add_argument("--schedules", action="store_true",
                         help="run schedules beyond version 3's bounds instead: more passes, a second acquisition")
+    parser.add_argument("--seed-parts", action="store_true",
+                        help="run the passes from true parameters with one acquired part instead")
     parser.add_argument("--set", action="append", default=[], metavar="FIELD=VALUE",
                         help="register setting other than its reset value, such as drop_level=0")
     options = parser.parse_args()
@@ -589,11 +651,12 @@ def main():
         print("convergence_study: --set takes FIELD=VALUE with an integer value", file=sys.stderr)
         return 2
 
-    if options.diagnosis + options.seeding + options.schedules > 1:
-        print("convergence_study: --diagnosis, --seeding and --schedules exclude each other", file=sys.stderr)
+    if options.diagnosis + options.seeding + options.schedules + options.seed_parts > 1:
+        print("convergence_study: --diagnosis, --seeding, --schedules and --seed-parts exclude each other",
+              file=sys.stderr)
         return 2
     worker = (stage_worker if options.diagnosis else seeding_worker if options.seeding else
-              schedule_worker if options.schedules else study_worker)
+              schedule_worker if options.schedules else seed_parts_worker if options.seed_parts else study_worker)
     items = [(seed, name, count, spread) for name, count, spread in rows for seed in seeds]
     try:
         results = run_workers(model_root, worker, items, options.processes, changes)
@@ -614,6 +677,8 @@ def main():
         print_seeding(results, rows)
     elif options.schedules:
         print_schedules(results, rows)
+    elif options.seed_parts:
+        print_seed_parts(results, rows)
     else:
         print_study(results, rows)
     return 0
