@@ -2029,4 +2029,6 @@ of section 17.4 span one block pair; a study copy of the model that spans
 four blocks (64 samples) gives 60.5% and 14.6% with version 3's schedule,
 and 89.9% and 18.1% with a second acquisition after pass 2 and 8 passes.
 The 6 dB row stays far below its goal under every schedule tried, 70.3% at
-most from true seeds.
+most from true seeds. In slots where every burst is seeded, the seed
+frequency of 0 at reset costs the most, and at 6 dB the seed's start and
+delay nearly as much (R27, ``--seed-parts``).

@@ -145,7 +145,70 @@ One burst still converges 100% under every schedule, and the rows of 0 and
 100 slots in scratch copies of the model (not kept): 2 gave less than 4,
 and 8 the same as 4 within 2 points.
 
-4. What it means for the goals
+4. Cost of each part of the seeds
+=================================
+
+``--seed-parts`` (added at commit ce9d201, run there on 8 processes, 1 min
+52 s for both models, output ``build/study/seed_parts.txt`` and
+``seed_parts_lag.txt``) takes the slots where the acquisition seeds every
+burst and runs the four passes from the true parameters with one part
+taken from the acquired seed, and from the acquired seeds with the true
+frequency::
+
+    python3 scripts/convergence_study.py --model-root build/v3/tree --seed-parts --rows "two 6 dB,two 10 dB"
+    python3 scripts/convergence_study.py --model-root build/v3/study_tree --seed-parts --rows "two 6 dB,two 10 dB"
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - Seeds of the passes
+     - 6 dB, v3
+     - 6 dB, lag 4
+     - 10 dB, v3
+     - 10 dB, lag 4
+   * - true
+     - 47.2%
+     - 68.0%
+     - 80.5%
+     - 95.6%
+   * - true, frequency 0 as seeded
+     - 15.5%
+     - 22.1%
+     - 57.5%
+     - 78.6%
+   * - true, acquired amplitude
+     - 43.4%
+     - 63.3%
+     - 79.7%
+     - 95.6%
+   * - true, acquired start and delay
+     - 21.7%
+     - 34.8%
+     - 77.0%
+     - 92.1%
+   * - acquired, true frequency
+     - 22.4%
+     - 34.9%
+     - 76.5%
+     - 91.0%
+   * - acquired
+     - 9.4%
+     - 13.8%
+     - 58.1%
+     - 67.5%
+
+Every burst is seeded in 448 of 500 slots at 6 dB and 315 of 500 at
+10 dB. The seed frequency costs most: at reset (``FREQUENCY_LIMIT`` 0)
+every user starts at frequency 0, up to 10 units from its burst, and the
+first update of the weaker user comes only once the stronger one is
+cancelled. At 10 dB with the longer lag, the acquired seeds converge 67.5%
+of these bursts and 91.0% with the true frequency. At 6 dB the start and
+delay of the seed cost nearly as much (34.8% with only those acquired),
+since the seed's delay lies on the half-sample grid (0 or 16 sixteenths)
+and the first updates are made under the other burst.
+
+5. What it means for the goals
 ==============================
 
 - Within version 3's bounds (one acquisition, four passes), the longer lag
@@ -162,13 +225,21 @@ and 8 the same as 4 within 2 points.
   captures the next slot during the passes. Both lie outside the
   architecture's bounds for version 3.
 - The 6 dB goal lies beyond every schedule tried: 18.1% at best, and
-  67.7% to 70.3% from true seeds. Traced slots of 6 dB (scratch, from true
-  seeds with the longer lag) show the two users' updates, both made under
-  the other's interference, swinging their errors from pass to pass. That
-  is a property of parallel cancellation with hard decisions, and needs
-  another cancellation scheme, which this run does not try.
+  67.7% to 70.3% from true seeds. It needs better seeds (frequency, start
+  and delay; section 4) and better passes: traced slots of 6 dB (scratch,
+  from true seeds with the longer lag) show the two users' updates, both
+  made under the other's interference, swinging their errors from pass to
+  pass. That is a property of parallel cancellation with hard decisions,
+  and needs another cancellation scheme, which this run does not try.
+- Register settings do not change this. On 100 slots of each row, a halved
+  frequency or timing gain (``FREQUENCY_SHIFT`` 1, ``TIMING_SHIFT`` 5) or
+  an update level of 8 or 16 moved the 6 dB row's schedules from acquired
+  seeds by at most 7.5 points on either model, none above 24% (runs of
+  ``--schedules`` with ``--set``, whose output was read and not kept).
+  From true seeds, ``FREQUENCY_SHIFT`` 1 lifted version 3's model from
+  42.5% to 58.0% and left the longer lag's at 68%.
 
-5. Outcome
+6. Outcome
 ==========
 
 - Design review DR-31 and section 17.8 of the specification carry these
