@@ -239,7 +239,15 @@ and the first updates are made under the other burst.
   From true seeds, ``FREQUENCY_SHIFT`` 1 lifted version 3's model from
   42.5% to 58.0% and left the longer lag's at 68%.
 
-6. Outcome
+6. Rebuild
+==========
+
+``make convergence_schedules`` from a clean clone of commit be2c8eb, with
+an empty build/, ran all four studies in 22 min 5 s on 8 processes. Its
+``schedules.txt``, ``schedules_lag.txt``, ``seed_parts.txt`` and
+``seed_parts_lag.txt`` are byte for byte equal to those of the runs above.
+
+7. Outcome
 ==========
 
 - Design review DR-31 and section 17.8 of the specification carry these
