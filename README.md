@@ -131,7 +131,7 @@ checkout of commit `2d0e993` (R26):
 | Gate simulation | every run on both netlists | passes | the acquisition run fails on both netlists | open, listed |
 | Convergence in the bench | one burst 0.99, two bursts 0.90 | 12 of 12; 19 of 48 (0.396) | 12 of 12; 19 of 48 | two-burst open, listed |
 | Own checks on the layout | pass | floorplan, R1 (1,355 registers at 0.00 um), TopMetal2, equivalence (32 s), 16 scan chains, four-state, random start (36 of 36), clock gates, timing by mode, clock report pass | the same pass (R1 1,916 registers at 0.00 um, equivalence 48 s, clock gates 3 of 3 and 5 of 5 slots); random start fails 3 of 36 runs on the acquisition seed count | open, listed |
-| CI | passes, about 30 minutes | 34 passed, 0 failed, 5 listed misses, 11 min 18 s, build/ at most 3.4 GB (CI dry run of `c91363a`, fresh clone, empty HOME) | same run | closed |
+| CI | passes, about 30 minutes | 34 passed, 0 failed, 5 listed misses, 11 min 30 s, build/ at most 3.4 GB (CI dry run of `34adc67`, fresh clone, empty HOME) | same run | closed |
 | Kit's extra DRC rules | clean | clean, 862 rules, 0 markers, 81 min (R24 GDS) | clean, 862 rules, 0 markers, 2 h 34 min (R24 GDS) | closed |
 | Release | `signoff run --release` passes | cannot pass while items are open | same | open |
 
@@ -267,8 +267,8 @@ and frozen check (223 s, 84 s and 161 s in the same run); ECO 2's layout;
 and the layout checks of sign-off of every other level. The four flows
 run side by side and keep only what their next stage reads (`FLOW_LEAN=1`),
 and each chain removes its results when its last step is done, so that
-build/ held at most 3.4 GB in the CI dry run of `c91363a` (sampled every
-15 s), against 17 GB at the end of a run without them; a CI run of
+build/ held at most 3.4 GB in the CI dry runs of `c91363a` and `34adc67`
+(sampled every 15 s), against 17 GB at the end of a run without them; a CI run of
 `a8d9255` had stopped with a full disk at release 1.0's GDS. CI prints the
 free space of build/ at the start and its least value at the end. The CI
 row of the records gives its time.
