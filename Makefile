@@ -803,7 +803,7 @@ lef_pins:
 V3_TREE    = build/v3/tree
 V3_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/designs/v3/*.patch))
 
-.PHONY: v3_tree convergence_study convergence_diagnosis convergence_seeding convergence_schedules
+.PHONY: v3_tree convergence_study convergence_diagnosis convergence_seeding
 v3_tree:
 	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
 	rm -rf $(PROJECT_DIR)/$(V3_TREE)
@@ -837,28 +837,6 @@ convergence_seeding: v3_tree
 	mkdir -p $(STUDY_DIR)
 	$(PYTHON) scripts/convergence_study.py --model-root $(V3_TREE) --seeding > $(STUDY_DIR)/seeding.txt
 	cat $(STUDY_DIR)/seeding.txt
-
-# Schedules beyond version 3's bounds (more passes, a second acquisition on
-# the residual) and the cost of each part of the seeds, on version 3's model
-# and on a copy of it with the study's longer frequency lag
-# (designs/v3/study/), which no level builds
-V3_STUDY_TREE = build/v3/study_tree
-convergence_schedules: v3_tree
-	rm -rf $(PROJECT_DIR)/$(V3_STUDY_TREE)
-	mkdir -p $(PROJECT_DIR)/$(V3_STUDY_TREE) $(STUDY_DIR)
-	cp -r $(PROJECT_DIR)/$(V3_TREE)/model $(PROJECT_DIR)/$(V3_STUDY_TREE)/
-	find $(PROJECT_DIR)/$(V3_STUDY_TREE) -name __pycache__ -prune -exec rm -rf {} +
-	patch -p1 -s -N --no-backup-if-mismatch -d $(PROJECT_DIR)/$(V3_STUDY_TREE) \
-	    < $(PROJECT_DIR)/designs/v3/study/frequency-lag.patch
-	@! find $(PROJECT_DIR)/$(V3_STUDY_TREE) -name '*.rej' | grep . || { echo "convergence_schedules: rejected hunks"; exit 1; }
-	$(PYTHON) scripts/convergence_study.py --model-root $(V3_TREE) --schedules > $(STUDY_DIR)/schedules.txt
-	$(PYTHON) scripts/convergence_study.py --model-root $(V3_STUDY_TREE) --schedules > $(STUDY_DIR)/schedules_lag.txt
-	$(PYTHON) scripts/convergence_study.py --model-root $(V3_TREE) --seed-parts --rows "two 6 dB,two 10 dB" \
-	    > $(STUDY_DIR)/seed_parts.txt
-	$(PYTHON) scripts/convergence_study.py --model-root $(V3_STUDY_TREE) --seed-parts --rows "two 6 dB,two 10 dB" \
-	    > $(STUDY_DIR)/seed_parts_lag.txt
-	cat $(STUDY_DIR)/schedules.txt $(STUDY_DIR)/schedules_lag.txt $(STUDY_DIR)/seed_parts.txt \
-	    $(STUDY_DIR)/seed_parts_lag.txt
 
 # Expected-response cases of the derivative, written by ECO 1's model at
 # three engines; the check compares the committed ones with a fresh set

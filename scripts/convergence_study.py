@@ -290,168 +290,6 @@ def seeding_worker(item):
     return result
 
 
-# Schedules beyond version 3's bounds, run on the model to weigh the two
-# changes that the two-burst goals would need: more passes of the slot, and
-# a second acquisition on the residual after a pass. The second acquisition
-# correlates the residual that the next pass would see, with the users of
-# the pass cancelled, and loads its ranked users onto the engines whose user
-# lies below the update level or was taken off, skipping starts within two
-# samples of a user that stays. A user so loaded starts as a seed does, with
-# nothing regenerated in its first pass. The drop test stays at the last
-# update. Name, passes, pass after which the second acquisition runs (None
-# for none) and where the passes start from.
-SCHEDULES = [
-    ("version 3, 4 passes", 4, None, "acquired"),
-    ("6 passes", 6, None, "acquired"),
-    ("8 passes", 8, None, "acquired"),
-    ("second acquisition after pass 1, 4 passes", 4, 1, "acquired"),
-    ("second acquisition after pass 1, 6 passes", 6, 1, "acquired"),
-    ("second acquisition after pass 2, 4 passes", 4, 2, "acquired"),
-    ("second acquisition after pass 2, 6 passes", 6, 2, "acquired"),
-    ("second acquisition after pass 2, 8 passes", 8, 2, "acquired"),
-    ("true seeds, 4 passes", 4, None, "true"),
-    ("true seeds, 8 passes", 8, None, "true"),
-]
-REACQUIRED_APART = 2.0           # samples between a staying user and a new start
-
-
-def run_schedule(samples, seeds, passes, reacquire_after):
-    engine = MODEL["engine"]
-    slot = MODEL["slot"]
-    settings = MODEL["settings"]
-    engine_count = len(seeds)
-    saved = slot.PASSES
-    slot.PASSES = passes        # the update's drop test reads it
-    try:
-        parameters = list(seeds)
-        symbols = [None] * engine_count
-        for pass_number in range(1, passes + 1):
-            tables = [engine.rotations(p) if p.active else None for p in parameters]
-            regenerated = [engine.regenerate(p, symbols[k] if pass_number > 1 else None, tables[k])
-                           for k, p in enumerate(parameters)]
-            residual = subtract(samples, regenerated)
-            results = [engine.demodulate(p, regenerated[k], residual, tables[k]) if p.active else None
-                       for k, p in enumerate(parameters)]
-            final = list(parameters)
-            symbols = [r.symbols if r is not None else None for r in results]
-            if pass_number == passes:
-                break
-            parameters = [update(p, results[k], settings, pass_number) if p.active else p
-                          for k, p in enumerate(parameters)]
-            if pass_number == reacquire_after:
-                parameters, symbols = reacquire(samples, parameters, symbols)
-        return symbols, final
-    finally:
-        slot.PASSES = saved
-
-
-def subtract(samples, regenerated):
-    residual = []
-    for n in range(MODEL["engine"].SLOT_SAMPLES):
-        total_re, total_im = samples[n]
-        for g in regenerated:
-            total_re -= g[n][0]
-            total_im -= g[n][1]
-        residual.append((max(-32768, min(32767, total_re)), max(-32768, min(32767, total_im))))
-    return residual
-
-
-def reacquire(samples, parameters, symbols):
-    engine = MODEL["engine"]
-    staying = [k for k, p in enumerate(parameters) if p.active and p.cancel]
-    free = [k for k in range(len(parameters)) if k not in staying]
-    if not free:
-        return parameters, symbols
-    tables = [engine.rotations(p) if p.active else None for p in parameters]
-    regenerated = [engine.regenerate(p, symbols[k], tables[k]) for k, p in enumerate(parameters)]
-    acquisition = acquire(subtract(samples, regenerated), len(parameters))
-    positions = [2 * parameters[k].start + parameters[k].delay / 16 for k in staying]
-    parameters = list(parameters)
-    symbols = list(symbols)
-    for new in acquisition.seeds:
-        if not free:
-            break
-        if not new.active:
-            continue
-        position = 2 * new.start + new.delay / 16
-        if any(abs(position - q) < REACQUIRED_APART for q in positions):
-            continue
-        k = free.pop(0)
-        parameters[k] = new
-        symbols[k] = None
-        positions.append(position)
-    return parameters, symbols
-
-
-def schedule_worker(item):
-    if "error" in MODEL:
-        return Unmeasured(MODEL["error"])
-    seed, name, count, spread = item
-    try:
-        bursts, samples, _ = draw_slot(seed, count, spread, name == "one at edge")
-    except Unmeasured as error:
-        return error
-    engine_count = max(2, count)
-    acquired = list(acquire(samples, engine_count).seeds)
-    truth = [true_parameters(b) for b in bursts] + [MODEL["Parameters"]()] * (engine_count - count)
-    result = {"row": name, "schedules": {}}
-    for schedule, passes, reacquire_after, start in SCHEDULES:
-        symbols, parameters = run_schedule(samples, acquired if start == "acquired" else truth, passes,
-                                           reacquire_after)
-        taken, false_users = match_users(parameters, bursts)
-        converged = [index in taken and
-                     payload_errors(symbols[taken[index]], parameters[taken[index]].start, burst) <= ERROR_LIMIT
-                     for index, burst in enumerate(bursts)]
-        result["schedules"][schedule] = {"converged": converged, "false_users": false_users}
-    return result
-
-
-# Which part of the seeds costs the passes: in slots where the acquisition
-# seeds every burst, the passes of version 3 run from the true parameters
-# with one part taken from the acquired seed, and from the acquired seeds
-# with the true frequency
-SEED_PARTS = ["true", "true, frequency 0 as seeded", "true, acquired amplitude", "true, acquired start and delay",
-              "acquired, true frequency", "acquired"]
-
-
-def seed_parts_worker(item):
-    if "error" in MODEL:
-        return Unmeasured(MODEL["error"])
-    seed, name, count, spread = item
-    try:
-        bursts, samples, _ = draw_slot(seed, count, spread, name == "one at edge")
-    except Unmeasured as error:
-        return error
-    engine_count = max(2, count)
-    acquired = list(acquire(samples, engine_count).seeds)
-    taken, _ = match_users(acquired, bursts)
-    result = {"row": name, "seeded": len(taken) == count, "parts": {}}
-    if not result["seeded"]:
-        return result
-    phase_for = MODEL["phase_for"]
-    truth = [true_parameters(b) for b in bursts]
-    mine = [acquired[taken[index]] for index in range(count)]
-    variants = {
-        "true": truth,
-        "true, frequency 0 as seeded": [t.replace(frequency=0, phase=phase_for(0, t.start)) for t in truth],
-        "true, acquired amplitude": [t.replace(amplitude=a.amplitude, soft_shift=a.soft_shift)
-                                     for t, a in zip(truth, mine)],
-        "true, acquired start and delay": [t.replace(start=a.start, delay=a.delay, phase=phase_for(t.frequency, a.start))
-                                           for t, a in zip(truth, mine)],
-        "acquired, true frequency": [a.replace(frequency=t.frequency, phase=phase_for(t.frequency, a.start))
-                                     for t, a in zip(truth, mine)],
-        "acquired": mine,
-    }
-    for part in SEED_PARTS:
-        seeds = variants[part] + [MODEL["Parameters"]()] * (engine_count - count)
-        symbols, parameters = run_schedule(samples, seeds, MODEL["slot"].PASSES, None)
-        found, _ = match_users(parameters, bursts)
-        result["parts"][part] = sum(
-            index in found and payload_errors(symbols[found[index]], parameters[found[index]].start, burst) <= ERROR_LIMIT
-            for index, burst in enumerate(bursts))
-    return result
-
-
 def study_worker(item):
     if "error" in MODEL:
         return Unmeasured(MODEL["error"])
@@ -551,39 +389,6 @@ def print_study(results, rows):
     print()
 
 
-def print_schedules(results, rows):
-    print("Bursts converged (at most %d payload symbol errors of %d) under schedules beyond version 3's" % (
-        ERROR_LIMIT, len(PAYLOAD)))
-    print("bounds, at max(2, bursts) engines: all bursts, the weakest, and false users per slot")
-    print("  %-13s %-44s %9s %9s %11s" % ("row", "schedule", "all", "weakest", "false/slot"))
-    for name, count, _ in rows:
-        row = [r["schedules"] for r in results if r["row"] == name]
-        if not row:
-            continue
-        for schedule, _, _, _ in SCHEDULES:
-            outcomes = [r[schedule] for r in row]
-            converged = sum(c for o in outcomes for c in o["converged"])
-            weakest = sum(o["converged"][-1] for o in outcomes)
-            false_users = sum(o["false_users"] for o in outcomes)
-            print("  %-13s %-44s %9s %9s %11.3f" % (name, schedule, percent(converged, count * len(outcomes)),
-                                                    percent(weakest, len(outcomes)), false_users / len(outcomes)))
-    print()
-
-
-def print_seed_parts(results, rows):
-    print("Bursts converged in the slots where the acquisition seeds every burst, with the passes")
-    print("started from the true parameters with one acquired part, or from the acquired seeds")
-    print("  %-13s %-32s %9s %12s" % ("row", "seeds", "converged", "slots"))
-    for name, count, _ in rows:
-        row = [r for r in results if r["row"] == name and r["seeded"]]
-        if count < 2 or not row:
-            continue
-        for part in SEED_PARTS:
-            print("  %-13s %-32s %9s %12s" % (name, part, percent(sum(r["parts"][part] for r in row), count * len(row)),
-                                            "%d of %d" % (len(row), len([r for r in results if r["row"] == name]))))
-    print()
-
-
 def print_stages(results, rows):
     print("Diagnosis at max(2, bursts) engines: bursts converged at each stage")
     print("  %-13s %9s %11s %9s %11s %11s %11s" % (
@@ -631,10 +436,6 @@ def main():
     parser.add_argument("--diagnosis", action="store_true", help="run the stages of the diagnosis instead")
     parser.add_argument("--seeding", action="store_true",
                         help="count where the acquisition leaves the weakest burst instead")
-    parser.add_argument("--schedules", action="store_true",
-                        help="run schedules beyond version 3's bounds instead: more passes, a second acquisition")
-    parser.add_argument("--seed-parts", action="store_true",
-                        help="run the passes from true parameters with one acquired part instead")
     parser.add_argument("--set", action="append", default=[], metavar="FIELD=VALUE",
                         help="register setting other than its reset value, such as drop_level=0")
     options = parser.parse_args()
@@ -651,12 +452,10 @@ def main():
         print("convergence_study: --set takes FIELD=VALUE with an integer value", file=sys.stderr)
         return 2
 
-    if options.diagnosis + options.seeding + options.schedules + options.seed_parts > 1:
-        print("convergence_study: --diagnosis, --seeding, --schedules and --seed-parts exclude each other",
-              file=sys.stderr)
+    if options.diagnosis and options.seeding:
+        print("convergence_study: --diagnosis and --seeding exclude each other", file=sys.stderr)
         return 2
-    worker = (stage_worker if options.diagnosis else seeding_worker if options.seeding else
-              schedule_worker if options.schedules else seed_parts_worker if options.seed_parts else study_worker)
+    worker = stage_worker if options.diagnosis else seeding_worker if options.seeding else study_worker
     items = [(seed, name, count, spread) for name, count, spread in rows for seed in seeds]
     try:
         results = run_workers(model_root, worker, items, options.processes, changes)
@@ -675,10 +474,6 @@ def main():
         print_stages(results, rows)
     elif options.seeding:
         print_seeding(results, rows)
-    elif options.schedules:
-        print_schedules(results, rows)
-    elif options.seed_parts:
-        print_seed_parts(results, rows)
     else:
         print_study(results, rows)
     return 0
