@@ -483,9 +483,13 @@ stays open and is stated in the specification.
      - medium
      - None in this job. The specification states the false user. The
        derivative's bench expects the two real users of the slot
-       (``designs/conger_mpe3/``), so it fails there.
-     - ``acquisition`` run of ``conger_mpe3``, which fails at slot 4
-       (3 users seeded, 2 expected), a miss listed in ``signoff/pending``
+       (``designs/conger_mpe3/``), so it fails there. Version 3 seeds the
+       same false user at three engines and takes it off at the drop test
+       of the last update; the seed count stays as it is in release 3.0,
+       listed with ``conger_mpe3_v3``'s acquisition run.
+     - ``acquisition`` run of ``conger_mpe3`` and of ``conger_mpe3_v3``,
+       which fail at slot 4 (3 users seeded, 2 expected), misses listed in
+       ``signoff/pending``
    * - DR-27
      - No burst of a slot with three bursts converges, at any power spread
        from 0 to 10 dB and at two or three engines: 0 of 1,500 bursts a row
@@ -560,13 +564,15 @@ two-burst rows stay below their goals (R21).
        frees an engine only after pass 3. A list of 3, 4 or 6 places would
        hold the weaker burst in 76.2%, 80.6% and 83.6% of slots, which
        bounds the row at 88.1% to 91.8% only if every seeded burst
-       converged (R25), so no spare is added. A second acquisition on the
-       residual after pass 2 with 8 passes lifts the row to 68.4%, and to
-       89.9% with frequency terms over four blocks (R27). Open, listed with
-       the 10 dB goal.
+       converged (R25), so no spare is added. On the model, a second
+       acquisition on the residual after pass 2 with 8 passes lifts the
+       row to 68.4%, and to 89.9% with frequency terms over four blocks
+       (R27); it needs a second correlator and a longer slot schedule,
+       which the architecture's bounds for version 3 rule out. Open,
+       listed with the 10 dB goal.
      - study row two at 10 dB, column not seeded (R21);
-       ``make convergence_seeding`` (R25); ``make convergence_schedules``
-       (R27)
+       ``make convergence_seeding`` (R25); R27, rebuilt at commit
+       34adc67
    * - DR-32
      - The added arithmetic may not fit the outlines' utilization limits:
        an estimate of +5,700 cells and +75,000 um2 for each engine puts the

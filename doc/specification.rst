@@ -2019,16 +2019,27 @@ burst is then seeded in 322 of 500 slots (R21), which bounds the row at
 82% of its bursts. Four passes of parallel cancellation then leave pairs of
 wrong decisions of the two users: with the true parameters as seeds and
 the updates of version 3, two bursts at 6 dB converge in 47.6% and at
-10 dB in 78.1% (R21). Run R27 (``make convergence_schedules``) ran the
-model with a second acquisition on the residual after pass 1 or 2 and
-with 6 or 8 passes, all outside the units and the slot schedule that
-version 3 keeps: together they lift the 10 dB row to 68.4% and the 6 dB
-row to 12.3%. A stronger user's first update, made beside the uncancelled
-weaker burst, leaves its frequency 2 to 5 units off, because D_b and D_4
-of section 17.4 span one block pair; a study copy of the model that spans
-four blocks (64 samples) gives 60.5% and 14.6% with version 3's schedule,
-and 89.9% and 18.1% with a second acquisition after pass 2 and 8 passes.
-The 6 dB row stays far below its goal under every schedule tried, 70.3% at
-most from true seeds. In slots where every burst is seeded, the seed
-frequency of 0 at reset costs the most, and at 6 dB the seed's start and
-delay nearly as much (R27, ``--seed-parts``).
+10 dB in 78.1% (R21). Run R27 measured on the model what lies beyond
+those limits: a second acquisition on the residual after pass 1 or 2, 6 or
+8 passes, and frequency terms D_b and D_4 (section 17.4) that multiply each
+block by the block four places before it (64 samples) in place of the one
+before. A stronger user's first update, made beside the uncancelled weaker
+burst, leaves its frequency 2 to 5 units off with the terms of one block
+pair. Within version 3's four passes, a second acquisition after pass 2
+gives 58.5% at 10 dB, and 73.9% with the four-block terms; with 8 passes as
+well, 68.4% and 89.9%. The 6 dB row stays at 18.1% or less under every
+schedule, and at 70.3% at most from true seeds. In slots where every burst
+is seeded, the seed frequency of 0 at reset costs the most, and at 6 dB
+the seed's start and delay nearly as much. The second acquisition needs a
+second correlator and 8 passes a longer slot schedule, which the
+architecture's bounds for version 3 rule out, so both two-burst goals stay
+missed in release 3.0 and are listed with these figures and causes.
+
+The four-block frequency terms alone fit version 3's units and schedule
+and would lift the 10 dB row by 7.2 points (to 60.5%) and the 6 dB row by
+4.4 (to 14.6%). They are not built in release 3.0: they would need
+another layout, sign-off and extra-rule cycle of both version 3 levels,
+for goals that would still be missed by far. The study of R27 was removed
+from the project at release 3.0, since no level builds its model
+variants; its figures rebuild at commit 34adc67 (``make
+convergence_schedules``).
