@@ -1421,8 +1421,8 @@ output, as the table gives.
    * - bit 47 of engine 1's term read port inverted
      - the bit is a sign copy that the mux places at bit 21 of a high
        word, and the parameter update reads bits 15:0 of each high word
-   * - ``real_held`` of engine 1's fourth-power square never reset
-   * - ``cosine_negative`` of engine 1's derotation oscillator never reset
+   * - ``real_held`` of engine 1's fourth-power square never reset, and
+       ``cosine_negative`` of engine 1's derotation oscillator never reset
      - the engine's datapath clock runs during reset, so both registers
        load 0 from reset values before they are read; without that edge
        they would multiply or sign a value that is 0
@@ -1445,3 +1445,103 @@ seeds false users (DR-26) and two slots of ``collision_4`` and
 ``model_v3_real_bursts``, listed). A model test checks that the parameter
 word holds cancel and W (DR-38), and fails on a word that shifts W by one
 bit.
+
+12. Make targets and CI
+=======================
+
+The project needs the machine's tools: the ``signoff`` sign-off command,
+the synthesis, layout, simulation and equivalence tools named in the tools
+folder's README, OpenROAD-flow-scripts (``$FLOW_HOME``), the IHP SG13G2 kit
+(``$PDK_ROOT``), OpenROAD, Verilator, KLayout and Python 3 with pytest.
+``build/`` is not part of the repository; every result rebuilds from the
+committed files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Command
+     - What it does
+   * - ``make ci``
+     - the checks of every landing (the test command; ``.ci/run`` calls it)
+   * - ``make final``
+     - synthesis, floorplan, slice placement, placement, clock tree,
+       routing, GDS
+   * - ``make signoff``
+     - every level from a clean checkout: ``conger_mpe`` 1.0, ECO 1 on its
+       routed database, ECO 2 on ECO 1's, ``conger_mpe3``,
+       ``conger_mpe_v3`` and ``conger_mpe3_v3``, each with the sign-off
+       command and the project's own checks; a listed miss is reported as
+       such
+   * - ``make v3_TARGET``, ``make v3mpe3_TARGET``
+     - any target for ``conger_mpe_v3`` or ``conger_mpe3_v3`` (for example
+       ``v3_final``, ``v3_handoff``, ``v3_checks``, ``v3_lef_pins``);
+       ``make v3_tree`` applies the change set of ``designs/v3/``
+   * - ``make convergence_study``, ``make convergence_diagnosis``, ``make
+       convergence_seeding``
+     - burst convergence of release 1.2's and version 3's models (R21,
+       R24); the stages of the diagnosis (R20); where the one acquisition
+       leaves the weakest burst (R25)
+   * - ``make mpe3_TARGET``
+     - any target below for the derivative, in ``build/conger_mpe3`` (for
+       example ``mpe3_final``, ``mpe3_handoff``, ``mpe3_views``,
+       ``mpe3_check_floorplan``)
+   * - ``make mpe3_checks``, ``make mpe3_cases``, ``make mpe3_region_area``
+     - the derivative's own checks; its cases at three engines; the cell
+       area by region behind its outline
+   * - ``make eco1``, ``make eco1_checks``
+     - ECO 1: patched tree, synthesis, cone plan, layout stage and figures;
+       the own checks on its layout
+   * - ``make eco1_handoff``, ``make eco1_views``
+     - the views of release 1.1, copied into ``views/eco1/``
+   * - ``make eco2``, ``make eco2_checks``
+     - ECO 2: layout stage on ECO 1's database and figures; the own checks
+       on its layout, with the arc comparison
+   * - ``make eco2_handoff``, ``make eco2_views``
+     - the views of release 1.2, copied into ``views/eco2/``
+   * - ``make arc_compare``, ``make eco2_attachment``
+     - every port arc of 1.2's models against 1.0's; the tree nets of ECO
+       1's flops in 1.1 and 1.2
+   * - ``make floorplan_picture``
+     - the floorplan picture (``PICTURE_DEF`` selects the layout)
+   * - ``make check_floorplan``, ``make check_slices``
+     - the project's floorplan and R1 checks
+   * - ``make handoff``, ``make views``
+     - GDS, LEF, Liberty at both corners, netlist, SPEF and SDC by mode,
+       checked against the layout; copies into ``views/``
+   * - ``make equivalence``, ``make scan_shift``, ``make clock_gates``
+     - equivalence of the routed netlist, the scan shift run, the engine
+       clock-gate runs
+   * - ``make mode_timing``, ``make clock_report``, ``make model_compare``
+     - slack by mode and corner, clock latency and skew, timing models
+       against sign-off
+   * - ``make extra_rules``, ``make extra_rules_eco2``, ``make
+       mpe3_extra_rules``, ``make v3_extra_rules``, ``make
+       v3mpe3_extra_rules``
+     - the kit's extra DRC rules on the final GDS of 1.0, 1.2, the
+       derivative or a version 3 level (about two to three hours and 20 GB,
+       outside CI)
+
+
+CI runs the bench, mutants and coverage of every tree (release 1.0, ECO
+1's patched tree, the derivative and both version 3 levels) and the model
+tests of each; release 1.0's flow through detailed routing, whose placed
+and final DEFs must equal the checksums recorded in
+``runs/release_1_0_defs.sha256``, with its floorplan and R1 checks and early
+sign-off; the derivative's flow with its floorplan and R1 checks, early
+sign-off and equivalence; each version 3 level's flow with its floorplan,
+R1 and pin checks, early sign-off and equivalence; and the comparison of
+release 1.2's committed port arcs with 1.0's. To keep CI near 30 minutes
+with the two version 3 levels, these parts run in ``make signoff`` only:
+release 1.0's layout checks of sign-off (685 s in the CI dry run of
+release 1.2), equivalence, scan shift, clock gates, TopMetal2 check,
+hand-off and views, whose inputs are locked and whose DEFs CI still
+rebuilds and holds to their checksums; ECO 1's layout stage, its checks
+and frozen check (223 s, 84 s and 161 s in the same run); ECO 2's layout;
+and the layout checks of sign-off of every other level. The four flows
+run side by side and keep only what their next stage reads (``FLOW_LEAN=1``),
+and each chain removes its results when its last step is done, so that
+build/ held at most 3.4 GB in the CI dry runs of ``c91363a`` and ``34adc67``
+(sampled every 15 s), against 17 GB at the end of a run without them; a CI run of
+``a8d9255`` had stopped with a full disk at release 1.0's GDS. CI prints the
+free space of build/ at the start and its least value at the end. The CI

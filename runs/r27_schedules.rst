@@ -247,6 +247,14 @@ an empty build/, ran all four studies in 22 min 5 s on 8 processes. Its
 ``schedules.txt``, ``schedules_lag.txt``, ``seed_parts.txt`` and
 ``seed_parts_lag.txt`` are byte for byte equal to those of the runs above.
 
+At release 3.0 the study left the project, since no level builds its
+model variants: commit b35d554 removed ``make convergence_schedules``, the
+``--schedules`` and ``--seed-parts`` modes of
+``scripts/convergence_study.py`` and the model patch
+``designs/v3/study/frequency-lag.patch``. The figures of this record
+rebuild from a checkout of commit 34adc67 (or be2c8eb) with ``make
+convergence_schedules``.
+
 7. Outcome
 ==========
 
@@ -256,4 +264,9 @@ an empty build/, ran all four studies in 22 min 5 s on 8 processes. Its
 - The decision that version 3 leaves open is restated: the 10 dB goal
   needs a second correlator, twice the passes and the longer lag; the
   6 dB goal needs a new cancellation scheme; or both goals are restated.
+- Release 3.0 keeps the architecture's bounds for version 3 (no second
+  correlator, no longer slot schedule) and the goals as they are; both
+  stay listed with these figures. The longer lag alone is not built in
+  3.0: another layout, sign-off and extra-rule cycle of both levels for
+  goals still missed (specification, section 17.8).
 - Nothing in the design changed, and no layout was run.

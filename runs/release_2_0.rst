@@ -172,3 +172,397 @@ SIGNOFF OPEN for the derivative, reports its listed misses and goes on to
 its own checks. Release 2.0 therefore holds
 ``conger_mpe`` 1.2 signed off and ``conger_mpe3`` not signed off, with its
 acquisition miss listed.
+
+Release 2.0 in the README
+=========================
+
+Until release 3.0 the README stood at release 2.0, with version 3 of the
+function under way. Its account of release 2.0 and its two tables of
+targets against measured results moved here; the version 3 part moved to
+the record of release 3.0. Its opening read:
+
+    This is release 2.0, with version 3 of the function under way (next
+    section). Release 2.0 holds ``conger_mpe`` at release 1.2, unchanged, and
+    ``conger_mpe3``. ``make signoff`` rebuilds and signs off releases 1.0, 1.1 and
+    1.2 of ``conger_mpe`` from a clean checkout (run R18;
+    ``runs/release_2_0.rst``). The derivative is not signed off: its bench fails
+    the acquisition run on a false user (design review DR-26), so its verdict
+    is SIGNOFF OPEN with that miss listed, as the next section explains. The
+    derivative has release 1.2's function: its top (``rtl/conger_mpe3.sv``)
+    sets ``ENGINE_COUNT`` to 3 on the frozen RTL with ECO 1's patch, and no unit
+    is copied or edited (specification, section 16; floorplan document, section
+    12; integration notes, section 16).
+
+    Release 1.2 is release 1.1 with ECO 2, which moves the clock and reset pins
+    of ECO 1's flops onto the trees as the trees were built, so that the
+    block's pin timing returns to release 1.0's (floorplan document, section
+    10.1; integration notes, section 15). Its design commit is ``3657677`` (run
+    R14). Release 1.1 is release 1.0 (design commit ``f9bcaea``) with ECO 1,
+    which changes the acquisition's ghost choice to fix design review findings
+    DR-11 and DR-12 (design commit ``0d9f2ff``, run R12). Both ECOs are scripted
+    stages on the routed database of the release before (``make eco1``, ``make
+    eco2``).
+
+Its picture was ``doc/conger_mpe3_floorplan.png``, with this caption:
+
+    ![Floorplan of conger_mpe3: regions, SRAMs and standard cells by unit](doc/conger_mpe3_floorplan.png)
+
+    The routed ``conger_mpe3`` layout without wiring and supply rails (``make
+    mpe3_floorplan_picture``), with its seven SRAMs and planned regions marked
+    and the standard cells coloured by unit. The darker cells are the
+    registers that the slice script places, among them the port registers at
+    the west and east edges. The same picture of release 1.2 is
+    [doc/floorplan.png](doc/floorplan.png), and the routed 1.0 layout with its
+    wiring is [doc/layout.png](doc/layout.png).
+
+Targets and measured results of conger_mpe3
+-------------------------------------------
+
+The derivative's figures come from run R18, ``make signoff`` from a clean
+checkout of commit ``06c9642``, which printed SIGNOFF PASS for ``conger_mpe3``
+beside releases 1.0, 1.1 and 1.2, with every own check passing on all four
+layouts (``runs/r18_clean_signoff.rst``). The limits are the specification's
+for the derivative; the outline is a goal of its own configuration until
+the limits take it.
+
+The README's paragraph on the correction of 2026-12-25 read:
+
+    Correction of 2026-12-25: the derivative's SIGNOFF PASS in R18 and in its
+    release run stood only because its bench expected three users in slot 4 of
+    the acquisition case, where two bursts lie, and so accepted the false user
+    at start 50 (P 18,614 against ``THRESHOLD`` 16,384, design review DR-26).
+    The correction of the derivative's acquisition counts
+    (``designs/conger_mpe3/0001-acquisition-counts.patch``) expects the real
+    bursts: two users in slot 4 and three in slot 8. With it the acquisition
+    run fails at slot 4, and ``signoff run signoff/conger_mpe3.toml --only
+    design,bench`` gives SIGNOFF PARTIAL with that run open (15 of 16 bench
+    items pass). The miss is listed in ``signoff/pending``, with the same run on
+    both netlists in gate simulation and the coverage and mutant checks, which
+    need every run to pass and cannot measure. The derivative's verdict is
+    therefore SIGNOFF OPEN, and ``signoff run --release`` cannot pass on it,
+    since nothing may be open there. ``make signoff`` takes SIGNOFF OPEN for the
+    derivative, reports its listed misses and goes on to its own checks. The
+    count check of the derivative's case generator (``scripts/engine_cases.py``)
+    expects the real bursts too, and fails at the same slot (CI step
+    ``mpe3_cases``, listed). The table keeps R18's figures as printed; the rows that the correction
+    changes say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 28 26 14
+
+   * - Item
+     - Target
+     - ``conger_mpe3`` (R18, 06c9642)
+     - ``conger_mpe`` 1.2 (R14, 3657677)
+     - Status
+   * - Setup, slow corner (1.08 V, 125 C), every mode
+     - >= 0 ns
+     - +0.355 ns (func), +28.316 ns (shift, capture)
+     - +0.390 ns, +28.503 ns
+     - closed
+   * - Hold, fast corner, every mode
+     - >= 0 ns
+     - +0.057 ns (func, capture), +0.091 ns (shift)
+     - +0.039 ns, +0.078 ns
+     - closed
+   * - Core clock, fabric clock, modes
+     - 130 MHz, 100 MHz asynchronous; func, shift, capture
+     - as specified, three modes at three corners
+     - same
+     - closed
+   * - Throughput
+     - one slot per 5,120 cycles
+     - 4,436 cycles
+     - 4,399 cycles
+     - closed
+   * - Latency, sample read to soft-symbol write
+     - 96 cycles
+     - 29 cycles (derived, specification 16.2)
+     - 27 cycles
+     - closed
+   * - Utilization outside the memory column
+     - 62% starting figure
+     - 62.2% planned; placed west logic 62.0%, slices 64.0 to 64.2%,
+       formatter 62.5% (limits 66, 66, 64)
+     - 64.4%
+     - closed
+   * - Outline
+     - 4:1, fixed at the first full pass
+     - 4,367.52 x 1,092.42 um, 4.771 mm2 (goal ``die_area_um2`` <=
+       4,771,200)
+     - 3,781.92 x 960.12 um
+     - closed
+   * - Pins
+     - west samples and residual, east soft symbols, north AHB-Lite and
+       scan
+     - as specified; port registers of the three AXI4-Stream interfaces at
+       their pins
+     - same sides
+     - closed
+   * - Layers
+     - Metal1 to TopMetal1
+     - signals on Metal2 to Metal5, no TopMetal2 shape
+     - same
+     - closed
+   * - Static IR drop
+     - 3% per rail
+     - 0.12%
+     - 0.09%
+     - closed
+   * - R1 slice placement
+     - every scripted register within 10 um, a slice group per engine
+     - 1,916 registers in three engine groups, memories and ports, 0.00 um
+     - 1,260, 0.00 um
+     - closed
+   * - DRC and LVS
+     - clean, no waiver
+     - clean (R18); the kit's extra rules clean, 0 markers in all six decks
+       (R19, 2 h 53 min alone)
+     - clean, extra rules clean (R15)
+     - closed
+   * - Size
+     - about 142,000 cells, ceiling 284,000
+     - 142,474 synthesized cells, seven SRAMs
+     - 103,012, six SRAMs
+     - closed
+   * - Bench
+     - every run passes
+     - 16 of 16 in R18 with the false user accepted; 15 of 16 with the real
+       counts, the acquisition run fails at slot 4 (3 users seeded where 2
+       bursts lie, DR-26)
+     - 16 of 16
+     - open, listed
+   * - Coverage
+     - 90% lines and branches
+     - 100% and 100% in R18; cannot run while the acquisition run fails
+     - 100% and 100%
+     - open, listed
+   * - Mutants
+     - 26 of 30 and 14 of 20
+     - 26 of 30 and 16 of 20 in R18; cannot run while the acquisition run
+       fails
+     - 29 of 30 and 20 of 20
+     - open, listed
+   * - Random start
+     - every run passes
+     - 36 of 36 in R18 with the false user accepted; 33 of 36 with the real
+       counts, the three acquisition runs fail (R26, ``make signoff`` of
+       ``2d0e993``)
+     - 36 of 36
+     - open, listed
+   * - Equivalence, routed netlist against the RTL
+     - proof
+     - two steps, 43 s and 2 s
+     - 29 s and 2 s
+     - closed
+   * - Scan
+     - every chain shifts
+     - 16 chains, 16,782 flops
+     - 12,916 flops
+     - closed
+   * - Hand-off views
+     - GDS, LEF, Liberty slow and fast, netlist, SPEF, SDC by mode
+     - ``make mpe3_handoff``, parasitics from sign-off's extraction;
+       committed in ``views/conger_mpe3/``
+     - ``views/eco2/``
+     - closed
+   * - Power at the workload
+     - no target
+     - 127.3 mW
+     - 101.6 mW
+     - recorded
+   * - Three colliding users
+     - no target; model figures in the specification
+     - all three seeded in 84% to 87% of slots up to 3 dB; no burst of a
+       three-burst slot converges (DR-27)
+     - two of three seeded
+     - open, see below
+   * - Release
+     - ``signoff run --release`` passes
+     - SIGNOFF PASS, 31 checks, on R18's build (``runs/release_2_0.rst``),
+       with the false user accepted; cannot pass with the real counts,
+       since the acquisition miss is open
+     - SIGNOFF PASS, 32 checks, again on R18's build
+     - open
+   * - CI
+     - passes, about 30 minutes
+     - 25 passed, 0 failed, 1 listed miss (``arc_compare``), 18 min 9 s (CI
+       dry run of a3227e3, alone; 22 min 33 s for b0deb1c beside the extra
+       DRC rules)
+     - 21 passed, 22 min 28 s (b70b15d)
+     - closed
+
+
+Targets and measured results of conger_mpe at release 1.2
+---------------------------------------------------------
+
+The figures of release 1.2 come from run R14, ``make signoff`` from a clean
+checkout of commit ``3657677``, which gave SIGNOFF PASS for releases 1.0, 1.1
+and 1.2 with every own check passing on all three layouts
+(``runs/r14_eco2_clean_signoff.rst``). Release 1.1's figures come from R12 on
+``0d9f2ff`` (``runs/release_1_1.rst``) and release 1.0's from R8 on ``f9bcaea``
+(``runs/release_1_0.rst``); R14 reproduced both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 20 16 16 10
+
+   * - Item
+     - Target
+     - Release 1.2 (R14, 3657677)
+     - Release 1.1 (R12, 0d9f2ff)
+     - Release 1.0 (R8, f9bcaea)
+     - Status
+   * - Setup, slow corner (1.08 V, 125 C), every mode
+     - >= 0 ns
+     - +0.390 ns (func), +28.503 ns (shift, capture)
+     - +0.365 ns, +28.503 ns
+     - +0.467 ns, +28.505 ns
+     - closed
+   * - Hold, fast corner, every mode
+     - >= 0 ns
+     - +0.039 ns (func, capture), +0.078 ns (shift)
+     - +0.039 ns, +0.046 ns
+     - +0.039 ns, +0.081 ns
+     - closed
+   * - Port arcs of the timing models against 1.0
+     - within 20 ps (ECO 2)
+     - every arc but ``res_tdata[4]`` clock to output, +39.9 ps (slow)
+     - up to +619 ps
+     - \-
+     - open, listed
+   * - Core clock ``clk``, fabric clock ``hclk``
+     - 130 MHz, 100 MHz asynchronous
+     - as specified, crossings bounded
+     - same
+     - same
+     - closed
+   * - Modes
+     - func, shift (25 MHz), capture
+     - all three timed at three corners
+     - same
+     - same
+     - closed
+   * - Throughput
+     - one slot per 5,120 cycles
+     - 4,399 cycles
+     - 4,399 cycles
+     - 4,399 cycles
+     - closed
+   * - Latency, sample read to soft-symbol write
+     - 96 cycles
+     - 27 cycles
+     - 27 cycles
+     - 27 cycles (R4)
+     - closed
+   * - Utilization outside the memory column
+     - 62% starting figure
+     - west logic 64.4% judged, limit 66%
+     - 64.4%
+     - 64.3% placed
+     - closed
+   * - Outline, pins
+     - 4:1, fixed at RTL freeze
+     - 3,781.92 x 960.12 um, 3.631 mm2, pins unchanged
+     - same
+     - same
+     - closed
+   * - Layers
+     - Metal1 to TopMetal1
+     - signals on Metal2 to Metal5, no TopMetal2 shape
+     - same
+     - same
+     - closed
+   * - Static IR drop
+     - 3% per rail
+     - 0.09%
+     - 0.09%
+     - 0.09%
+     - closed
+   * - R1 slice placement
+     - every scripted register within 10 um
+     - 1,260 registers, 0.00 um
+     - same
+     - same
+     - closed
+   * - DRC and LVS
+     - clean, no waiver
+     - clean, extra rules clean (R15)
+     - clean
+     - clean, extra rules clean (R9)
+     - closed; density not checked
+   * - Size
+     - about 112,000 cells, eight SRAMs
+     - 103,012 synthesized cells (ECO 1's netlist), six SRAMs
+     - 103,012
+     - 102,267
+     - deviation, see below
+   * - Coverage
+     - 90% lines and branches
+     - 100% and 100%
+     - same
+     - same
+     - closed
+   * - Mutants
+     - 26 of 30 and 14 of 20
+     - 29 of 30 and 20 of 20
+     - same
+     - same
+     - closed
+   * - Equivalence, routed netlist against the RTL
+     - proof
+     - two steps against ECO 1's patched RTL, 29 s and 2 s
+     - 31 s and 2 s
+     - 45 s
+     - closed
+   * - Scan
+     - every chain shifts
+     - 16 chains, 12,916 flops
+     - same
+     - 12,892 flops
+     - closed
+   * - ECO: start cells
+     - kept, except what the change needs
+     - 13 added, 15 removed, 0 resized, 0 moved, 165 nets rerouted
+     - 778, 39, 0, 0, 1,241
+     - \-
+     - closed
+   * - ECO stage's timing against sign-off
+     - within 25 ps, worst setup and hold of each mode
+     - within 14 ps
+     - 116 ps optimistic
+     - 14 ps
+     - closed
+   * - DR-11, DR-12
+     - fixed
+     - as 1.1
+     - fixed
+     - open
+     - closed
+   * - Power at the workload
+     - no target
+     - 101.6 mW
+     - 101.7 mW
+     - 104.6 mW
+     - recorded
+   * - Engine counts 2 to 5
+     - every run passes
+     - ``users`` fails at five engines
+     - same
+     - same
+     - open, listed
+   * - Release
+     - ``signoff run --release`` passes
+     - SIGNOFF PASS, 32 checks, on R14's build (``runs/release_1_2.rst``)
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 31 checks
+     - closed
+   * - CI
+     - passes, about 30 minutes
+     - 21 passed, 0 failed, 1 listed miss, 22 min 28 s (CI dry run,
+       b70b15d)
+     - 21 passed, 27 min 31 s
+     - 15 passed, 17 min 24 s
+     - closed
+

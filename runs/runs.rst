@@ -300,3 +300,12 @@ layout, and R7's, R10's and R11's are the flow's own after detailed routing.
 R12's figures are those of ECO 1 and R14's those of ECO 2; the release 1.0
 figures of both equal R8's, and R14's ECO 1 figures equal R12's. R16 and
 later rows marked conger_mpe3 are figures of the derivative.
+
+2. Release records
+==================
+
+Each release has a record of its own in this folder: ``release_1_0.rst``,
+``release_1_1.rst``, ``release_1_2.rst``, ``release_2_0.rst`` and
+``release_3_0.rst``. They name the release commit, the clean run of
+``make signoff``, the release runs that were made, the CI run and the open
+items.
