@@ -1201,6 +1201,15 @@ committed under ``views/conger_mpe_v3/`` and ``views/conger_mpe3_v3/``.
 The figures below come from their sign-off runs (run record R24, which
 follows the drop-test change of the specification, section 17.5).
 
+Release 3.0 hands both levels off from those layouts without sign-off:
+each is SIGNOFF OPEN on listed items only. A single burst converges in
+every slot of the model, but of two colliding bursts 6 or 10 dB apart
+only 10% and 53% converge against the goal of 90% (specification, section
+17.8), and ``conger_mpe3_v3`` seeds a false third user in one slot of its
+acquisition case, which the drop test of the last update takes off
+(design review DR-26). Software should treat users by their ``USER_METRIC``, as
+for release 2.0 (section 16.5), and not count on the two-burst rows.
+
 17.1 Pins and outline
 ---------------------
 
