@@ -27,8 +27,88 @@ hand-off and the release go on from the best routed databases, those of
 R24 for version 3 (equal in R26) and R18 for release 2.0, and none of the
 three levels is signed off.
 
-The clean run of the release commit and the CI run of it are added to
-this record once made (section 5).
+The release commit is d1398df. Later commits on main add this record's
+run figures, R28's record, the README's run references and documents,
+and change no input of ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Run
+     - Commit
+     - Result
+   * - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout (R28)
+     - d1398df
+     - 184 min 46 s at eight threads, make's status 0. SIGNOFF PASS for
+       ``conger_mpe`` 1.0 (30 checks), 1.1 (31) and 1.2 (31); SIGNOFF OPEN
+       for ``conger_mpe3`` 2.0 (26 passed; open: bench, coverage,
+       mutants, gatesim), ``conger_mpe_v3`` (29 passed; open: goals) and
+       ``conger_mpe3_v3`` (25 passed; open: bench, coverage, mutants,
+       gatesim, goals), each open item a row of ``signoff/pending``.
+       Every own script passed or reported its listed miss
+       (``engine_counts``, ``arc_compare``, the random-start runs of both
+       three-engine levels). ``runs/signoff.csv`` byte for byte equal to
+       the committed file; the 22 DEFs and six GDS equal to the earlier
+       builds (R24's for version 3, which R26 matched too)
+   * - ``signoff run --release``
+     - \-
+     - not run: it cannot pass on a level with an open item. Open at
+       release 2.0 and ``conger_mpe3_v3``: the acquisition run at three
+       engines (``case acquisition seeds 3 users in slot 4, not 2``,
+       DR-26) and coverage, mutants and gate simulation, which need that
+       run; at both version 3 levels: ``pair_burst_convergence: 0.39583
+       (at least 0.9)``. Releases 1.0 to 1.2 keep their release runs
+       (R14, and on R18's build)
+   * - CI, ``.ci/run`` in a fresh clone with an empty HOME
+     - d1398df
+     - 34 passed, 0 failed, 5 listed misses (``mpe3_cases``,
+       ``model_v3_real_bursts``, ``arc_compare``, ``function_mpe3``,
+       ``function_v3mpe3``); 15 min 2 s beside the first stages of R28;
+       ``build/`` at most 3.3 GiB
+   * - The kit's extra DRC rules
+     - R24, R19, R15
+     - 0 markers on the GDS of both version 3 levels (R24), the
+       derivative (R19) and release 1.2 (R15); R28 rebuilt the same GDS
+
+Verdicts at release 3.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Level
+     - Verdict
+     - Open items (rows of ``signoff/pending``)
+   * - ``conger_mpe`` 1.0
+     - SIGNOFF PASS
+     - none of the command; own check ``engine_counts`` (the users run at
+       five engines, not a built level) listed
+   * - ``conger_mpe_eco1`` (1.1)
+     - SIGNOFF PASS
+     - none
+   * - ``conger_mpe_eco2`` (1.2)
+     - SIGNOFF PASS
+     - none of the command; own check ``arc_compare`` (``res_tdata[4]``,
+       +39.9 ps against 1.0, R13) listed
+   * - ``conger_mpe3`` (2.0)
+     - SIGNOFF OPEN
+     - ``conger_mpe3:bench``, ``:gatesim`` (two rows), ``:coverage``,
+       ``:mutants``, ``mpe3_cases``, ``mpe3_random_start``: the
+       acquisition's false third user in slot 4 (DR-26; release record
+       of 2.0)
+   * - ``conger_mpe_v3``
+     - SIGNOFF OPEN
+     - ``conger_mpe_v3:goals:pair_burst_convergence``,
+       ``convergence_two_6db`` (10.2% against 90%), ``convergence_two_10db``
+       (53.3%); R21, R24, R25, R27
+   * - ``conger_mpe3_v3``
+     - SIGNOFF OPEN
+     - ``conger_mpe3_v3:goals:pair_burst_convergence`` (10.0% and 54.2% at
+       three engines), ``conger_mpe3_v3:bench``, ``:gatesim``,
+       ``:coverage``, ``:mutants``, ``v3mpe3_random_start``,
+       ``model_v3_real_bursts`` (DR-26 at three to five engines); R24,
+       R26, R28
 
 1. Version 3 of the function
 ============================

@@ -292,6 +292,19 @@ figure does not apply. Each run has a short record in this folder.
      - -
      - -
      - -
+   * - R28
+     - d1398df
+     - release 3.0: make signoff of all six levels from a clean checkout
+       of the release commit, 184 min 46 s: 1.0, 1.1 and 1.2 pass, 2.0
+       and both version 3 levels open on their listed misses; recorded
+       figures, 22 DEFs and six GDS equal to the earlier builds
+       (conger_mpe_v3 figures)
+     - +0.398
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 3.63
 
 Slacks of R1 and R3 are synthesis figures with ideal clocks and wire loads
 by fanout, before any repair, and R2's is the placed design with ideal
