@@ -114,14 +114,21 @@ run rebuilt.
 3. CI dry run
 =============
 
-``.ci/run`` in a fresh clone of d1398df with an empty HOME, and with
-only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME``, ``PYTHON_EXE`` and ``PDK`` in
-the environment, passed: 34
-passed, 0 failed, 5 listed misses (``mpe3_cases``,
-``model_v3_real_bursts``, ``arc_compare``, ``function_mpe3``,
-``function_v3mpe3``), in 15 min 2 s beside the first stages of this run
-(11 min 30 s alone at 34adc67). ``build/`` held at most 3.3 GiB (sampled
-every 15 s).
+``.ci/run`` in a fresh clone of d1398df, with a new, empty folder as HOME
+and only ``PATH``, ``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE`` in the
+environment, passed alone: 34 passed, 0 failed, 5 listed misses
+(``mpe3_cases``, ``model_v3_real_bursts``, ``arc_compare``,
+``function_mpe3``, ``function_v3mpe3``), in 11 min 14 s. ``build/`` held
+at most 3.2 GiB (sampled every 15 s).
+
+A first dry run of d1398df beside the first stages of this run gave the
+same counts in 15 min 2 s, but its HOME was the folder of the earlier dry
+runs, which held what the tools write on their own (KLayout's empty
+folders, the synthesis tool's command history and a rustup settings
+file, about 20 KB, no package). The dry runs of c91363a, 460fd15 and
+34adc67 in the records used the same folder as HOME, so they too may have
+started with these files. The run above is the one that counts; after it,
+its HOME held the same three folders, written by the run.
 
 4. Outcome
 ==========

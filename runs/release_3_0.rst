@@ -64,8 +64,8 @@ and change no input of ``make signoff``.
      - d1398df
      - 34 passed, 0 failed, 5 listed misses (``mpe3_cases``,
        ``model_v3_real_bursts``, ``arc_compare``, ``function_mpe3``,
-       ``function_v3mpe3``); 15 min 2 s beside the first stages of R28;
-       ``build/`` at most 3.3 GiB
+       ``function_v3mpe3``); 11 min 14 s alone, with a new, empty HOME;
+       ``build/`` at most 3.2 GiB (R28, section 3)
    * - The kit's extra DRC rules
      - R24, R19, R15
      - 0 markers on the GDS of both version 3 levels (R24), the

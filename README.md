@@ -51,8 +51,8 @@ Release 3.0 is commit `d1398df`: `make signoff` from a clean checkout of
 it gave the verdicts above in 184 min 46 s, with every own script passing
 or reporting its listed miss, and layouts, views and recorded figures
 equal to R24's and R26's (R28, `runs/release_3_0.rst`). CI: 34 passed, 0
-failed, 5 listed misses, 15 min 2 s (dry run of `d1398df`, fresh clone,
-empty HOME, beside R28).
+failed, 5 listed misses, 11 min 14 s (dry run of `d1398df`, fresh clone,
+empty HOME).
 
 ## Signed off and open
 
