@@ -18,11 +18,12 @@ signed off from the same checkout.
 Only releases 1.0, 1.1 and 1.2 are signed off. Release 2.0 and both
 version 3 levels are SIGNOFF OPEN on items that ``signoff/pending`` lists,
 with every layout check and every own script passing or reporting its
-listed miss. The two-burst convergence goals of version 3 and the
-acquisition's seed count at three engines (design review DR-26) were
-missed after three different attempts (run records R21, R25 and R27), and
-the architecture's bounds for version 3 stand: no second correlator and no
-longer slot schedule. By the statement of work's rule for such targets,
+listed miss. The two-burst convergence goals of version 3 were missed
+after three different, well-founded attempts (run records R21, R25 and
+R27), and the architecture's bounds for version 3 stand: no second
+correlator and no longer slot schedule. The acquisition's seed count at
+three engines (design review DR-26) is held the same way. By the
+statement of work's rule for such targets,
 hand-off and the release go on from the best routed databases, those of
 R24 for version 3 (equal in R26) and R18 for release 2.0, and none of the
 three levels is signed off.
