@@ -732,6 +732,65 @@ arc_compare:
 	    --report $(ARC_REPORT)
 
 # ============================================================================
+# Release 1.3 of conger_mpe
+# ============================================================================
+
+# Release 1.3 is ECO 1's patched tree with the change set of
+# designs/conger_mpe_1_3/, laid out anew with release 1.0's settings on its
+# outline, with release 1.2's pins. The derivative and version 3 take their
+# RTL from this tree. make rel13_TARGET runs TARGET for it.
+REL13_DIR     = $(PROJECT_DIR)/build/conger_mpe_1_3
+REL13_TREE    = build/conger_mpe_1_3/tree
+REL13_DESIGN  = build/conger_mpe_1_3/design.json
+REL13_CONFIG  = $(PROJECT_DIR)/signoff/conger_mpe_1_3.toml
+REL13_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/designs/conger_mpe_1_3/*.patch))
+REL13_VARIABLES = DESIGN_JSON=$(REL13_DESIGN) \
+                  FLOW_CONFIG=$(PROJECT_DIR)/flow/conger_mpe_1_3.mk \
+                  FLOW_SETTINGS_FILES="$(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/conger_mpe_1_3.mk" \
+                  SYNTH_DIR=$(REL13_DIR)/synth FLOW_WORK=$(REL13_DIR)/flow \
+                  HANDOFF_DIR=$(REL13_DIR)/handoff \
+                  VIEWS_DIR=$(PROJECT_DIR)/views/conger_mpe_1_3 MODE_TIMING_DIR=$(REL13_DIR)/mode_timing \
+                  LAYOUT_PNG=$(REL13_DIR)/layout.png PICTURE_PNG=$(REL13_DIR)/floorplan.png \
+                  EQUIV_WORK=$(REL13_DIR)/equivalence SCAN_WORK=$(REL13_DIR)/scan \
+                  SIM_WORK=$(REL13_DIR)/simulation \
+                  EXTRA_RULES_DIR=$(REL13_DIR)/extra_rules EXTRA_RULES_CONFIG=$(REL13_CONFIG) \
+                  SIGNOFF_OUT=$(PROJECT_DIR)/build/signoff/conger_mpe_1_3 \
+                  RELEASED_LEF=$(PROJECT_DIR)/views/eco2/conger_mpe.lef \
+                  TESTBENCH=$(REL13_TREE)/tb/conger_mpe_tb.sv GATE_CASES=$(REL13_TREE)/tests/cases
+
+.PHONY: rel13_tree rel13_checks
+rel13_tree:
+	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
+	rm -rf $(PROJECT_DIR)/$(REL13_TREE)
+	mkdir -p $(PROJECT_DIR)/$(REL13_TREE)
+	cd $(PROJECT_DIR)/$(ECO1_TREE) && cp -r rtl tb model tests design.json $(PROJECT_DIR)/$(REL13_TREE)/
+	find $(PROJECT_DIR)/$(REL13_TREE) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(REL13_PATCHES); do \
+	    echo "rel13_tree: $$(basename $$patch)"; \
+	    patch -p1 -s -N --no-backup-if-mismatch -d $(PROJECT_DIR)/$(REL13_TREE) < $$patch || \
+	        { echo "rel13_tree: $$(basename $$patch) does not apply"; exit 1; }; \
+	done
+	@! find $(PROJECT_DIR)/$(REL13_TREE) -name '*.rej' | grep . || { echo "rel13_tree: rejected hunks"; exit 1; }
+	cd $(PROJECT_DIR) && $(PYTHON) scripts/eco_design.py --tree $(REL13_TREE) --output $(REL13_DESIGN)
+
+# The project's own checks on the layout and RTL of release 1.3, as on
+# release 1.0's
+rel13_checks:
+	$(MAKE) rel13_check_floorplan rel13_check_slices rel13_check_topmetal2 rel13_equivalence rel13_scan_shift
+	$(MAKE) rel13_xcheck
+	mkdir -p $(REL13_DIR)/random_start
+	DESIGN=$(REL13_DESIGN) WORK=$(REL13_DIR)/random_start $(PROJECT_DIR)/scripts/random_start.sh
+	$(MAKE) rel13_clock_gates
+	$(MAKE) rel13_mode_timing
+	$(MAKE) rel13_clock_report
+	$(MAKE) rel13_lef_pins
+
+rel13_%:
+	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
+	$(rel13_fresh_tree)
+	$(MAKE) $* $(REL13_VARIABLES)
+
+# ============================================================================
 # Derivative conger_mpe3
 # ============================================================================
 
@@ -773,17 +832,18 @@ mpe3_checks:
 	$(MAKE) mpe3_mode_timing
 	$(MAKE) mpe3_clock_report
 
-# The derivative's bench is release 1.2's, from ECO 1's patched tree, with
-# the patches of designs/conger_mpe3/ applied to a copy of it
+# The derivative's bench is release 1.3's, from its tree, with the patches
+# of designs/conger_mpe3/ applied to a copy of it
 MPE3_TREE    = build/conger_mpe3/tree
 MPE3_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/designs/conger_mpe3/*.patch))
 
 .PHONY: mpe3_tree
 mpe3_tree:
 	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
+	$(rel13_fresh_tree)
 	rm -rf $(PROJECT_DIR)/$(MPE3_TREE)
 	mkdir -p $(PROJECT_DIR)/$(MPE3_TREE)
-	cp -r $(PROJECT_DIR)/$(ECO1_TREE)/tb $(PROJECT_DIR)/$(MPE3_TREE)/
+	cp -r $(PROJECT_DIR)/$(REL13_TREE)/tb $(PROJECT_DIR)/$(MPE3_TREE)/
 	@for patch in $(MPE3_PATCHES); do \
 	    echo "mpe3_tree: $$(basename $$patch)"; \
 	    patch -p1 -s -N --no-backup-if-mismatch -d $(PROJECT_DIR)/$(MPE3_TREE) < $$patch || \
@@ -799,16 +859,17 @@ RELEASED_LEF ?= $(PROJECT_DIR)/views/$(DESIGN_TOP).lef
 lef_pins:
 	$(PYTHON) $(PROJECT_DIR)/scripts/lef_pins_compare.py $(RELEASED_LEF) $(VIEWS_DIR)/$(DESIGN_TOP).lef
 
-# Version 3 of the function, a change set on a copy of ECO 1's patched tree
+# Version 3 of the function, a change set on a copy of release 1.3's tree
 V3_TREE    = build/v3/tree
 V3_PATCHES = $(sort $(wildcard $(PROJECT_DIR)/designs/v3/*.patch))
 
 .PHONY: v3_tree convergence_study convergence_diagnosis convergence_seeding
 v3_tree:
 	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
+	$(rel13_fresh_tree)
 	rm -rf $(PROJECT_DIR)/$(V3_TREE)
 	mkdir -p $(PROJECT_DIR)/$(V3_TREE)
-	cd $(PROJECT_DIR)/$(ECO1_TREE) && cp -r model rtl tb tests $(PROJECT_DIR)/$(V3_TREE)/
+	cd $(PROJECT_DIR)/$(REL13_TREE) && cp -r model rtl tb tests $(PROJECT_DIR)/$(V3_TREE)/
 	find $(PROJECT_DIR)/$(V3_TREE) -name __pycache__ -prune -exec rm -rf {} +
 	@for patch in $(V3_PATCHES); do \
 	    echo "v3_tree: $$(basename $$patch)"; \
@@ -853,7 +914,8 @@ mpe3_cases_check:
 
 mpe3_%:
 	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
-	test -f $(PROJECT_DIR)/$(MPE3_TREE)/tb/conger_mpe_tb.sv || $(MAKE) mpe3_tree
+	$(rel13_fresh_tree)
+	$(mpe3_fresh_tree)
 	$(MAKE) $* $(MPE3_VARIABLES)
 
 # ============================================================================
@@ -917,11 +979,17 @@ define fresh_tree
 	fi
 endef
 
+REL13_TREE_FILE  = $(PROJECT_DIR)/$(REL13_TREE)/rtl/conger_mpe.sv
+MPE3_SOURCES     = $(REL13_PATCHES) $(MPE3_PATCHES)
+MPE3_TREE_FILE   = $(PROJECT_DIR)/$(MPE3_TREE)/tb/conger_mpe_tb.sv
+V3_SOURCES       = $(REL13_PATCHES) $(V3_PATCHES)
 V3_TREE_FILE     = $(PROJECT_DIR)/$(V3_TREE)/rtl/conger_mpe.sv
 V3MPE3_SOURCES   = $$(find $(PROJECT_DIR)/$(V3_TREE)/tb -type f | sort) $(V3MPE3_PATCHES)
 V3MPE3_TREE_FILE = $(PROJECT_DIR)/$(V3MPE3_TREE)/tb/conger_mpe_tb.sv
 
-v3_fresh_tree     = $(call fresh_tree,v3_tree,$(V3_PATCHES),$(V3_TREE_FILE),$(V3_DIR)/tree.sha256)
+rel13_fresh_tree  = $(call fresh_tree,rel13_tree,$(REL13_PATCHES),$(REL13_TREE_FILE),$(REL13_DIR)/tree.sha256)
+mpe3_fresh_tree   = $(call fresh_tree,mpe3_tree,$(MPE3_SOURCES),$(MPE3_TREE_FILE),$(MPE3_DIR)/tree.sha256)
+v3_fresh_tree     = $(call fresh_tree,v3_tree,$(V3_SOURCES),$(V3_TREE_FILE),$(V3_DIR)/tree.sha256)
 v3mpe3_fresh_tree = $(call fresh_tree,v3mpe3_tree,$(V3MPE3_SOURCES),$(V3MPE3_TREE_FILE),$(V3MPE3_DIR)/tree.sha256)
 
 # The derivative's bench of version 3 is a copy of the change set's bench

@@ -37,3 +37,12 @@ export UTILIZATION_LIMITS = core:69 memory_column:45 west_logic:66 engine_slice:
 # The samples enter in the north half of the west edge and the residual
 # leaves in its south half.
 export PORT_REGISTERS = smp_*:west:0.75 res_*:west:0.25 sym_*:east:0.5
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# A chip top places release 2.1 where it placed release 2.0, so ahead of the
+# global placement every pin goes back to its place in that release's LEF
+# (flow/global_place_setup.tcl).
+export RELEASED_PINS_LEF = $(PROJECT_DIR)/views/conger_mpe3/conger_mpe3.lef

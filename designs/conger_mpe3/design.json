@@ -1,40 +1,40 @@
 {
   "top": "conger_mpe3",
   "files": [
-    "build/eco1/tree/rtl/conger_pkg.sv",
-    "build/eco1/tree/rtl/acquisition.sv",
-    "build/eco1/tree/rtl/ahb_registers.sv",
-    "build/eco1/tree/rtl/capture.sv",
-    "build/eco1/tree/rtl/clock_gate.sv",
-    "build/eco1/tree/rtl/combiner_stage.sv",
-    "build/eco1/tree/rtl/complex_multiplier.sv",
-    "build/eco1/tree/rtl/conger_mpe.sv",
-    "build/eco1/tree/rtl/cordic_angle.sv",
-    "build/eco1/tree/rtl/engine.sv",
-    "build/eco1/tree/rtl/engine_sequencer.sv",
-    "build/eco1/tree/rtl/error_accumulator.sv",
-    "build/eco1/tree/rtl/iteration_controller.sv",
-    "build/eco1/tree/rtl/matched_filter.sv",
-    "build/eco1/tree/rtl/oscillator.sv",
-    "build/eco1/tree/rtl/output_formatter.sv",
-    "build/eco1/tree/rtl/parameter_table.sv",
-    "build/eco1/tree/rtl/parameter_update.sv",
-    "build/eco1/tree/rtl/peak_filter.sv",
-    "build/eco1/tree/rtl/peak_list.sv",
-    "build/eco1/tree/rtl/pulse_coefficients.sv",
-    "build/eco1/tree/rtl/regeneration_filter.sv",
-    "build/eco1/tree/rtl/register_bridge.sv",
-    "build/eco1/tree/rtl/register_file.sv",
-    "build/eco1/tree/rtl/reset_synchronizer.sv",
-    "build/eco1/tree/rtl/residual_output.sv",
-    "build/eco1/tree/rtl/saturation.sv",
-    "build/eco1/tree/rtl/seed_calculator.sv",
-    "build/eco1/tree/rtl/sine_table.sv",
-    "build/eco1/tree/rtl/soft_demapper.sv",
-    "build/eco1/tree/rtl/sram_512x16.sv",
-    "build/eco1/tree/rtl/sram_512x64.sv",
-    "build/eco1/tree/rtl/synchronizer.sv",
-    "build/eco1/tree/rtl/unique_word_correlator.sv",
+    "build/conger_mpe_1_3/tree/rtl/conger_pkg.sv",
+    "build/conger_mpe_1_3/tree/rtl/acquisition.sv",
+    "build/conger_mpe_1_3/tree/rtl/ahb_registers.sv",
+    "build/conger_mpe_1_3/tree/rtl/capture.sv",
+    "build/conger_mpe_1_3/tree/rtl/clock_gate.sv",
+    "build/conger_mpe_1_3/tree/rtl/combiner_stage.sv",
+    "build/conger_mpe_1_3/tree/rtl/complex_multiplier.sv",
+    "build/conger_mpe_1_3/tree/rtl/conger_mpe.sv",
+    "build/conger_mpe_1_3/tree/rtl/cordic_angle.sv",
+    "build/conger_mpe_1_3/tree/rtl/engine.sv",
+    "build/conger_mpe_1_3/tree/rtl/engine_sequencer.sv",
+    "build/conger_mpe_1_3/tree/rtl/error_accumulator.sv",
+    "build/conger_mpe_1_3/tree/rtl/iteration_controller.sv",
+    "build/conger_mpe_1_3/tree/rtl/matched_filter.sv",
+    "build/conger_mpe_1_3/tree/rtl/oscillator.sv",
+    "build/conger_mpe_1_3/tree/rtl/output_formatter.sv",
+    "build/conger_mpe_1_3/tree/rtl/parameter_table.sv",
+    "build/conger_mpe_1_3/tree/rtl/parameter_update.sv",
+    "build/conger_mpe_1_3/tree/rtl/peak_filter.sv",
+    "build/conger_mpe_1_3/tree/rtl/peak_list.sv",
+    "build/conger_mpe_1_3/tree/rtl/pulse_coefficients.sv",
+    "build/conger_mpe_1_3/tree/rtl/regeneration_filter.sv",
+    "build/conger_mpe_1_3/tree/rtl/register_bridge.sv",
+    "build/conger_mpe_1_3/tree/rtl/register_file.sv",
+    "build/conger_mpe_1_3/tree/rtl/reset_synchronizer.sv",
+    "build/conger_mpe_1_3/tree/rtl/residual_output.sv",
+    "build/conger_mpe_1_3/tree/rtl/saturation.sv",
+    "build/conger_mpe_1_3/tree/rtl/seed_calculator.sv",
+    "build/conger_mpe_1_3/tree/rtl/sine_table.sv",
+    "build/conger_mpe_1_3/tree/rtl/soft_demapper.sv",
+    "build/conger_mpe_1_3/tree/rtl/sram_512x16.sv",
+    "build/conger_mpe_1_3/tree/rtl/sram_512x64.sv",
+    "build/conger_mpe_1_3/tree/rtl/synchronizer.sv",
+    "build/conger_mpe_1_3/tree/rtl/unique_word_correlator.sv",
     "rtl/conger_mpe3.sv"
   ],
   "inc": [],
@@ -93,7 +93,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/eco1/tree/model/__init__.py",
+  "model": "build/conger_mpe_1_3/tree/model/__init__.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_512x16_c2_bm_bist"
