@@ -272,7 +272,7 @@ are those of the specification, section 11.3.
      - 16 ``clk`` cycles and 120 ns
      - the ``clk`` domain and the ``clk`` half of the register bridge
    * - ``ahb_hresetn``
-     - 8 ``hclk`` cycles
+     - 8 ``hclk`` cycles and 6 ``clk`` cycles
      - the AHB-Lite slave and its half of the bridge
 
 ``rst_n`` sits 13.92 um east of ``clk``, so that it can be routed beside it. In

@@ -176,10 +176,12 @@ performed.
 An access starts in an address phase with ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans`` NONSEQ or SEQ. IDLE and BUSY transfers get a zero-wait OKAY. A
 register access holds ``ahb_hreadyout`` low until the bridge handshake
-completes, which takes about three ``clk`` and three ``hclk`` cycles. ERROR is a
-two-cycle response: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both
-high. An address outside the register map reads 0 and ignores writes, with an
-OKAY response after the handshake.
+completes. This takes at most five ``clk`` cycles and four ``hclk`` cycles, and
+at most eight ``clk`` cycles and five ``hclk`` cycles while the handshake of the
+previous access is still returning to zero (6 to 10 wait states at 130 and
+100 MHz). ERROR is a two-cycle response: ``ahb_hresp`` high with
+``ahb_hreadyout`` low, then both high. An address outside the register map
+reads 0 and ignores writes, with an OKAY response after the handshake.
 
 While the core is in reset, as seen through the core reset synchronizer, every
 register access gets ERROR and raises no request. An access that is waiting
@@ -216,7 +218,8 @@ are byte addresses. Fields not listed read 0 and ignore writes.
      - RO
      - 0
      - [0] ``BUSY``: a slot is being processed, [3:1] ``PASS``: current pass
-       (0 when idle), [4] ``RESIDUAL_PENDING``: a residual buffer holds
+       (0 when idle), reads 1 during the seed load and p during the update
+       after pass p, [4] ``RESIDUAL_PENDING``: a residual buffer holds
        beats not yet sent, [5] ``SYMBOLS_PENDING``: the soft-symbol FIFO is
        not empty
    * - 0x00C
@@ -294,7 +297,9 @@ are byte addresses. Fields not listed read 0 and ignore writes.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set.
 It is formed in ``clk`` and reaches the port through a synchronizer in
-``hclk``, so it follows the registers by up to three ``hclk`` cycles.
+``hclk``, so it follows the registers by up to three ``hclk`` cycles. It is low
+while ``ahb_hresetn`` is asserted, and after the release it follows the
+registers with the same delay.
 
 5. Requests that meet
 =====================

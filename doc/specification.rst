@@ -352,7 +352,9 @@ Capture fills one of the two sample buffers while the other is processed. A
 complete slot is handed to the iteration controller, and capture continues in
 the lowest-numbered free buffer. A buffer is free once the controller
 has finished the final pass that reads it. ``smp_tready`` is low while no
-buffer is free, and while ``rst_n`` is asserted or the core is leaving reset.
+buffer is free and while the core is in reset. The core leaves reset at the
+second ``clk`` edge after ``rst_n`` rises (at once in test mode), and
+``smp_tready`` can rise at the next edge.
 At the workload rate of one sample in five cycles a buffer is always free in
 time, so ``smp_tready`` stays high.
 
@@ -693,8 +695,9 @@ any read in the same cycle:
   dropped otherwise. Each dropped beat increments ``SYMBOL_DROP_COUNT`` and
   sets ``IRQ_STATUS.SYMBOL_DROP``.
 
-The FEC contract: from the first beat of a final pass until the beat with
-``sym_tlast`` is accepted, ``sym_tready`` is high in at least W/2 - 16 cycles
+The FEC contract: from the cycle in which the first beat of a final pass is
+offered on the port until the beat with ``sym_tlast`` is accepted,
+``sym_tready`` is high in at least W/2 - 16 cycles
 of every window of W consecutive cycles. Under the contract no beat is
 dropped. One entry covers the write-to-read latency and one is kept for the
 last beat, so the 16 entries of the contract are all usable for backlog.
@@ -800,7 +803,7 @@ release is accepted.
        accesses, including one already waiting on the handshake, get an ERROR
        response
    * - ``ahb_hresetn``
-     - 8 ``hclk`` cycles
+     - 8 ``hclk`` cycles and 6 ``clk`` cycles
      - the AHB-Lite slave and its half of the bridge
      - the core keeps processing with its configuration, and an access in
        flight is performed whole or dropped while the ``clk`` half returns to
@@ -808,9 +811,10 @@ release is accepted.
 
 The minimum of ``rst_n`` covers its own synchronizer and pipeline flush and
 lets the ``hclk`` half see the core reset through its two-flop synchronizer
-(three ``hclk`` cycles) before it ends. The minimum of ``ahb_hresetn`` covers
-the return of an acknowledge that was crossing when it began (two ``clk``
-cycles and three ``hclk`` cycles).
+(three ``hclk`` cycles) before it ends. At any ratio of the two clocks, the
+minimum of ``ahb_hresetn`` covers the acknowledge of a request that was
+crossing when the reset began (up to four ``clk`` cycles and two ``hclk``
+cycles).
 
 The core reset state reaches ``hclk`` through a synchronizer, so for up to
 two ``clk`` cycles and three ``hclk`` cycles after ``rst_n`` rises an access
@@ -843,11 +847,13 @@ Three timing modes are signed off.
      - 1
      - both 25 MHz
 
-Test mode bypasses the reset synchronizers. Clock gates are ``sg13g2_slgcp_1``
-behind ``clock_gate``, with the test enable on ``scan_en``. Sixteen scan chains
-are stitched by location after the first global placement. Chains 0 to 14
-hold only ``clk`` flops and chain 15 holds the ``hclk`` flops. ``A_MEN`` of every
-SRAM is held low while ``scan_en`` is high, so shifting never writes a memory.
+The function is specified in ``func`` only, and ``shift`` and ``capture`` serve
+scan tests. Test mode bypasses the reset synchronizers. Clock gates are
+``sg13g2_slgcp_1`` behind ``clock_gate``, with the test enable on ``scan_en``.
+Sixteen scan chains are stitched by location after the first global
+placement. Chains 0 to 14 hold only ``clk`` flops and chain 15 holds the
+``hclk`` flops. ``A_MEN`` of every SRAM is held low while ``scan_en`` is high,
+so shifting never writes a memory.
 
 12. Memories
 ============
