@@ -51,7 +51,8 @@ across the ``clk`` period. Every run starts with both resets asserted.
 ``rst_n`` is asserted and released between clock edges, and ``ahb_hresetn``
 0.5 ns after an ``hclk`` edge. Reset pulses have the minimum lengths of the
 specification, section 11.3: 16 ``clk`` cycles and 120 ns for ``rst_n`` (123.1
-ns at 130 MHz) and eight ``hclk`` cycles for ``ahb_hresetn``.
+ns at 130 MHz) and eight ``hclk`` cycles for ``ahb_hresetn``, which at 130 and
+100 MHz also cover its minimum of 6 ``clk`` cycles.
 
 2. Stimulus
 ===========
