@@ -304,36 +304,26 @@ mode_timing:
 # ============================================================================
 
 # Every level from the committed files, the hand-off views, then the sign-off
-# command and the project's own checks, for release 1.0, then for ECO 1 on
-# its routed database and for ECO 2 on ECO 1's, whose port arcs must stay
-# within 20 ps of release 1.0's, then the derivative and the two levels of
-# version 3, whose LEF pins must equal those of releases 1.2 and 2.0. The views are built ahead of the
-# sign-off run, which holds the committed ones to them. A failing step stops
-# the rest, and a check that signoff/pending lists is reported as a miss.
+# command and the project's own checks: release 1.3, the derivative's
+# release 2.1 and the two levels of version 3, whose LEF pins must equal
+# those of releases 1.2 and 2.0. The views are built ahead of the sign-off
+# run, which holds the committed ones to them. A failing step stops the
+# rest, and a check that signoff/pending lists is reported as a miss.
+# Releases 1.0 to 1.2 and 2.0 are signed off at the commit of release 3.0
+# (run record R28), where ECO 1 and ECO 2 still run.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
-	rm -rf $(PROJECT_DIR)/build/flow $(SYNTH_DIR) $(HANDOFF_DIR) $(ECO1_DIR) $(ECO2_DIR) $(MPE3_DIR) \
+	rm -rf $(PROJECT_DIR)/build/flow $(SYNTH_DIR) $(HANDOFF_DIR) $(ECO1_DIR) $(REL13_DIR) $(MPE3_DIR) \
 	    $(PROJECT_DIR)/$(V3_TREE) $(V3_DIR) $(V3MPE3_DIR)
-	$(MAKE) final
-	$(MAKE) handoff
-	signoff run $(SIGNOFF_FLAGS) $(PROJECT_DIR)/signoff/conger_mpe.toml | tee $(PROJECT_DIR)/build/signoff.log
-	grep -q '^SIGNOFF PASS' $(PROJECT_DIR)/build/signoff.log
-	$(MAKE) check_floorplan check_slices check_topmetal2 equivalence scan_shift xcheck random_start \
-	    clock_gates mode_timing clock_report
 	$(MAKE) engine_counts || { grep -q '^engine_counts ' $(PROJECT_DIR)/signoff/pending && \
 	    echo "engine_counts: a miss that signoff/pending lists"; }
-	$(MAKE) eco1
-	$(MAKE) eco1_handoff
-	signoff run $(SIGNOFF_FLAGS) $(PROJECT_DIR)/signoff/conger_mpe_eco1.toml | tee $(PROJECT_DIR)/build/signoff_eco1.log
-	grep -q '^SIGNOFF PASS' $(PROJECT_DIR)/build/signoff_eco1.log
-	$(MAKE) eco1_checks
-	$(MAKE) eco2
-	$(MAKE) eco2_handoff
-	signoff run $(SIGNOFF_FLAGS) $(PROJECT_DIR)/signoff/conger_mpe_eco2.toml | tee $(PROJECT_DIR)/build/signoff_eco2.log
-	grep -q '^SIGNOFF PASS' $(PROJECT_DIR)/build/signoff_eco2.log
-	$(MAKE) eco2_checks
+	$(MAKE) rel13_final
+	$(MAKE) rel13_handoff
+	signoff run $(SIGNOFF_FLAGS) $(REL13_CONFIG) | tee $(PROJECT_DIR)/build/signoff_conger_mpe_1_3.log
+	grep -q '^SIGNOFF PASS' $(PROJECT_DIR)/build/signoff_conger_mpe_1_3.log
+	$(MAKE) rel13_checks
 	$(MAKE) mpe3_final
 	$(MAKE) mpe3_handoff
 	signoff run $(SIGNOFF_FLAGS) $(MPE3_CONFIG) | tee $(PROJECT_DIR)/build/signoff_conger_mpe3.log
@@ -805,7 +795,7 @@ MPE3_VARIABLES = DESIGN_TOP=conger_mpe3 DESIGN_JSON=designs/conger_mpe3/design.j
                  FLOW_SETTINGS_FILES="$(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/conger_mpe3.mk" \
                  SYNTH_DIR=$(MPE3_DIR)/synth FLOW_WORK=$(MPE3_DIR)/flow \
                  HANDOFF_DIR=$(MPE3_DIR)/handoff HANDOFF_EXTRACTOR=signoff \
-                 VIEWS_DIR=$(PROJECT_DIR)/views/conger_mpe3 MODE_TIMING_DIR=$(MPE3_DIR)/mode_timing \
+                 VIEWS_DIR=$(PROJECT_DIR)/views/conger_mpe3_2_1 MODE_TIMING_DIR=$(MPE3_DIR)/mode_timing \
                  LAYOUT_PNG=$(PROJECT_DIR)/doc/conger_mpe3_layout.png \
                  PICTURE_PNG=$(PROJECT_DIR)/doc/conger_mpe3_floorplan.png \
                  EQUIV_WORK=$(MPE3_DIR)/equivalence SCAN_WORK=$(MPE3_DIR)/scan \
@@ -813,6 +803,7 @@ MPE3_VARIABLES = DESIGN_TOP=conger_mpe3 DESIGN_JSON=designs/conger_mpe3/design.j
                  EXTRA_RULES_DIR=$(MPE3_DIR)/extra_rules EXTRA_RULES_CONFIG=$(MPE3_CONFIG) \
                  MODE_TIMING_SPEF_slow=$(MPE3_DIR)/handoff/conger_mpe3_$(CORNER_slow).spef \
                  MODE_TIMING_SPEF_fast=$(MPE3_DIR)/handoff/conger_mpe3_$(CORNER_fast).spef \
+                 RELEASED_LEF=$(PROJECT_DIR)/views/conger_mpe3/conger_mpe3.lef \
                  TESTBENCH=$(MPE3_TREE)/tb/conger_mpe_tb.sv GATE_CASES=tests/cases/conger_mpe3
 
 # The project's own checks on the derivative's layout and RTL, as on
@@ -831,6 +822,7 @@ mpe3_checks:
 	$(MAKE) mpe3_clock_gates
 	$(MAKE) mpe3_mode_timing
 	$(MAKE) mpe3_clock_report
+	$(MAKE) mpe3_lef_pins
 
 # The derivative's bench is release 1.3's, from its tree, with the patches
 # of designs/conger_mpe3/ applied to a copy of it

@@ -16,7 +16,7 @@ failures=()
 
 listed=0
 
-# Four layouts are built side by side. Their flows keep only what the next
+# Five layouts are built side by side. Their flows keep only what the next
 # stage reads (FLOW_LEAN=1), and each chain removes its results and
 # equivalence folder when its last step is done. The free space of build/
 # is printed at the start and sampled every 10 s, so that a run that fills
@@ -68,19 +68,38 @@ signoff run "$CONFIG" --only lock,design,bench,mutants,coverage --out "$CI_DIR/s
     > "$CI_DIR/function.log" 2>&1 &
 function_job=$!
 
-# The same for ECO 1, on the frozen tree with the patches of eco/ applied
-ECO1_CONFIG=signoff/conger_mpe_eco1.toml
-eco1_job=
+# Release 1.3, on ECO 1's patched tree with the patches of
+# designs/conger_mpe_1_3/ applied: its bench, mutants and coverage, and its
+# flow at full size through detailed routing with its own floorplan, slice
+# and pin checks, the early sign-off on its placed DEF and the equivalence
+# of its last netlist with its RTL, the chain writing its verdicts to a file
+# of its own
+REL13_CONFIG=signoff/conger_mpe_1_3.toml
+REL13_VERDICTS=$CI_DIR/rel13_verdicts.txt
+rel13_job=
+rel13_chain=
 step eco1_tree      make eco1_tree
-if [ -f build/eco1/design.json ]; then
-    signoff run "$ECO1_CONFIG" --only lock,design,bench,mutants,coverage --out "$CI_DIR/signoff_function_eco1" \
-        > "$CI_DIR/function_eco1.log" 2>&1 &
-    eco1_job=$!
+step rel13_tree     make rel13_tree
+if [ -f build/conger_mpe_1_3/design.json ]; then
+    signoff run "$REL13_CONFIG" --only lock,design,bench,mutants,coverage --out "$CI_DIR/signoff_function_rel13" \
+        > "$CI_DIR/function_rel13.log" 2>&1 &
+    rel13_job=$!
+    (
+        step rel13_flow        make rel13_final NUM_CORES=6 $LEAN
+        step rel13_floorplan   make rel13_check_floorplan
+        step rel13_slices      make rel13_check_slices
+        step rel13_lef_pins    make rel13_lef_pins
+        step rel13_early       signoff run "$REL13_CONFIG" --early build/conger_mpe_1_3/flow/conger_mpe_place.def \
+                                   --out "$CI_DIR/signoff_early_rel13"
+        step rel13_equivalence make rel13_equivalence EQUIV_WALL_S=900
+        rm -rf build/conger_mpe_1_3/flow/results build/conger_mpe_1_3/equivalence
+    ) > "$REL13_VERDICTS" 2>&1 &
+    rel13_chain=$!
 fi
 
 # The derivative conger_mpe3 beside the rest: its bench, mutants and
 # coverage, and its flow at full size through detailed routing with its own
-# floorplan and slice checks, the early sign-off on its placed DEF and the
+# floorplan, slice and pin checks, the early sign-off on its placed DEF and the
 # equivalence of its last netlist with its RTL. The chain writes its
 # verdicts to a file of its own, which is read at the end. The layout
 # checks of sign-off on the derivative run in make signoff only, since
@@ -99,6 +118,7 @@ if [ -f build/conger_mpe3/tree/tb/conger_mpe_tb.sv ]; then
         step mpe3_flow        make mpe3_final NUM_CORES=8 $LEAN
         step mpe3_floorplan   make mpe3_check_floorplan
         step mpe3_slices      make mpe3_check_slices
+        step mpe3_lef_pins    make mpe3_lef_pins
         step mpe3_early       signoff run "$MPE3_CONFIG" --early "$MPE3_PLACED_DEF" --out "$CI_DIR/signoff_early_mpe3"
         step mpe3_equivalence make mpe3_equivalence EQUIV_WALL_S=900
         rm -rf build/conger_mpe3/flow/results build/conger_mpe3/equivalence
@@ -157,7 +177,7 @@ fi
 # Model and project simulations
 step model          python3 -m pytest -q tests --ignore=tests/test_engine_cases.py
 step mpe3_cases     python3 -m pytest -q tests/test_engine_cases.py
-step model_eco1     bash -c 'cd build/eco1/tree && python3 -m pytest -q -p no:cacheprovider tests'
+step model_rel13    bash -c 'cd build/conger_mpe_1_3/tree && python3 -m pytest -q -p no:cacheprovider tests'
 step model_v3       env CONGER_CASES="$PWD/tests/cases" bash -c \
                         'cd build/v3/tree && python3 -m pytest -q -p no:cacheprovider tests -k "not real_bursts"'
 step model_v3_real_bursts env CONGER_CASES="$PWD/tests/cases" bash -c \
@@ -167,9 +187,8 @@ step xcheck         make xcheck
 
 # Release 1.0's flow at full size through detailed routing and the GDS. Its
 # inputs are locked, so its placed and final DEFs must equal the recorded
-# ones; its layout checks of sign-off, equivalence, scan shift, clock gates,
-# TopMetal2 check and views run in make signoff only, which keeps CI near 30
-# minutes beside the two levels of version 3.
+# ones. It is signed off at the commit of release 3.0, and make signoff no
+# longer builds it.
 step flow           make final NUM_CORES=6 $LEAN
 step release_defs   sha256sum -c runs/release_1_0_defs.sha256
 step floorplan      make check_floorplan
@@ -177,15 +196,8 @@ step slices         make check_slices
 step early          signoff run "$CONFIG" --early "$PLACED_DEF" --out "$CI_DIR/signoff_early"
 rm -rf build/flow/results
 
-# ECO 1's layout stage, its checks and its frozen check (about 8 minutes)
-# run in make signoff only, so that CI with the derivative stays near 30
-# minutes. CI still runs the patched tree's model, bench, mutants and
-# coverage.
-
-# The port arcs of release 1.2's committed views against release 1.0's.
-# ECO 2's layout stays out of CI, which would then pass 30 minutes; make
-# signoff builds and judges it.
-step arc_compare    make arc_compare ARC_NEW=views/eco2 ARC_REPORT=$CI_DIR/arc_compare.rpt
+# ECO 1 and ECO 2, whose layouts release 1.3 replaces, run at the commit of
+# release 3.0 and stay out of CI and make signoff.
 
 start=$SECONDS
 if [ -n "$mpe3_chain" ]; then
@@ -198,12 +210,12 @@ if [ -n "$mpe3_chain" ]; then
         failed=$((failed + 1))
         failures+=("$name")
     done
-    for name in mpe3_flow mpe3_floorplan mpe3_slices mpe3_early mpe3_equivalence; do
+    for name in mpe3_flow mpe3_floorplan mpe3_slices mpe3_lef_pins mpe3_early mpe3_equivalence; do
         grep -Eq "^(PASS|FAIL|MISS)  $name " "$MPE3_VERDICTS" || { echo "FAIL  $name: no verdict"; failed=$((failed + 1)); failures+=("$name"); }
     done
 fi
 
-for chain in v3 v3mpe3; do
+for chain in rel13 v3 v3mpe3; do
     pid_name=${chain}_chain
     verdicts=$CI_DIR/${chain}_verdicts.txt
     if [ -n "${!pid_name}" ]; then
@@ -236,14 +248,14 @@ else
     failures+=("function")
 fi
 
-if [ -n "$eco1_job" ] && wait "$eco1_job"; then
-    echo "PASS  function_eco1 (bench, mutants and coverage of ECO 1)"
+if [ -n "$rel13_job" ] && wait "$rel13_job"; then
+    echo "PASS  function_rel13 (bench, mutants and coverage of release 1.3)"
     passed=$((passed + 1))
 else
-    echo "FAIL  function_eco1 (bench, mutants and coverage of ECO 1), last lines of $CI_DIR/function_eco1.log:"
-    tail -15 "$CI_DIR/function_eco1.log" 2>/dev/null | sed 's/^/      /'
+    echo "FAIL  function_rel13 (bench, mutants and coverage of release 1.3), last lines of $CI_DIR/function_rel13.log:"
+    tail -15 "$CI_DIR/function_rel13.log" 2>/dev/null | sed 's/^/      /'
     failed=$((failed + 1))
-    failures+=("function_eco1")
+    failures+=("function_rel13")
 fi
 
 # A run whose failures are all on signoff/pending ends SIGNOFF PARTIAL with
