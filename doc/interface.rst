@@ -330,8 +330,11 @@ resource.
    * - Write to a read-only register or outside the map
      - ignored, OKAY
    * - ``sym_tready`` low beyond the FEC contract
-     - beats are dropped, counted and flagged, and the ``sym_tlast`` beat is
-       kept (specification, section 9)
+     - beats are dropped, counted and flagged. The ``sym_tlast`` beat that
+       finds the FIFO full is kept in a held place of one beat and comes out
+       ahead of every later beat. A ``sym_tlast`` beat that finds the FIFO
+       full while that place is taken is dropped, counted and flagged
+       (specification, section 9)
    * - ``res_tready`` low while both residual buffers are full at a final
        pass
      - that slot's residual is dropped whole, counted and flagged

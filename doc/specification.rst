@@ -685,15 +685,25 @@ active lane holds address j. The beat carries symbol j of every lane
 ``sym_tuser`` (zeros in the data of inactive lanes) and ``sym_tlast`` on
 j = 511. A slot with no active user gives no beats.
 
-Beats enter an 18-entry FIFO, which feeds the AXI4-Stream port. The rule
-for each beat, with the occupancy counted before the beat is written and after
-any read in the same cycle:
+Beats enter an 18-entry FIFO, which feeds the AXI4-Stream port. The
+occupancy is counted before the beat is written, at the start of the cycle
+for beat 511 and the held beat, and after any read in the same cycle for
+every other beat. The rule for each beat:
 
-* beat 511 (with ``sym_tlast``) is always written, and 17 entries or fewer are
-  occupied when it arrives if the FEC keeps the contract below;
+* beat 511 (with ``sym_tlast``) is written when 17 entries or fewer are
+  occupied, which is always so if the FEC keeps the contract below;
+* beat 511 that finds 18 entries goes to the held place, which holds one
+  beat and is not cleared by the next final pass, and is dropped if the held
+  place is taken;
 * any other beat is written when 16 entries or fewer are occupied, and is
-  dropped otherwise. Each dropped beat increments ``SYMBOL_DROP_COUNT`` and
-  sets ``IRQ_STATUS.SYMBOL_DROP``.
+  dropped otherwise.
+
+The held beat enters the FIFO ahead of every later beat in the first cycle
+that starts with 17 entries or fewer, and no beat is formed in that cycle. An FEC that stalls through several final passes therefore receives
+the ``sym_tlast`` beat of the first slot that found the FIFO full, and the
+``sym_tlast`` beats of later slots that end while it is held are dropped.
+Each dropped beat increments ``SYMBOL_DROP_COUNT`` and sets
+``IRQ_STATUS.SYMBOL_DROP``.
 
 The FEC contract: from the cycle in which the first beat of a final pass is
 offered on the port until the beat with ``sym_tlast`` is accepted,
