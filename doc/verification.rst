@@ -267,10 +267,15 @@ are covered as the table shows.
      - throughput, SR-1
    * - ``fec_stall``
      - ``collision`` slot 0 four times under the patterns blocks of 32,
-       alternate, blocks of 40 and blocked
+       alternate, blocks of 40 and blocked; from release 1.3, then two sets
+       of three ``workload`` slots with ``sym_tready`` low through two final
+       passes and released during the third, and low through all three
+       (section 9.1)
      - no drop and ``SYMBOL_DROP_COUNT`` 0 after the first two slots; then
        drops counted in ``SYMBOL_DROP_COUNT``, flagged in ``IRQ_STATUS`` and
-       ``sym_tlast`` still delivered
+       ``sym_tlast`` still delivered; in the two sets, every beat out as the
+       write rule and the held place keep it, and ``SYMBOL_DROP_COUNT``
+       equal to the beats that never came out
      - DR-3, SR-4
    * - ``residual_stall``
      - ``workload`` slots 0 to 3 at the workload rate, ``res_tready`` low
@@ -1196,8 +1201,55 @@ flops and the comparison of the port arcs with release 1.0's.
 at both corners and fails on a change over 20 ps at any point of a table,
 interpolating where the two tables' indices differ. It fails on the views
 of release 1.1 against 1.0 (102 tables over) and passes on 1.0 against
-itself. On release 1.2 it fails on ``res_tdata[4]`` alone (+39.9 ps), which
-signoff/pending lists.
+itself. On release 1.2 it fails on ``res_tdata[4]`` alone (+39.9 ps), a miss listed
+for release 1.2 at the commit of release 3.0 (run record R28).
+
+9.1 Release 1.3
+---------------
+
+Release 1.3 is ECO 1's patched tree with the patches of
+``designs/conger_mpe_1_3/``, which ``make rel13_tree`` applies in
+``build/conger_mpe_1_3/tree``. The first gives the formatter its held place
+for beat 511 (specification, section 9), and the second extends the
+``fec_stall`` run. The derivative's release 2.1 and both version 3 levels
+take their RTL and bench from this tree, so the run is the same at every
+level (in version 3's bench both ``fec_stall`` and ``stalls`` call it).
+
+After the four slots of release 1.0's run, the bench feeds slots 1 to 3 and
+then 4 to 6 of the ``workload`` case at the workload rate, the middle slot
+of each set with another user mask than the other two. In the first set
+``sym_tready`` is low from before slot 1's final pass and rises in the
+cycle in which slot 3's beat 363 reaches the FIFO. In the second it stays
+low until 256 cycles after slot 6's final pass. The bench records every
+beat that comes out, computes the beats that the write rule and the held
+place keep cycle by cycle, and compares slot, beat, ``sym_tlast``,
+``sym_tuser`` and data of each. ``SYMBOL_DROP_COUNT`` must equal the beats
+fed minus the beats out, and ``IRQ_STATUS.SYMBOL_DROP`` must be set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Beats out
+     - Dropped
+   * - ``sym_tready`` released during the third final pass
+     - 167: slot 1's beats 0 to 16 and 511, slot 2's beat 511, slot 3's
+       beats 364 to 511
+     - 1,369
+   * - ``sym_tready`` low through the three final passes
+     - 19: slot 4's 18 and slot 5's beat 511
+     - 1,517
+
+With the formatter of release 1.2 the run fails on all four levels: slot
+2's beat 511 never comes out (``expected slot 2 beat 511, seen slot 3 beat
+364``), and ``SYMBOL_DROP_COUNT`` reads one less than the beats lost. The
+second set alone fails the same way on slot 5's beat 511. Release 1.0's
+bench passes with either formatter.
+
+The run releases ``sym_tready`` in a cycle in which a beat reaches the
+FIFO. The case in which the held beat enters the FIFO in the cycle in which
+a beat of the next slot is ready, so that this beat is formed one cycle
+later, is not checked by the bench.
 
 10. Derivative conger_mpe3
 ==========================
@@ -1469,11 +1521,17 @@ committed files.
      - synthesis, floorplan, slice placement, placement, clock tree,
        routing, GDS
    * - ``make signoff``
-     - every level from a clean checkout: ``conger_mpe`` 1.0, ECO 1 on its
-       routed database, ECO 2 on ECO 1's, ``conger_mpe3``,
-       ``conger_mpe_v3`` and ``conger_mpe3_v3``, each with the sign-off
-       command and the project's own checks; a listed miss is reported as
-       such
+     - every level from a clean checkout: ``conger_mpe`` 1.3,
+       ``conger_mpe3`` 2.1, ``conger_mpe_v3`` and ``conger_mpe3_v3``, each
+       with the sign-off command and the project's own checks; a listed miss
+       is reported as such. Releases 1.0 to 1.2 and 2.0, with ECO 1 and ECO
+       2, are built and signed off by ``make signoff`` at the commit of
+       release 3.0
+   * - ``make rel13_TARGET``
+     - any target for release 1.3 (for example ``rel13_final``,
+       ``rel13_handoff``, ``rel13_views``, ``rel13_checks``,
+       ``rel13_lef_pins``); ``make rel13_tree`` applies the patches of
+       ``designs/conger_mpe_1_3/`` to ECO 1's tree
    * - ``make v3_TARGET``, ``make v3mpe3_TARGET``
      - any target for ``conger_mpe_v3`` or ``conger_mpe3_v3`` (for example
        ``v3_final``, ``v3_handoff``, ``v3_checks``, ``v3_lef_pins``);
@@ -1516,33 +1574,24 @@ committed files.
    * - ``make mode_timing``, ``make clock_report``, ``make model_compare``
      - slack by mode and corner, clock latency and skew, timing models
        against sign-off
-   * - ``make extra_rules``, ``make extra_rules_eco2``, ``make
+   * - ``make extra_rules``, ``make rel13_extra_rules``, ``make
        mpe3_extra_rules``, ``make v3_extra_rules``, ``make
        v3mpe3_extra_rules``
-     - the kit's extra DRC rules on the final GDS of 1.0, 1.2, the
+     - the kit's extra DRC rules on the final GDS of 1.0, 1.3, the
        derivative or a version 3 level (about two to three hours and 20 GB,
        outside CI)
 
 
-CI runs the bench, mutants and coverage of every tree (release 1.0, ECO
-1's patched tree, the derivative and both version 3 levels) and the model
-tests of each; release 1.0's flow through detailed routing, whose placed
-and final DEFs must equal the checksums recorded in
-``runs/release_1_0_defs.sha256``, with its floorplan and R1 checks and early
-sign-off; the derivative's flow with its floorplan and R1 checks, early
-sign-off and equivalence; each version 3 level's flow with its floorplan,
-R1 and pin checks, early sign-off and equivalence; and the comparison of
-release 1.2's committed port arcs with 1.0's. To keep CI near 30 minutes
-with the two version 3 levels, these parts run in ``make signoff`` only:
-release 1.0's layout checks of sign-off (685 s in the CI dry run of
-release 1.2), equivalence, scan shift, clock gates, TopMetal2 check,
-hand-off and views, whose inputs are locked and whose DEFs CI still
-rebuilds and holds to their checksums; ECO 1's layout stage, its checks
-and frozen check (223 s, 84 s and 161 s in the same run); ECO 2's layout;
-and the layout checks of sign-off of every other level. The four flows
-run side by side and keep only what their next stage reads (``FLOW_LEAN=1``),
-and each chain removes its results when its last step is done, so that
-build/ held at most 3.4 GB in the CI dry runs of ``c91363a`` and ``34adc67``
-(sampled every 15 s), against 17 GB at the end of a run without them; a CI run of
-``a8d9255`` had stopped with a full disk at release 1.0's GDS. CI prints the
-free space of build/ at the start and its least value at the end. The CI
+CI runs the bench, mutants and coverage of every tree (release 1.0,
+release 1.3, the derivative and both version 3 levels) and the model tests
+of each. It builds five flows side by side through detailed routing:
+release 1.0's, whose inputs are locked and whose placed and final DEFs
+must equal the checksums recorded in ``runs/release_1_0_defs.sha256``,
+with its floorplan and R1 checks and early sign-off, and those of release
+1.3, the derivative and both version 3 levels, each with its floorplan, R1
+and pin checks, early sign-off and equivalence. The layout checks of
+sign-off, scan shift, clock gates, TopMetal2 check, hand-off and views run
+in ``make signoff`` only, which keeps CI near 15 minutes. The flows keep
+only what their next stage reads (``FLOW_LEAN=1``), and each chain removes
+its results when its last step is done. CI prints the free space of
+``build/`` at the start and its least value at the end.
