@@ -30,6 +30,17 @@ export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/floorplan_repair.tcl
 export FLOORPLAN_SETUP_MARGIN = -1000
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# With release 1.3's formatter, sign-off timed the path from the controller's
+# forward sums to engine 0's combiner register at -0.032 ns, where the flow
+# had +0.19 ns, because the path's two long nets through the memory column
+# came out slower after detailed routing. The repairs after the tree and
+# after the global route aim at 0.25 ns above zero.
+export SETUP_SLACK_MARGIN = 0.25
+
+# ============================================================================
 # Routing
 # ============================================================================
 

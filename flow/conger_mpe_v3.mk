@@ -23,6 +23,13 @@ export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/conger_mpe_v3/synth/conger_mpe
 # limits hold the placed figures with two to three points of margin.
 export UTILIZATION_LIMITS = core:75 memory_column:45 west_logic:72 engine_slice:73 output_formatter:72
 
+# Highest cell density in channels A and B, in percent. The buses from the
+# west logic enter channel A at y = 690 to 757 um, and with release 1.3's
+# formatter the placement put 174 cells into the channel's west 130 um
+# (150 before), where the global route left 31 tracks of Metal3 and Metal5
+# over the kept capacity on 22 edges.
+export MEMORY_CHANNEL_DENSITY = 35
+
 # Registers of the AXI4-Stream ports, in one column at their pins, as in the
 # derivative: port patterns, edge and the column's centre as a fraction of
 # the core height. The pins are release 1.2's (Placement below), and each
