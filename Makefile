@@ -748,6 +748,16 @@ REL13_VARIABLES = DESIGN_JSON=$(REL13_DESIGN) \
                   RELEASED_LEF=$(PROJECT_DIR)/views/eco2/conger_mpe.lef \
                   TESTBENCH=$(REL13_TREE)/tb/conger_mpe_tb.sv GATE_CASES=$(REL13_TREE)/tests/cases
 
+# Every patched tree, each made again only when its sources changed, so that
+# flows started side by side find them made and do not make them again
+.PHONY: fresh_trees
+fresh_trees:
+	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree
+	$(rel13_fresh_tree)
+	$(mpe3_fresh_tree)
+	$(v3_fresh_tree)
+	$(v3mpe3_fresh_tree)
+
 .PHONY: rel13_tree rel13_checks
 rel13_tree:
 	test -f $(PROJECT_DIR)/$(ECO1_DESIGN) || $(MAKE) eco1_tree

@@ -78,8 +78,9 @@ REL13_CONFIG=signoff/conger_mpe_1_3.toml
 REL13_VERDICTS=$CI_DIR/rel13_verdicts.txt
 rel13_job=
 rel13_chain=
+# The patched trees, made once ahead of the chains that read them
 step eco1_tree      make eco1_tree
-step rel13_tree     make rel13_tree
+step trees          make fresh_trees
 if [ -f build/conger_mpe_1_3/design.json ]; then
     signoff run "$REL13_CONFIG" --only lock,design,bench,mutants,coverage --out "$CI_DIR/signoff_function_rel13" \
         > "$CI_DIR/function_rel13.log" 2>&1 &
@@ -109,7 +110,6 @@ MPE3_PLACED_DEF=build/conger_mpe3/flow/conger_mpe3_place.def
 MPE3_VERDICTS=$CI_DIR/mpe3_verdicts.txt
 mpe3_job=
 mpe3_chain=
-step mpe3_tree      make mpe3_tree
 if [ -f build/conger_mpe3/tree/tb/conger_mpe_tb.sv ]; then
     signoff run "$MPE3_CONFIG" --only lock,design,bench,mutants,coverage --out "$CI_DIR/signoff_function_mpe3" \
         > "$CI_DIR/function_mpe3.log" 2>&1 &
@@ -139,8 +139,6 @@ v3_job=
 v3mpe3_job=
 v3_chain=
 v3mpe3_chain=
-step v3_tree        make v3_tree
-step v3mpe3_tree    make v3mpe3_tree
 if [ -f build/v3/tree/tb/conger_mpe_tb.sv ]; then
     signoff run "$V3_CONFIG" --only lock,design,bench,mutants,coverage --out "$CI_DIR/signoff_function_v3" \
         > "$CI_DIR/function_v3.log" 2>&1 &
