@@ -651,3 +651,36 @@ two-burst rows stay below their goals (R21).
      - Section 17.7 gives the budget with the drain and the measured
        slots. Fixed.
      - ``bench_slot_cycles`` of the workload run at two and three engines
+
+7. Output formatter under stalls across final passes
+====================================================
+
+An FEC sink held low through several final passes gives one finding,
+which applies to every level of releases 1.0 to 2.0 and to version 3 as
+handed off at release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 8 26 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - DR-41
+     - With ``sym_tready`` low through two final passes, the second slot's
+       beat 511 waits in the deskew buffers for a free FIFO entry, and the
+       start of the third slot's final pass clears the buffers. The
+       ``sym_tlast`` beat is lost and not counted, so the FEC sees one
+       frame end fewer than slots and ``SYMBOL_DROP_COUNT`` reads one
+       less than the beats lost.
+     - high
+     - Beat 511 that finds the FIFO full waits in a held place that the
+       next final pass does not clear, and one that finds the place taken
+       is dropped and counted (specification, section 9). Releases 1.3 and
+       2.1 and both version 3 levels carry the change on new layouts.
+       Release 1.0's locked RTL keeps the fault, and so do 1.1, 1.2 and 2.0.
+       Fixed.
+     - ``fec_stall`` run from release 1.3 (verification document, section
+       9.1); R29

@@ -940,7 +940,9 @@ two to three points of margin: core 75, west logic 72, slices 73,
 formatter 72, memory column 45. ``conger_mpe3_v3`` synthesizes to 155,100
 cells and places at 70.8% of the core, 68.2% in the west logic, 69.6% to
 69.7% in the slices and 69.2% in the formatter, and the same rule gives
-core 73, west logic 71, slices 72, formatter 72, memory column 45.
+core 73, west logic 71, slices 72, formatter 72, memory column 45. The
+layouts of run record R29, with release 1.3's formatter, place at 72.8%
+and 70.7% of the core and 68.9% and 68.2% of the west logic.
 
 13.4 Global route of conger_mpe3_v3
 -----------------------------------
@@ -952,3 +954,28 @@ after the extra iterations, with free tracks left and Metal4 at 29.5% use.
 ``conger_mpe3_v3`` keeps 0.12 of Metal4 instead
 (``GLOBAL_ROUTE_METAL4_ADJUSTMENT``, read by ``flow/global_route_layers.tcl``,
 which keeps 0.15 for every other level).
+
+13.5 Channel A of conger_mpe_v3
+-------------------------------
+
+The same buses and the sample buffers' read words enter channel A from the
+west. With the held beat 511 of release 1.3 in the formatter, the
+placement of ``conger_mpe_v3`` put 174 cells into the channel's west
+130 um (150 before), and the global route left 31 tracks over the kept
+capacity on 22 Metal3 and Metal5 edges there, all with free tracks.
+Keeping less of Metal3 or Metal5 for the detailed router left 10 to 29
+tracks. ``conger_mpe_v3`` caps both channels at 35% instead of 40%
+(``MEMORY_CHANNEL_DENSITY``) and routes with no overflow (run record
+R29).
+
+13.6 Timing repair of conger_mpe3_v3
+------------------------------------
+
+With the same change, sign-off timed the path from the controller's
+``forward_sum[0]`` to engine 0's combiner register at -0.032 ns, over two
+long nets across the memory column that came out slower after detailed
+routing than the flow's estimate. ``conger_mpe3_v3`` sets
+``SETUP_SLACK_MARGIN`` to 0.25 ns, so that the repairs after the clock
+tree and after the global route take every path below that margin. The
+level then signs off at +0.315 ns, and its placed core stays at 70.7%
+(run record R29).

@@ -1196,19 +1196,21 @@ A chip top that placed ``conger_mpe`` takes the following steps to place
 of the function (specification, section 17). They keep the module names,
 ports, pins, outlines, clocks, modes, resets and SRAMs of release 1.2
 (``conger_mpe``) and release 2.0 (``conger_mpe3``), so a chip top places
-and connects them where it placed those releases. Their views are
+and connects them where it placed those releases. They carry the held
+place for beat 511 of releases 1.3 and 2.1 (section 18). Their views are
 committed under ``views/conger_mpe_v3/`` and ``views/conger_mpe3_v3/``.
-The figures below come from their sign-off runs (run record R24, which
-follows the drop-test change of the specification, section 17.5).
+The figures below come from their sign-off runs on the layouts of run
+record R29.
 
-Release 3.0 hands both levels off from those layouts without sign-off:
-each is SIGNOFF OPEN on listed items only. A single burst converges in
+Both levels are handed off from those layouts without sign-off: each is
+SIGNOFF OPEN on listed items only. A single burst converges in
 every slot of the model, but of two colliding bursts 6 or 10 dB apart
 only 10% and 53% converge against the goal of 90% (specification, section
 17.8), and ``conger_mpe3_v3`` seeds a false third user in one slot of its
 acquisition case, which the drop test of the last update takes off
-(design review DR-26). Software should treat users by their ``USER_METRIC``, as
-for release 2.0 (section 16.5), and not count on the two-burst rows.
+(design review DR-26). Software should treat users by their
+``USER_METRIC``, as for releases 2.0 and 2.1 (section 16.5), and not count
+on the two-burst rows.
 
 17.1 Pins and outline
 ---------------------
@@ -1217,7 +1219,7 @@ Every signal pin lies where the released LEF has it, on the same layer and
 with the same shape, and the macro size is the same. ``make v3_lef_pins``
 and ``make v3mpe3_lef_pins`` compare the committed LEFs with
 ``views/eco2/conger_mpe.lef`` and ``views/conger_mpe3/conger_mpe3.lef``
-and report ``LEF PINS EQUAL`` for both (run record R22).
+and report ``LEF PINS EQUAL`` for both (run record R29).
 
 17.2 Timing models
 ------------------
@@ -1227,7 +1229,7 @@ while every port meets the budgets of the specification's limits in every
 mode (sign-off's slack check). The comparison of the slow- and fast-corner
 models (``scripts/arc_compare.py``, release 1.2's views against
 ``conger_mpe_v3``'s and release 2.0's against ``conger_mpe3_v3``'s) finds
-these changes by port group, from the layouts of run record R24.
+these changes by port group, from the layouts of run record R29.
 
 .. list-table::
    :header-rows: 1
@@ -1238,31 +1240,31 @@ these changes by port group, from the layouts of run record R24.
      - ``conger_mpe3_v3`` against 2.0 (ps)
    * - ``res_*``
      - clock to output
-     - -936 to +1,823 (``res_tdata[17]`` 3.95 ns at the slow corner)
-     - -721 to +385 (``res_tdata[27]`` 4.19 ns)
+     - -663 to +1,839 (``res_tdata[2]``)
+     - -296 to +586 (``res_tdata[27]``)
    * - ``sym_*``
      - clock to output
-     - -188 to +164
-     - -246 to +150
+     - +139 to +719
+     - +48 to +423
    * - ``smp_*``
      - setup, hold
-     - -550 to +288, -235 to +361
-     - -367 to +484, -336 to +153
+     - -771 to +99, -238 to +396
+     - -744 to +157, +36 to +298
    * - ``ahb_*``
      - clock to output, setup, hold
-     - -289 to +167, -50 to +251, -336 to +42
-     - -158 to +105, -386 to -28, -21 to +252
+     - -300 to +101, -101 to +385, -136 to +87
+     - -272 to +287, -264 to +144, -139 to +179
    * - ``scan_*``, ``test_mode``, ``rst_n``
      - clock to output, setup, hold
-     - -218 to +528, -266 to +414, -389 to +230
-     - -514 to +223, -477 to +491, -457 to +404
+     - -64 to +730, -175 to +224, -183 to +184
+     - -73 to +547, -708 to +354, -214 to +648
    * - ``clk``
      - insertion delay
-     - -74 to -23
-     - -69 to -25
+     - +38 to +150
+     - +44 to +109
 
-The residual outputs of ``conger_mpe_v3`` change most, by up to 1.82 ns
-on ``res_tdata[17]``. A chip top that timed release 1.2's residual path
+The residual outputs of ``conger_mpe_v3`` change most, by up to 1.84 ns
+on ``res_tdata[2]``. A chip top that timed release 1.2's residual path
 with little slack must time it again with these models.
 
 17.3 Area, power and IR drop
@@ -1280,30 +1282,30 @@ blocks whose outlines they take.
      - ``conger_mpe3_v3``
      - ``conger_mpe3`` 2.0
    * - Synthesized cells
-     - 111,168
+     - 110,805
      - 103,012
-     - 154,178
+     - 154,180
      - 142,474
    * - Utilization, placed, west logic
-     - 68.8% (limit 72%)
+     - 68.9% (limit 72%)
      - 64.4% (limit 66%)
      - 68.2% (limit 71%)
      - 62.0% (limit 66%)
    * - Power at the workload, slow corner
-     - 104.8 mW
+     - 105.6 mW
      - 101.6 mW
-     - 130.8 mW
+     - 131.3 mW
      - 127.3 mW
    * - Static IR drop
      - 0.08%
      - 0.09%
-     - 0.09%
+     - 0.10%
      - 0.12%
    * - Setup slack, slow corner, and hold slack, fast corner, functional
        mode
-     - +0.398 ns, +0.059 ns
+     - +0.383 ns, +0.031 ns
      - +0.390 ns, +0.039 ns
-     - +0.371 ns, +0.041 ns
+     - +0.315 ns, +0.047 ns
      - +0.355 ns, +0.057 ns
 
 17.4 Registers and software
@@ -1322,3 +1324,117 @@ the users of the final pass, and a user dropped by the quality test reads
 inactive with its seed metric, so software that treated a seeded user as
 a burst must use the final mask. The soft symbols of a converged user
 keep release 1.2's scale, so the FEC decoder needs no change.
+
+18. Releases 1.3 and 2.1
+========================
+
+Release 1.3 of ``conger_mpe`` and release 2.1 of ``conger_mpe3`` are
+releases 1.2 and 2.0 with one change of the output formatter: beat 511
+that finds the FIFO full waits in a held place that the next final pass
+does not clear (specification, section 9). Both version 3 levels carry the
+same change. Under the FEC contract the outputs are those of 1.2 and 2.0.
+With an FEC that stalls beyond the contract through several final passes,
+the ``sym_tlast`` beat of the first slot that found the FIFO full now comes
+out ahead of the next slot's beats, and ``SYMBOL_DROP_COUNT`` counts every
+beat that does not come out. Releases 1.2 and 2.0 lost that beat when the
+next final pass started, without counting it.
+
+Each release is a new layout with the settings, outline, regions, power
+grid and supply pins of its predecessor. Every signal pin lies where the
+LEF of 1.2 or 2.0 has it (``make rel13_lef_pins`` and ``make
+mpe3_lef_pins`` report ``LEF PINS EQUAL``). The views are committed under
+``views/conger_mpe_1_3/`` and ``views/conger_mpe3_2_1/``, and those of 1.2
+and 2.0 stay in ``views/eco2/`` and ``views/conger_mpe3/``.
+
+18.1 Timing models
+------------------
+
+The layouts are new, so the Liberty arcs differ from the released ones,
+while every port meets the budgets of the specification's limits in every
+mode. The table gives the range of change by port group over both corners,
+from ``scripts/arc_compare.py`` on the committed views (run record R29).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - 1.3 against 1.2 (ps)
+     - 2.1 against 2.0 (ps)
+   * - ``res_*``
+     - clock to output
+     - -1,033 to +2,366 (``res_tdata[2]``)
+     - -881 to +312
+   * - ``sym_*``
+     - clock to output
+     - +23 to +514
+     - -172 to +220
+   * - ``smp_*``
+     - setup, hold
+     - -86 to +439, -333 to +79
+     - -182 to +552, -332 to +213
+   * - ``ahb_*``
+     - clock to output, setup, hold
+     - -163 to +112, -125 to +485, -182 to +121
+     - -284 to +142, -207 to +845, -176 to +180
+   * - ``scan_*``, ``test_mode``, ``rst_n``
+     - clock to output, setup, hold
+     - -93 to +427, -334 to +472, -449 to +200
+     - -372 to +143, -608 to +314, -291 to +549
+   * - ``clk``
+     - insertion delay
+     - -114 to -22
+     - -24 to +58
+
+A chip top that moves from 1.2 to 1.3, or from 2.0 to 2.1, keeps its
+placement and routing to the pins and must time the instance again with
+the new models. The residual outputs change most, by up to 2.37 ns on
+``res_tdata[2]`` of 1.3.
+
+18.2 Area, power and slack
+--------------------------
+
+The table gives the figures of the sign-off runs of R29 beside those of
+the released blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.2
+     - 2.1
+     - 2.0
+   * - Synthesized cells
+     - 102,702
+     - 103,012
+     - 142,072
+     - 142,474
+   * - Utilization, placed, west logic and engine slices (limit 66%)
+     - 63.8%, 64.9% and 65.3%
+     - 64.4%, slices not recorded
+     - 62.1%, 64.0 to 64.5%
+     - 62.0%, 64.0 to 64.2%
+   * - Power at the workload, slow corner
+     - 101.2 mW
+     - 101.6 mW
+     - 127.5 mW
+     - 127.3 mW
+   * - Static IR drop
+     - 0.08%
+     - 0.09%
+     - 0.11%
+     - 0.12%
+   * - Setup slack, slow corner, and hold slack, fast corner, functional
+       mode
+     - +0.388 ns, +0.026 ns
+     - +0.390 ns, +0.039 ns
+     - +0.309 ns, +0.052 ns
+     - +0.355 ns, +0.057 ns
+
+18.3 Not checked
+----------------
+
+The kit's extra DRC rules have not been run on the GDS of releases 1.3 and
+2.1, nor on the new GDS of both version 3 levels (run record R29). The GDS
+of 1.2, 2.0 and the earlier version 3 layouts passed them with no marker.
