@@ -14,19 +14,19 @@ conger_mpe,synth_cells,102267
 conger_mpe,timed_endpoints,116046
 conger_mpe,wire_length_um,4.69489e+06
 conger_mpe3,bench_slot_cycles,4436
-conger_mpe3,cell_area_um2,2.39435e+06
+conger_mpe3,cell_area_um2,2.39362e+06
 conger_mpe3,core_area_um2,4.65054e+06
 conger_mpe3,die_area_um2,4.77117e+06
-conger_mpe3,excepted_endpoints,66034
+conger_mpe3,excepted_endpoints,66242
 conger_mpe3,exceptions,12
-conger_mpe3,hold_slack_ns,0.056927
+conger_mpe3,hold_slack_ns,0.052498
 conger_mpe3,max_delays_ns,47.692
 conger_mpe3,period_ns,7.692
-conger_mpe3,power_mw,127.261
-conger_mpe3,setup_slack_ns,0.355406
-conger_mpe3,synth_cells,142474
-conger_mpe3,timed_endpoints,151103
-conger_mpe3,wire_length_um,6.53951e+06
+conger_mpe3,power_mw,127.525
+conger_mpe3,setup_slack_ns,0.308831
+conger_mpe3,synth_cells,142072
+conger_mpe3,timed_endpoints,151571
+conger_mpe3,wire_length_um,6.59444e+06
 conger_mpe3_v3,bench_burst_count,60
 conger_mpe3_v3,bench_converged_bursts,31
 conger_mpe3_v3,bench_converged_pair_bursts,19
@@ -49,6 +49,20 @@ conger_mpe3_v3,single_burst_convergence,1
 conger_mpe3_v3,synth_cells,154178
 conger_mpe3_v3,timed_endpoints,166301
 conger_mpe3_v3,wire_length_um,7.01839e+06
+conger_mpe_1_3,bench_slot_cycles,4399
+conger_mpe_1_3,cell_area_um2,1.77491e+06
+conger_mpe_1_3,core_area_um2,3.52642e+06
+conger_mpe_1_3,die_area_um2,3.6311e+06
+conger_mpe_1_3,excepted_endpoints,50770
+conger_mpe_1_3,exceptions,12
+conger_mpe_1_3,hold_slack_ns,0.026089
+conger_mpe_1_3,max_delays_ns,47.692
+conger_mpe_1_3,period_ns,7.692
+conger_mpe_1_3,power_mw,101.153
+conger_mpe_1_3,setup_slack_ns,0.387712
+conger_mpe_1_3,synth_cells,102702
+conger_mpe_1_3,timed_endpoints,116577
+conger_mpe_1_3,wire_length_um,4.77221e+06
 conger_mpe_eco1,bench_slot_cycles,4399
 conger_mpe_eco1,cell_area_um2,1.77621e+06
 conger_mpe_eco1,core_area_um2,3.52642e+06
