@@ -34,21 +34,21 @@ conger_mpe3_v3,bench_converged_single_bursts,12
 conger_mpe3_v3,bench_pair_burst_count,48
 conger_mpe3_v3,bench_single_burst_count,12
 conger_mpe3_v3,bench_slot_cycles,4865
-conger_mpe3_v3,cell_area_um2,2.61417e+06
+conger_mpe3_v3,cell_area_um2,2.6156e+06
 conger_mpe3_v3,core_area_um2,4.65054e+06
 conger_mpe3_v3,die_area_um2,4.77117e+06
-conger_mpe3_v3,excepted_endpoints,72804
+conger_mpe3_v3,excepted_endpoints,73012
 conger_mpe3_v3,exceptions,12
-conger_mpe3_v3,hold_slack_ns,0.040656
+conger_mpe3_v3,hold_slack_ns,0.047159
 conger_mpe3_v3,max_delays_ns,47.692
 conger_mpe3_v3,pair_burst_convergence,0.395833
 conger_mpe3_v3,period_ns,7.692
-conger_mpe3_v3,power_mw,130.756
-conger_mpe3_v3,setup_slack_ns,0.371112
+conger_mpe3_v3,power_mw,131.335
+conger_mpe3_v3,setup_slack_ns,0.315295
 conger_mpe3_v3,single_burst_convergence,1
-conger_mpe3_v3,synth_cells,154178
-conger_mpe3_v3,timed_endpoints,166301
-conger_mpe3_v3,wire_length_um,7.01839e+06
+conger_mpe3_v3,synth_cells,154180
+conger_mpe3_v3,timed_endpoints,166769
+conger_mpe3_v3,wire_length_um,7.01534e+06
 conger_mpe_1_3,bench_slot_cycles,4399
 conger_mpe_1_3,cell_area_um2,1.77491e+06
 conger_mpe_1_3,core_area_um2,3.52642e+06
@@ -98,18 +98,18 @@ conger_mpe_v3,bench_converged_single_bursts,12
 conger_mpe_v3,bench_pair_burst_count,48
 conger_mpe_v3,bench_single_burst_count,12
 conger_mpe_v3,bench_slot_cycles,4681
-conger_mpe_v3,cell_area_um2,1.91596e+06
+conger_mpe_v3,cell_area_um2,1.92306e+06
 conger_mpe_v3,core_area_um2,3.52642e+06
 conger_mpe_v3,die_area_um2,3.6311e+06
-conger_mpe_v3,excepted_endpoints,55120
+conger_mpe_v3,excepted_endpoints,55260
 conger_mpe_v3,exceptions,12
-conger_mpe_v3,hold_slack_ns,0.05939
+conger_mpe_v3,hold_slack_ns,0.030964
 conger_mpe_v3,max_delays_ns,47.692
 conger_mpe_v3,pair_burst_convergence,0.395833
 conger_mpe_v3,period_ns,7.692
-conger_mpe_v3,power_mw,104.765
-conger_mpe_v3,setup_slack_ns,0.397865
+conger_mpe_v3,power_mw,105.646
+conger_mpe_v3,setup_slack_ns,0.382651
 conger_mpe_v3,single_burst_convergence,1
-conger_mpe_v3,synth_cells,111168
-conger_mpe_v3,timed_endpoints,126333
-conger_mpe_v3,wire_length_um,5.11393e+06
+conger_mpe_v3,synth_cells,110805
+conger_mpe_v3,timed_endpoints,126648
+conger_mpe_v3,wire_length_um,4.94845e+06
