@@ -305,20 +305,46 @@ figure does not apply. Each run has a short record in this folder.
      - 0
      - 0
      - 3.63
+   * - R29
+     - 98e4340
+     - held beat 511 in the formatter: new layouts of 1.3, 2.1 and both
+       version 3 levels, ``conger_mpe_v3`` at a channel density of 35%
+       and ``conger_mpe3_v3`` with repairs aimed at +0.25 ns; sign-off of
+       each in the working build (conger_mpe_v3 figures)
+     - +0.383
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 3.63
+   * - R30
+     - 515a954
+     - make signoff of the four current levels from a clean checkout,
+       170 min 51 s: 1.3 passes, 2.1 and both version 3 levels open on
+       their listed misses; recorded figures and views equal to R29's;
+       CI dry run 39 passed, 0 failed, 4 listed misses (1.3 figures)
+     - +0.388
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 3.63
 
 Slacks of R1 and R3 are synthesis figures with ideal clocks and wire loads
 by fanout, before any repair, and R2's is the placed design with ideal
 clocks. R4 to R6, R8 and R12 to R14 are sign-off figures on the extracted
 layout, and R7's, R10's and R11's are the flow's own after detailed routing.
 R12's figures are those of ECO 1 and R14's those of ECO 2; the release 1.0
-figures of both equal R8's, and R14's ECO 1 figures equal R12's. R16 and
+figures of both equal R8's, and R14's ECO 1 figures equal R12's. R29 and
+R30 are sign-off figures of the new layouts. R16 and
 later rows marked conger_mpe3 are figures of the derivative.
 
 2. Release records
 ==================
 
 Each release has a record of its own in this folder: ``release_1_0.rst``,
-``release_1_1.rst``, ``release_1_2.rst``, ``release_2_0.rst`` and
-``release_3_0.rst``. They name the release commit, the clean run of
+``release_1_1.rst``, ``release_1_2.rst``, ``release_2_0.rst``,
+``release_3_0.rst`` and ``release_1_3.rst`` (releases 1.3 and 2.1, with
+both version 3 levels on their new layouts). They name the release commit, the clean run of
 ``make signoff``, the release runs that were made, the CI run and the open
 items.

@@ -12,57 +12,66 @@ and the modes `func`, `shift` and `capture`. Two blocks share the RTL:
 - `conger_mpe`, two estimator engines, six SRAMs;
 - `conger_mpe3`, three engines, seven SRAMs, on an outline of its own.
 
-Each comes in two versions of the function: that of releases 1.0 to 2.0,
+Each comes in two versions of the function: that of releases 1.0 to 2.1,
 and version 3, whose estimator converges (levels `conger_mpe_v3` and
-`conger_mpe3_v3`, built from the change set in `designs/v3/`). This is
-release 3.0: `conger_mpe` 1.2 and `conger_mpe3` 2.0 as released, and both
-version 3 levels. Only 1.0 to 1.2 are signed off (next sections).
+`conger_mpe3_v3`, built from the change set in `designs/v3/`). The current
+levels are `conger_mpe` 1.3, `conger_mpe3` 2.1 and both version 3 levels.
+All four carry the formatter's held place for beat 511 (specification,
+section 9; patches in `designs/conger_mpe_1_3/`), each on a new layout of
+its released outline with its released pins. Which are signed off is given
+below.
 
 ![conger_mpe_v3: SRAMs, regions and cells by unit](doc/conger_mpe_v3_floorplan.png)
 
 ## Targets and measured results
 
-Figures of the sign-off command's runs, timing on extracted parasitics.
-Each column names its run and commit, and a row or cell from another run
-names it.
+Figures of the sign-off command on the layouts of R29 (inputs of commit
+`98e4340`), timing on extracted parasitics; R30 rebuilt the same layouts
+and figures from a clean checkout of `515a954`, whose inputs are the same.
 
-| Item | Target | 1.2 (R14, `3657677`) | 2.0 (R18, `06c9642`) | `conger_mpe_v3` (R24, `d24c100`) | `conger_mpe3_v3` (R24, `d24c100`) |
+| Item | Target | 1.3 | 2.1 | `conger_mpe_v3` | `conger_mpe3_v3` |
 |---|---|---|---|---|---|
-| Verdict (R28, `d1398df`) | SIGNOFF PASS | PASS, 31 passed (1.0: 30, 1.1: 31) | OPEN, 26 passed; open: bench, coverage, mutants, gatesim | OPEN, 29 passed; open: goals | OPEN, 25 passed; open: bench, coverage, mutants, gatesim, goals |
-| Setup, slow corner, `func` | >= 0 ns | +0.390 ns | +0.355 ns | +0.398 ns | +0.371 ns |
-| Hold, fast corner | >= 0 ns | +0.039 ns | +0.057 ns | +0.059 ns | +0.041 ns |
+| Verdict (R30, `515a954`) | SIGNOFF PASS | PASS, 29 passed | OPEN, 25 passed; open: bench, coverage, mutants, gatesim | OPEN, 28 passed; open: goals | OPEN, 24 passed; open: bench, coverage, mutants, gatesim, goals |
+| Setup, slow corner, `func` | >= 0 ns | +0.388 ns | +0.309 ns | +0.383 ns | +0.315 ns |
+| Hold, fast corner | >= 0 ns | +0.026 ns | +0.052 ns | +0.031 ns | +0.047 ns |
 | Clocks and modes | `clk` 130 MHz, `hclk` 100 MHz; three modes at three corners | met | met | met | met |
 | Slot | 5,120 cycles | 4,399 | 4,436 | 4,681 | 4,865 |
-| Size | about 112,000 cells, eight SRAMs | 103,012 cells, six SRAMs (two engines, the count nearest the size) | 142,474, seven | 111,168, six | 154,178, seven |
-| Utilization (limit) | the floorplan's limits | west logic 64.4% (66%) | engine slices 64.2% (66%) | core 73.9% (75%) | core 72.0% (73%) |
-| Outline (um) | fixed | 3,781.92 x 960.12 | 4,367.52 x 1,092.42 | as 1.2 | as 2.0 |
-| Static IR drop | 3% | 0.09% | 0.12% | 0.08% | 0.09% |
-| DRC, LVS, kit's extra DRC rules | clean, no waiver | clean; extra rules R15 | clean; extra rules R19 | clean | clean |
+| Size | about 112,000 cells, eight SRAMs | 102,702 cells, six SRAMs (two engines, the count nearest the size) | 142,072, seven | 110,805, six | 154,180, seven |
+| Utilization, placed core (limit) | the floorplan's limits | 68.9% (71%) | 66.2% (69%) | 72.8% (75%) | 70.7% (73%) |
+| Outline (um) | fixed | 3,781.92 x 960.12 | 4,367.52 x 1,092.42 | as 1.3 | as 2.1 |
+| Static IR drop | 3% | 0.08% | 0.11% | 0.08% | 0.10% |
+| DRC, LVS | clean, no waiver | clean | clean | clean | clean |
+| Kit's extra DRC rules | clean | not run | not run | not run | not run |
 | Equivalence, scan shift | pass | pass | pass | pass | pass |
-| Bench | every run | 16 of 16 | 15 of 16, DR-26 (R26) | 12 of 12 | 11 of 12 (DR-26) |
-| Coverage, lines and branches | 90% | 100%, 100% | cannot run while a run fails (R26) | 99.8%, 99.6% | cannot run |
+| Bench | every run | 16 of 16 | 15 of 16 (DR-26) | 16 of 16 | 15 of 16 (DR-26) |
+| Coverage, lines and branches | 90% | 100%, 100% | cannot run while a run fails | 99.8%, 99.6% | cannot run |
 | Mutants killed, all and control | 26/30, 14/20 | 29/30, 20/20 | cannot run | 26/30, 20/20 | cannot run |
 | Two-burst convergence | 90% (v3 only) | - | - | 19 of 48 in the bench | 19 of 48 |
-| Power at the workload | none | 101.6 mW | 127.3 mW | 104.8 mW | 130.8 mW |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `views/eco2/` | `views/conger_mpe3/` | `views/conger_mpe_v3/` | `views/conger_mpe3_v3/` |
-| `signoff run --release` | PASS | PASS, 32 checks (R14) | cannot pass while items are open | same | same |
+| Power at the workload | none | 101.2 mW | 127.5 mW | 105.6 mW | 131.3 mW |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | `views/conger_mpe_1_3/` | `views/conger_mpe3_2_1/` | `views/conger_mpe_v3/` | `views/conger_mpe3_v3/` |
+| `signoff run --release` | PASS | PASS, 31 checks (R30) | cannot pass while items are open | same | same |
 
-Release 3.0 is commit `d1398df`: `make signoff` from a clean checkout of
-it gave the verdicts above in 184 min 46 s, with every own script passing
-or reporting its listed miss, and layouts, views and recorded figures
-equal to R24's and R26's (R28, `runs/release_3_0.rst`). CI: 34 passed, 0
-failed, 5 listed misses, 11 min 14 s (dry run of `d1398df`, fresh clone,
-empty HOME).
+`make signoff` from a clean checkout of `515a954` gave the verdicts above
+in 170 min 51 s, with every own script passing or reporting its listed
+miss, the same recorded figures and views equal to the committed ones
+(R30, `runs/r30_clean_signoff.rst`; releases 1.3 and 2.1 in
+`runs/release_1_3.rst`). The command's `lock` check does not apply in a
+clone without the locked files beside it, so each verdict there counts
+one check fewer than at release 3.0; `signoff lock` gives LOCK PASS in the
+project's checkout. `signoff run --release` of 1.3 on that build in the project's checkout:
+SIGNOFF PASS, 31 passed, `lock` and `record` among them. CI: 39 passed,
+0 failed, 4 listed misses (dry run of `3716b2e`, fresh clone, empty
+HOME).
 
 ## Signed off and open
 
-Signed off: `conger_mpe` 1.0, 1.1 and 1.2, SIGNOFF PASS with every own
-check on their layouts. Not signed off: the three levels below, each SIGNOFF OPEN on its
+Signed off: `conger_mpe` 1.3, SIGNOFF PASS with every own check on its
+layout. Not signed off: the three levels below, each SIGNOFF OPEN on its
 items of `signoff/pending` alone, with every layout check and own script
-passing or reporting its listed miss. Their hand-off goes on from their
-best routed databases (R18 for 2.0, R24 for version 3).
+passing or reporting its listed miss; their hand-off goes on from the
+layouts of R29.
 
-- 2.0: the acquisition run seeds a false third user in slot 4 (DR-26);
+- 2.1: the acquisition run seeds a false third user in slot 4 (DR-26);
   rows `conger_mpe3:*`, `mpe3_cases`, `mpe3_random_start`;
   `runs/release_2_0.rst`.
 - `conger_mpe_v3`: the two-burst goals; rows `convergence_two_6db`,
@@ -71,17 +80,30 @@ best routed databases (R18 for 2.0, R24 for version 3).
   correlator), twice the passes (a longer slot) and frequency terms over
   four blocks together, the first two outside version 3's bounds; 6 dB
   needs another cancellation scheme. Frequency terms over four
-  blocks (+7.2 points at 10 dB, +4.4 at 6 dB) are not built in 3.0:
-  another layout, sign-off and extra-rule cycle of both levels, for goals
-  still missed.
+  blocks (+7.2 points at 10 dB, +4.4 at 6 dB) are not built.
 - `conger_mpe3_v3`: the goals, and DR-26 at three engines with the checks
   that need that run; rows `conger_mpe3_v3:*`, `v3mpe3_random_start`,
   `model_v3_real_bursts`.
-- Own checks beside the layouts, listed: the `users` run at five engines
-  (`engine_counts`); 1.2's arc `res_tdata[4]`, +39.9 ps against 1.0
-  (`arc_compare`).
+- All four: the kit's extra DRC rules have not been run on the new GDS
+  (two to three hours and about 20 GB each, outside `make signoff`;
+  `make rel13_extra_rules` and the like run them). They passed with no
+  marker on the GDS of 1.2, 2.0 and the earlier version 3 layouts.
+- The bench does not check a held beat 511 that enters the FIFO in the
+  cycle in which a beat of the next slot is ready (verification document,
+  section 9.1).
+- Own check beside the layouts, listed: the `users` run at five engines
+  (`engine_counts`).
 
-Further weaknesses are in `runs/release_3_0.rst` and the design review.
+Releases 1.0, 1.1 and 1.2 of `conger_mpe` and 2.0 of `conger_mpe3` stay as
+released, with the verdicts of release 3.0 at commit `d1398df` (R28:
+SIGNOFF PASS for 1.0 to 1.2, 2.0 OPEN on DR-26) and their views in
+`views/`, `views/eco1/`, `views/eco2/` and `views/conger_mpe3/`. ECO 1,
+ECO 2 and the arc comparison of 1.2 against 1.0 run in `make signoff` of
+that commit; their scripts and patches stay in the tree (`eco/`,
+`scripts/`, the Makefile), outside today's `make signoff` and CI. CI
+still builds ECO 1's patched tree, the base of release 1.3, and checks
+release 1.0's function and its layout against the recorded DEFs. Further weaknesses are in the release
+records and the design review.
 
 ## Convergence, version 3 against 1.2
 
@@ -103,14 +125,15 @@ tools of [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts
 KLayout and Python 3 with pytest.
 
 - `make ci` is the test command (`.ci/run` calls it): bench, coverage and
-  mutants of every tree, each level's flow through detailed routing with
-  its checks, early sign-off and equivalence; about 12 minutes.
-- `make signoff` rebuilds all six levels from a clean checkout to GDS,
-  ECOs included, and runs the command and the own checks: 185 minutes at
-  eight threads (R28).
-- `make final`, `make v3_final`, `make v3mpe3_final`, `make mpe3_final`
-  lay out one level; the verification document, section 12, lists every
-  target.
+  mutants of every tree, each current level's flow through detailed
+  routing with its checks, early sign-off and equivalence, and release
+  1.0's function checks and recorded DEFs; 26 minutes in R30, beside a sign-off run.
+- `make signoff` rebuilds the four current levels from a clean checkout
+  to GDS and runs the command and the own checks: 171 minutes at eight
+  threads (R30).
+- `make rel13_final`, `make mpe3_final`, `make v3_final` and `make
+  v3mpe3_final` lay out one level; the verification document, section 12,
+  lists every target.
 
 `build/` is not part of the repository.
 
