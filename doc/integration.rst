@@ -1435,6 +1435,8 @@ the released blocks.
 18.3 Not checked
 ----------------
 
-The kit's extra DRC rules have not been run on the GDS of releases 1.3 and
-2.1, nor on the new GDS of both version 3 levels (run record R29). The GDS
-of 1.2, 2.0 and the earlier version 3 layouts passed them with no marker.
+The kit's extra DRC rules have no result on the GDS of releases 1.3 and
+2.1, nor on the new GDS of both version 3 levels: the runs on 1.3 and
+``conger_mpe_v3`` were stopped unfinished after about two hours, and those
+on 2.1 and ``conger_mpe3_v3`` were not run (run record R30). The GDS of
+1.2, 2.0 and the earlier version 3 layouts passed them with no marker.

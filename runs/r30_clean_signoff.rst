@@ -133,8 +133,12 @@ Release 1.3 so passes the release bars with nothing open, ``lock`` and
 The kit's extra DRC rules are not part of ``make signoff``. ``make
 rel13_extra_rules`` and ``make v3_extra_rules`` ran on this run's GDS of
 1.3 and ``conger_mpe_v3`` side by side, the first from 03:41 UTC, in the
-release run's last minutes, the second from 03:52: not finished when this
-record was written.
+release run's last minutes, the second from 03:52. Both were stopped
+unfinished at 05:52, to land the work within the session: the deck part
+``extra0`` had run 2 h 4 min and 1 h 52 min on one thread each, against
+about 1 h 30 min for the longest part on release 1.2's GDS alone (R15).
+Neither run reached a verdict, so the extra rules stay open on all four
+new GDS.
 
 They have not been run on the GDS of 2.1 and ``conger_mpe3_v3`` (about
 three hours and 20 GB each, R19 and R24), which stays open.

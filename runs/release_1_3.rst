@@ -61,8 +61,10 @@ records of its runs and change no input of ``make signoff``.
        4.0 GiB (R30, section 3)
    * - The kit's extra DRC rules
      - \-
-     - not run on the GDS of 2.1 and ``conger_mpe3_v3``; on those of 1.3
-       and ``conger_mpe_v3`` see R30, section 5
+     - open on all four new GDS: the runs on those of 1.3 and
+       ``conger_mpe_v3`` were stopped unfinished after 2 h 11 min and
+       2 h (R30, section 5); not run on those of 2.1 and
+       ``conger_mpe3_v3``
 
 Verdicts:
 

@@ -41,7 +41,7 @@ and figures from a clean checkout of `515a954`, whose inputs are the same.
 | Outline (um) | fixed | 3,781.92 x 960.12 | 4,367.52 x 1,092.42 | as 1.3 | as 2.1 |
 | Static IR drop | 3% | 0.08% | 0.11% | 0.08% | 0.10% |
 | DRC, LVS | clean, no waiver | clean | clean | clean | clean |
-| Kit's extra DRC rules | clean | not run | not run | not run | not run |
+| Kit's extra DRC rules | clean | stopped unfinished (R30) | not run | stopped unfinished (R30) | not run |
 | Equivalence, scan shift | pass | pass | pass | pass | pass |
 | Bench | every run | 16 of 16 | 15 of 16 (DR-26) | 16 of 16 | 15 of 16 (DR-26) |
 | Coverage, lines and branches | 90% | 100%, 100% | cannot run while a run fails | 99.8%, 99.6% | cannot run |
@@ -84,9 +84,11 @@ layouts of R29.
 - `conger_mpe3_v3`: the goals, and DR-26 at three engines with the checks
   that need that run; rows `conger_mpe3_v3:*`, `v3mpe3_random_start`,
   `model_v3_real_bursts`.
-- All four: the kit's extra DRC rules have not been run on the new GDS
-  (two to three hours and about 20 GB each, outside `make signoff`;
-  `make rel13_extra_rules` and the like run them). They passed with no
+- All four: the kit's extra DRC rules have no result on the new GDS (two
+  to three hours and about 20 GB each, outside `make signoff`; `make
+  rel13_extra_rules` and the like run them). The runs on 1.3 and
+  `conger_mpe_v3` were stopped unfinished after two hours (R30), and
+  those on 2.1 and `conger_mpe3_v3` were not run. They passed with no
   marker on the GDS of 1.2, 2.0 and the earlier version 3 layouts.
 - The bench does not check a held beat 511 that enters the FIFO in the
   cycle in which a beat of the next slot is ready (verification document,
